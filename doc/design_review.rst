@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it, and a second time later
+on the same terms. Every case below held for the plan as it then stood. The
+plan and the interface document now carry each fix. The last column names the
+testbench run (``+test=NAME``) or flow run that covers the case, and its state
+is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - With one accumulator pair per lane a pass takes eight entries, and the
+       first table had no room for the detection entries, so every second
+       output of a channel at *R* = 32 was lost.
+     - serious
+     - Detection is a pipeline stage at the end of the lane array; the
+       reference table has passes at entries 0 to 48 and idles 56 to 63.
+     - ``workload`` (140 MS/s, no overrun), ``overrun`` (too-far passes set
+       the flag)
+   * - DR2
+     - A calibrator read could land on a detection's access to the single
+       port integrator SRAM for 14 of the 64 strobe phases, and a term write
+       on a calibrator read.
+     - serious
+     - Detections own fixed cycles, the calibrator takes free ones, the
+       calibration delay covers the longest wait, term writes wait for the
+       reads.
+     - ``strobe_phases`` (all 64 phases), ``calibration`` (term writes in
+       the read window)
+   * - DR3
+     - The first passes after a start read bank words that were never
+       written.
+     - serious
+     - A per-channel fill count makes taps older than the first output zero.
+     - ``startup``; gate-level runs from random and all-ones memories
+   * - DR4
+     - A footprint with no detection reported a stale sum.
+     - serious
+     - A written flag per buffer and channel; *S* = 0 and ``empty``.
+     - ``startup`` (channel left out of the table)
+   * - DR5
+     - Unity terms saturated the hot and cold words.
+     - serious
+     - Reference hot and cold gain 2\ :sup:`−19`.
+     - ``calibration`` (long full-scale footprint)
+   * - DR6
+     - Settings written while running took effect on a cycle set by the
+       clock phase, which no model can follow.
+     - serious
+     - Shadow registers applied at the next strobe; decimations and table
+       only while stopped.
+     - ``settings``
+   * - DR7
+     - A strobe closer than the calibration window, or held high for two
+       cycles, corrupted two footprints.
+     - serious
+     - A strobe is a rising edge; strobes under 640 cycles after the last
+       accepted one are ignored and flagged.
+     - ``strobes``
+   * - DR8
+     - A ring reset in mid-frame made a false header downstream.
+     - serious
+     - After reset the ring forwards frame low and takes nothing until it
+       has seen ``ring_in_frame`` low; a short frame drops its partial word.
+     - ``ring_reset``; ``dbe_pair`` bench (not built yet)
+   * - DR9
+     - A ring reset during the capture of the held word wrote zeros or a mix.
+     - serious
+     - The held word has no reset; the word is written whole or dropped.
+     - ``ring_reset``, ``clk_reset`` (reset in each ring cycle of a
+       crossing)
+   * - DR10
+     - The lane array was costed at half its size, and the lane channel would
+       have started over 100% full.
+     - serious
+     - Revised costs, a 380 µm lane channel, an outline from the first
+       synthesis.
+     - first synthesis and placement (run records)
+   * - DR11
+     - Hold across the abutment had no budget, so two instances could miss
+       hold with nothing between them.
+     - serious
+     - A minimum budget of 0 on chained and ring ports, port registers at
+       their pins, a balanced ``clk`` feed in ``dbe_pair``.
+     - ``dbe_pair`` sign-off and the two-instance check (not built yet)
+   * - L1
+     - ``u_coef`` faced the pinless back of a bank.
+     - lesser
+     - It sits in the lane channel facing lane 1.
+     - floorplan check in CI
+   * - L2
+     - Five lanes need a third bank row.
+     - lesser
+     - ``LANES`` stays 4 after the first synthesis.
+     - first synthesis record
+   * - L3
+     - SRAM input hold grows to 1.4 ns with clock slew.
+     - lesser
+     - Inputs from flops with hold buffers; skew counts macro clock pins.
+     - clock and hold runs (not built yet)
+   * - L4
+     - The coefficient selection was described as a rotation.
+     - lesser
+     - The plan gives the lane-to-tap mapping as a reflection.
+     - ``workload`` (all four *n* mod 4 phases)
+   * - L5
+     - With *R* not a multiple of 4 the rotation can bring two outputs
+       4 floor(*R*/4) apart.
+     - lesser
+     - Passes start at most that far apart.
+     - ``overrun``
+   * - L6
+     - The SRAM read takes two cycles from address flop to capture flop.
+     - lesser
+     - The lane pipeline has its own SRAM access stage.
+     - placed timing (run records)
+   * - L7
+     - A ring word handshake takes six ring cycles.
+     - lesser
+     - Every word is at least 8 bits.
+     - ``ring_reset``
+   * - R1
+     - Under a full table (four decimations of 32) a coefficient write
+       waited forever for an idle entry and blocked the ring, even a later
+       run = 0.
+     - serious
+     - A write waits at most 64 entries, then is refused and flagged, and
+       its handshake completes.
+     - ``overrun`` (full table)
+   * - R2
+     - A Q8.24 gain has 0.8% steps on a quarter-range sum and can't
+       represent small gains at all.
+     - serious
+     - The gain is in units of 2\ :sup:`−44`; reference code 2\ :sup:`25`.
+     - ``calibration``
+   * - R3
+     - A view or run change at a strobe moved late detections of the closing
+       footprint to the new view or dropped them, and a late pass used the
+       new coefficient set.
+     - serious
+     - Each footprint records its view and run when it opens, a pass uses
+       the set of its output, and a stop finishes pending passes.
+     - ``settings``, ``gaps``
+   * - R4
+     - Sticky flags had no clear, and the first strobe after run = 1 flagged
+       every channel empty.
+     - lesser
+     - Flags clear when the status word is merged, and a footprint opened
+       with run = 0 is not reported.
+     - ``chain``, ``startup``
+   * - R5
+     - ``rst_n`` alone in mid-frame restarted the ring's bit counter inside a
+       frame and could write misaligned words.
+     - serious
+     - ``rst_n`` clears only the crossing request and makes the receiver
+       skip to the next frame; forwarding goes on.
+     - ``clk_reset``
+   * - R6
+     - The effect of ``adc_valid`` low was not defined.
+     - lesser
+     - The NCO advances every cycle, the CIC and its counter hold.
+     - ``gaps``

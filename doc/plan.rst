@@ -1,0 +1,361 @@
+Foyaite-DBE design plan
+=======================
+
+Foyaite-DBE is the digital back end of one receiver of the microwave sounder.
+It mixes the receiver's 8-bit ADC stream at 140 MS/s down to four channels of
+unequal width around oxygen lines, filters and detects each channel, sums the
+power over each footprint, calibrates the sums and merges the results into a
+readout chain shared by the four receivers. The chip places four copies of
+the macro in a column. Every chained signal enters on the south edge and
+leaves on the north edge at the same x, so that the copies abut with nothing
+between them.
+
+The behaviour at the ports is specified in the *Foyaite-DBE interface*
+document. This plan gives the structure behind it, the clocking, the
+floorplan and the sizes and margins that the interface relies on.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+   * - ``dbe``
+     - the macro, flat, with its seven SRAMs
+   * - ``dbe_pair``
+     - two abutted ``dbe`` with nothing between them, standing in for the
+       column, for hold across the abutment, abutment DRC and the Liberty
+       models
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - port ``clk``, the ADC sample clock
+     - 7.142 ns
+     - 40 ns
+   * - ``ring_in_clk``
+     - port ``ring_in_clk``, asynchronous to ``clk``
+     - 40 ns
+     - 40 ns
+   * - ``ring_out_clk``
+     - generated on port ``ring_out_clk``, divide by 1 of ``ring_in_clk``
+     - forwarded
+     - forwarded
+
+The 140 MHz period is rounded down to the picosecond. In ``shift`` mode
+``scan_en`` and ``test_mode`` are 1. Every flop is on a chain, and the two
+clock domains have chains of their own: 15 on ``clk`` and 1 on
+``ring_in_clk``, out of the 16 ``scan_in``/``scan_out`` pairs. Clock gates are
+the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``, so that every gated flop shifts.
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Each
+is asserted asynchronously and released through a two-flop ``reset_sync`` of
+its own domain, bypassed when ``test_mode`` is 1. Each is also synchronized
+into the other domain: ``rst_n`` clears the ring's crossing request and
+makes the receiver skip to the next frame, and ``ring_rst_n`` clears the
+``clk`` side of the handshake.
+
+The minimum reset length is four cycles of the slowest clock that a reset
+clears. Both resets reach the ring domain, so both need 4 × 40 ns = 160 ns.
+That covers the two-flop release of each synchronizer and the longest
+handshake phase (two ring cycles to see an acknowledge).
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+     - cells (estimate)
+   * - ``ddc`` × 4
+     - 24-bit NCO, quarter-wave table, mixer, third-order CIC, rounding
+     - 4 × 4,200
+   * - ``delay_line``
+     - write queue, rotation, output numbering, fill counts
+     - 600
+   * - ``lane_array``
+     - schedule table, sequencer, SRAM capture, four ``mac_lane``,
+       reduction, rounding, detection
+     - 14,000
+   * - ``integrator``
+     - read-modify-write of the 48-bit sums
+     - 700
+   * - ``calibrator``
+     - gain and offset, sequential multiply
+     - 900
+   * - ``readout``
+     - three-stage pass-through, merge, status flags
+     - 400
+   * - ``ring_if``, ``config``
+     - ring receiver and forwarder, handshake, settings, footprint control
+     - 1,800
+   * - wrappers
+     - SRAMs, clock gates, synchronizers
+     - 800
+
+The first synthesis replaces these estimates (see the run records).
+
+Samples enter through port registers on the west edge. One cycle later they
+form the *sample stream*, in step with the settings that apply to them:
+``config`` loads the active settings from the shadow registers at the edge
+that also loads the strobe's sample into the stream. So a sample never needs
+to know when the strobe came.
+
+**Down-converters.** Each ``ddc`` adds its NCO word every cycle, rounds the
+phase to 10 bits and looks up sine and cosine in a 257-entry quarter-wave
+table. The mixer products are 18 bits. The CIC integrators are 42 bits wide,
+which is 18 bits plus 3 log2(256) of growth, so their wrap is harmless. The
+combs run once per output, sequentially, behind a clock gate. The output
+reaches the delay line exactly 11 cycles after the completing sample leaves
+the port register.
+
+**Delay-line banks.** Bank *b* holds the outputs *n* with *n* mod 4 = *b*, at
+address {channel, (*n* / 4) mod 64}, with I in the low half of the word. Port
+A writes and port B reads. One channel may write per cycle, in a rotation
+fixed at the start, so outputs that complete together wait at most three
+cycles. A bank word is rewritten only 256 outputs later, far beyond the 32
+taps that a pass reads.
+
+**Lane array.** The sequencer reads one schedule entry a cycle. At a group-0
+entry it decides whether the channel's pass starts, from the newest output
+number that the delay line has written. Each of the four lanes then reads
+its own bank and the shared coefficient word, selects its tap and multiplies
+I and Q by it. For a pass of output *n* with *q* = *n* / 4 and *r* = *n* mod 4,
+lane *j* in group *g* reads bank *j* at index *q* − *g* − (1 if *j* > *r*),
+which holds output *m* = *n* − 4\ *g* − ((*n* − *j*) mod 4), and takes tap
+(*n* − *j*) mod 4 of the word. The mapping is a reflection of the lane number,
+not a rotation. A negative index is a tap older than the first output, and
+the fill count makes it zero.
+
+The lane pipeline has these stages: schedule decision, bank and coefficient
+address flops, SRAM access, capture flops at the macro pins, tap selection,
+two multiply stages, the 40-bit accumulate (a one-cycle loop, loaded at group
+0), two reduction stages over the lanes, rounding to 16 bits and the
+detection squarer, which uses one 16 × 16 multiplier for I and then Q. Passes
+end at least eight cycles apart, so the squarer is free in time.
+
+**Reference channel plan.** Decimations 32, 32, 32 and 64 give seven passes
+per 64 cycles, 3.5 of the four complex taps per input sample. The reference
+table holds passes of channels 0, 1, 2, 3, 0, 1 and 2 at entries 0, 8, 16, 24,
+32, 40 and 48, and entries 56 to 63 are idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - *R*
+     - passes per 64 entries
+     - shift *h*
+   * - 0, 1, 2
+     - 32
+     - 2
+     - 16
+   * - 3
+     - 64
+     - 1
+     - 19
+
+The shift takes the CIC gain *R*\ :sup:`3` out of the 18-bit mixer output:
+2\ :sup:`15` at *R* = 32 and 2\ :sup:`18` at *R* = 64, from 18 + 15 and 18 + 18
+bits down to 16. Because the write rotation moves a write by up to three
+cycles, two outputs of one channel can be written 4 floor(*R*/4) cycles
+apart, so a channel's passes must start at most that far apart or a pass
+skips an output and sets ``overrun``. With *R* = 32 that is 32 entries, which
+the reference table meets exactly.
+
+**Integrator.** The integrator SRAM holds 48-bit sums at {buffer, view,
+channel}. The buffer is chosen by the footprint of the detection's output,
+and the view is the one that footprint recorded when it opened, so a view
+change at a strobe never moves a late detection of the old footprint. A
+written flag per {buffer, channel} makes the first detection write and later
+ones add. The SRAM has one port. Each detection's read and write take fixed
+cycles after the detection, with priority, and detections come at least
+eight cycles apart, so the calibrator's reads always find free cycles.
+
+**Calibrator.** 320 cycles after an accepted strobe the calibrator reads the
+four sums of the closed footprint and their terms, and forms
+*v* = sat30(((*S* · *G* + 2\ :sup:`43`) >> 44) + *O*) with a shift-and-add
+multiply. The gain *G* is unsigned with 44 fraction bits. The eight integer
+bits of a Q8.24 format are never used on 48-bit sums, while its coarse steps
+(0.8% at *S* = 2\ :sup:`46`) would limit the calibration, so the binary point
+sits at 2\ :sup:`−44`. The reference hot and cold gain 2\ :sup:`−19` is then
+code 2\ :sup:`25`.
+
+**Readout.** The chain passes from the south port register to the merge
+register next to the calibrator and on to the north port register. The
+instance's words take slots *b* to *b* + 4. A word from below always wins a
+slot, so the merged chain never loses a word that was already on it.
+
+**Control ring.** The ring passes through one register on ``ring_in_clk``,
+with the hop field decremented on the fly, least significant bit first. A
+completed word is held in the ring domain (no reset), and a request crosses
+to ``clk`` through a two-flop synchronizer. ``config`` writes the word and
+acknowledges it, and the request falls when the acknowledge has crossed
+back. A word that waits for a memory holds the acknowledge back.
+
+Margins
+-------
+
+The interface fixes five numbers. They follow from the pipeline.
+
+**Calibration delay.** The last detection of a footprint closed at *s*
+comes, while running, from an output completed just before *s*: written by
+*s* + 15, its pass starts within one table round (64 entries), takes eight
+entries, and the lane pipeline and the integrator's write add about 30
+cycles, so by *s* + 120. At a stop the sequencer runs until the first round
+start at or after *s* + 128, that is before *s* + 192, and the last pass ends
+by *s* + 192 + 30. The calibrator starts at *s* + 320, with 100 cycles to
+spare.
+
+**Calibrator window.** Each channel takes at most 50 cycles (read, 32 steps
+of the multiply, rounding, offset), so the reads end by *s* + 520.
+
+**Slots.** The first slot is 576 cycles after the strobe leaves the instance,
+after the calibrator has finished, and slots run up to *b* + 4 = 67.
+
+**Shortest footprint.** A strobe must come at least 640 cycles after the
+last accepted one. By then the calibrator has read the buffer that reopens
+(by *s* + 520), and the reopened buffer's written flags can be cleared. The
+next footprint's calibration starts at *s* + 960, after the last slot of
+this one (*s* + 645).
+
+**Ring words.** A handshake takes at most six ring cycles, and every word is
+at least 8 bits, so a word never completes while the previous one crosses. A
+coefficient write waits at most 64 entries (457 ns) and a calibration write
+at most 200 cycles (1.43 µs), both less than their word time less the
+handshake (1.92 µs − 0.24 µs and 2.56 µs − 0.24 µs).
+
+**Setting window.** A ring word applies at a strobe if its last bit comes at
+least 1 µs before it. The crossing takes at most three ring cycles and the
+longest memory wait 1.43 µs, but memory writes do not apply at strobes, so
+1 µs covers every shadow write with margin.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - kit macro
+     - size (µm)
+     - use
+   * - ``u_bank0`` to ``u_bank3``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 × 137.0
+     - delay lines, 16-bit I and Q
+   * - ``u_coef``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.5 × 118.8
+     - coefficients, eight sets of four 12-bit taps a word
+   * - ``u_integ``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.5 × 64.4
+     - integrator sums
+   * - ``u_calib``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.5 × 64.4
+     - gain and offset
+
+At the slow corner a read takes 5.2 to 5.6 ns of the 7.142 ns period, and
+the data and address inputs need 1.0 to 1.4 ns of hold. So every SRAM output
+is captured in flops at its pins with no logic in front, every input comes
+from a flop, and hold buffers are expected on every input. The BIST inputs
+are tied off, A_DLY and B_DLY are tied to 1 as the datasheet asks, and the
+byte masks write every bit.
+
+Sizing parameter
+----------------
+
+``LANES`` sets the lane count, from 3 to 5. The bank count, the coefficient
+word (12 × ``LANES`` bits) and the tap budget of ``LANES`` complex taps per
+input sample follow it. Three lanes cannot carry the reference plan's 3.5
+taps per sample. ``LANES`` is 4 unless the first synthesis puts five lanes
+nearer the size estimate; five lanes would need the 256 × 64 coefficient
+memory, a fifth bank and a third bank row.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, sized for 53% starting utilization (cells
+and macros over the core), with a 20 µm margin from die to core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north strip
+     - ``u_integ`` (west) and ``u_calib`` (east), flush with the north edge,
+       pins facing south, 150 µm centre channel between them
+   * - below it
+     - integrator control, calibrator and the readout merge, centred on the
+       channel
+   * - bank block
+     - ``u_bank2`` and ``u_bank3`` (pins facing south) above ``u_bank0`` and
+       ``u_bank1`` (flipped, pins facing north), west and east banks 150 µm
+       apart, a lane channel of about 380 µm between the rows
+   * - lane channel
+     - lanes 0 and 1 along the lower banks' pins, lanes 2 and 3 along the
+       upper banks' pins, ``u_coef`` in the middle of the east half (pins
+       facing south, towards lane 1), sequencer and schedule table in the
+       west half
+   * - south band
+     - the four down-converters, west to east, fed from the ADC pins on the
+       lower west edge
+   * - centre channel
+     - free of macros from the south edge to the north edge, for the readout
+       chain, the strobe and the ring
+
+The chained pins sit in the centre channel on Metal4, south and north at the
+same x. ``clk``, the resets, ``adc_*``, ``scan_*`` and ``test_mode`` are on the
+west edge on Metal3. The stage from the south port registers to the merge
+register crosses about 1,000 µm of the macro's height. It gets buffers in
+the centre channel and no other logic, and it cannot be pipelined away,
+because the three-cycle pass-through is fixed.
+
+Power grid and layers
+---------------------
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps that
+also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps over the whole
+height, which are the macro's supply pins (VDD and VSS, with VDDARRAY! on
+VDD). TopMetal2 is left to the chip. The static drop limit of 3% per rail is
+shared as 2.5% inside ``dbe`` and 0.5% in ``dbe_pair``, whose own grid is a
+TopMetal2 mesh over both copies.
+
+Port timing
+-----------
+
+The chained ports are split evenly with the abutted neighbour: 3.6 ns of
+input delay and 3.6 ns of output delay on ``clk``, counted from the mean
+clock arrival at the registers, leave each side about 3.3 ns after the 0.2 ns
+uncertainty. Every chained and ring port also has a minimum budget of 0: an
+output never changes before the clock edge, and an input register holds data
+that changes right at it. That is what lets two instances meet hold across
+the abutment with nothing between them, provided that ``dbe_pair`` feeds both
+``clk`` pins in balance. The ring is source-synchronous, timed against its
+clock at the pin: 18 ns in and 18 ns out of the 40 ns cycle.
+
+Verification
+------------
+
+A bit-exact Python model follows the interface document and writes the
+vectors that the testbench replays. The testbench checks every readout word,
+strobe and ring output against them. Its workload run keeps every channel
+busy with the reference plan and prints ``FIGURE sample_rate_msps``, the rate
+of ADC samples whose every output arrived and matched, per microsecond of
+simulated time. The target is at least 140.
