@@ -194,7 +194,9 @@ group *g* (0 to 7) of channel *c*. At a group-0 entry of channel *c*, a pass
 starts if the channel has an output written at a cycle *w* < *p* that is newer
 than the one used by its previous pass (or any output, for its first pass).
 The pass uses the newest such output, *n*. If outputs newer than the
-previous pass's were skipped, the ``overrun`` flag of the channel is set. An
+previous pass's were skipped, the ``overrun`` flag of the channel is set. For
+a channel's first pass since the start, that is any *n* > 0. A pass that
+starts and is not completed still counts as the channel's previous pass. An
 entry of group *g* > 0 of channel *c* carries the pass on if the entry just
 before it (in time, across the end of the table) carried group *g* − 1 of the
 same channel's pass. Any other entry is idle. A pass that does not reach
@@ -229,8 +231,9 @@ and *G* (32 bits, unsigned) and *O* (32 bits, signed) the terms at
   *v* = sat30(((*S* · *G* + 2\ :sup:`43`) >> 44) + *O*)
 
 so *G* is the gain in units of 2\ :sup:`−44`. The reference gain for the
-hot-load and cold-sky views is 2\ :sup:`−19`, code 2\ :sup:`25`, which keeps
-the whole 48-bit range inside the 30-bit value. A channel without a
+hot-load and cold-sky views is 2\ :sup:`−19`, code 2\ :sup:`25`, which maps
+the 48-bit range onto the positive half of the 30-bit value. Only a sum within
+2\ :sup:`18` of full scale saturates. A channel without a
 detection sets its ``empty`` bit, and one whose *v* saturated sets
 ``value_saturated``. The terms used are those present when the calibrator
 starts reading them, 320 cycles after the closing strobe. A term write that
@@ -422,7 +425,11 @@ whose broadcast bit is 1.
      - ignored
 
 Bits of a word above the field are ignored. Addresses beyond the listed ones
-are ignored. A schedule entry with bit 5 clear is idle.
+are ignored before any other test, so they set no flag. A schedule entry with
+bit 5 clear is idle. Every word of a taken frame crosses to ``clk``, whatever
+its target, so an ignored word can also be dropped. ``frame_truncated`` is
+set by a frame that ends inside its header, or inside the words of a frame
+that this instance takes. A frame cut short by a reset sets no flag.
 
 Each completed word crosses to ``clk`` in a four-phase handshake, with the
 word held in the ring domain. A word that completes while the previous one is

@@ -99,7 +99,7 @@ Data flow
    * - ``readout``
      - three-stage pass-through, merge, status flags
      - 400
-   * - ``ring_if``, ``config``
+   * - ``ring_if``, ``configuration``
      - ring receiver and forwarder, handshake, settings, footprint control
      - 1,800
    * - wrappers
@@ -110,7 +110,7 @@ The first synthesis replaces these estimates (see the run records).
 
 Samples enter through port registers on the west edge. One cycle later they
 form the *sample stream*, in step with the settings that apply to them:
-``config`` loads the active settings from the shadow registers at the edge
+``configuration`` loads the active settings from the shadow registers at the edge
 that also loads the strobe's sample into the stream. So a sample never needs
 to know when the strobe came.
 
@@ -202,7 +202,7 @@ slot, so the merged chain never loses a word that was already on it.
 **Control ring.** The ring passes through one register on ``ring_in_clk``,
 with the hop field decremented on the fly, least significant bit first. A
 completed word is held in the ring domain (no reset), and a request crosses
-to ``clk`` through a two-flop synchronizer. ``config`` writes the word and
+to ``clk`` through a two-flop synchronizer. ``configuration`` writes the word and
 acknowledges it, and the request falls when the acknowledge has crossed
 back. A word that waits for a memory holds the acknowledge back.
 

@@ -1,0 +1,105 @@
+# Foyaite-DBE constraints, functional mode
+
+# The flow reads this file with the test pins free. Sign-off names its mode in SIGNOFF_MODE.
+set signoff_mode ""
+if {[info exists ::SIGNOFF_MODE]} {
+  set signoff_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set signoff_mode $::env(SIGNOFF_MODE)
+}
+
+# Clocks
+create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name ring_in_clk -period 40.0 [get_ports ring_in_clk]
+
+# The ring clock is forwarded to the next instance, and ring_out_* are timed against it at the pin.
+create_generated_clock -name ring_out_clk -source [get_ports ring_in_clk] -divide_by 1 [get_ports ring_out_clk]
+
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test pins
+# The flow leaves scan_en and test_mode free, so that it also repairs hold on the shift paths.
+if {$signoff_mode ne ""} {
+  # Functional mode holds scan_en low, so every flop takes its functional input.
+  set_case_analysis 0 [get_ports scan_en]
+  # test_mode is static low in functional mode and selects the synchronized resets.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_in_clk]
+
+# ADC bus
+set adc_ports [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$clk_edge -max 3.6 $adc_ports
+set_input_delay {*}$clk_edge -min 0.0 $adc_ports
+
+# Readout chain and footprint strobe
+set chain_inputs [get_ports {ro_in_data[*] ro_in_valid fp_in}]
+set_input_delay {*}$clk_edge -max 3.6 $chain_inputs
+set_input_delay {*}$clk_edge -min 0.0 $chain_inputs
+
+set chain_outputs [get_ports {ro_out_data[*] ro_out_valid fp_out}]
+set_output_delay {*}$clk_edge -max 3.6 $chain_outputs
+set_output_delay {*}$clk_edge -min 0.0 $chain_outputs
+
+# Control ring, source-synchronous, against its clock at the pin
+set ring_inputs [get_ports {ring_in_data ring_in_frame}]
+set_input_delay -clock ring_in_clk -max 18.0 $ring_inputs
+set_input_delay -clock ring_in_clk -min 0.0 $ring_inputs
+
+set ring_outputs [get_ports {ring_out_data ring_out_frame}]
+set_output_delay -clock ring_out_clk -max 18.0 $ring_outputs
+set_output_delay -clock ring_out_clk -min 0.0 $ring_outputs
+
+# Scan ports
+# Chain 15 holds the ring domain and chains 0 to 14 the compute domain.
+set scan_clk_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay {*}$clk_edge -max 3.6 $scan_clk_inputs
+set_input_delay {*}$clk_edge -min 0.0 $scan_clk_inputs
+set_input_delay {*}$ring_edge -max 3.6 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[15]}]
+
+set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$clk_edge -max 3.6 $scan_clk_outputs
+set_output_delay {*}$clk_edge -min 0.0 $scan_clk_outputs
+set_output_delay {*}$ring_edge -max 3.6 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[15]}]
+
+# Asynchronous resets
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock ring_in_clk 0.0 [get_ports ring_rst_n]
+
+# Both resets assert asynchronously and are released through two-flop synchronizers, or drive the registers
+# directly in test mode. We bound each path to one compute clock period and drop the removal check, which a
+# synchronized release does not need.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 7.142
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Crossings between clk and ring_in_clk
+# The clocks are asynchronous. Control bits cross through two-flop synchronizers and the ring word is held
+# stable under a four-phase handshake, so we bound every crossing to one compute clock period and drop the
+# hold check, which has no meaning between unrelated clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_in_clk] 7.142
+set_max_delay -ignore_clock_latency -from [get_clocks ring_in_clk] -to [get_clocks clk] 7.142
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_in_clk]
+set_false_path -hold -from [get_clocks ring_in_clk] -to [get_clocks clk]

@@ -1,0 +1,69 @@
+# Flow of dbe: OpenROAD-flow-scripts stages, each rerun only when the content of its inputs changes
+
+DBE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+DBE_CONFIG := $(DBE_ROOT)/flow/dbe/config.mk
+DBE_WORK ?= $(DBE_ROOT)/build/flow
+DBE_VARIANT ?= base
+DBE_DESIGN_JSON ?= $(DBE_ROOT)/designs/dbe.json
+DBE_RESULTS = $(DBE_WORK)/results/ihp-sg13g2/dbe/$(DBE_VARIANT)
+DBE_LOGS = $(DBE_WORK)/logs/ihp-sg13g2/dbe/$(DBE_VARIANT)
+
+DBE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DBE_CONFIG) \
+  WORK_HOME=$(DBE_WORK) FLOW_VARIANT=$(DBE_VARIANT) DBE_DESIGN_JSON=$(DBE_DESIGN_JSON) NUM_CORES=8
+
+DBE_RTL = $(DBE_DESIGN_JSON) $(addprefix $(DBE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DBE_DESIGN_JSON) 2>/dev/null))
+DBE_SDC = $(DBE_ROOT)/constraints/dbe_func.sdc
+DBE_HOOKS = $(DBE_ROOT)/flow/dbe
+
+# Inputs of each stage
+DBE_SYNTH_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RTL)
+DBE_FLOORPLAN_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/1_synth.odb $(DBE_RESULTS)/1_synth.sdc \
+  $(addprefix $(DBE_HOOKS)/,tracks.tcl routing_layers.tcl scan_replace.tcl floorplan.tcl macros_fixed.tcl rows.tcl pdn.tcl)
+DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE_HOOKS)/scan_stitch.tcl
+DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb $(DBE_HOOKS)/cts_repair.tcl
+DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl
+DBE_FINAL_INPUTS = $(DBE_CONFIG) $(DBE_RESULTS)/5_route.odb
+
+# Stage rule: name, stage it follows, inputs, ORFS targets, database it leaves
+define dbe_stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(DBE_RESULTS)
+	@cat $(3) >/dev/null || { echo "dbe: $(1): missing input"; exit 1; }; \
+	hash=$$$$(cat $(3) | sha256sum | cut -c1-64); \
+	stamp=$(DBE_RESULTS)/.$(1).hash; \
+	if [ -f $(5) ] && [ -f $$$$stamp ] && [ "$$$$(cat $$$$stamp)" = "$$$$hash" ]; then \
+	  echo "dbe: $(1) is up to date"; \
+	else \
+	  rm -f $$$$stamp; \
+	  start=$$$$(date +%s); \
+	  $(DBE_ORFS) $(4) && echo $$$$hash > $$$$stamp || exit 1; \
+	  echo "dbe: $(1) took $$$$(( $$$$(date +%s) - start )) s"; \
+	fi
+endef
+
+$(eval $(call dbe_stage,synth,,$(DBE_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(DBE_RESULTS)/1_synth.odb))
+$(eval $(call dbe_stage,floorplan,synth,$(DBE_FLOORPLAN_INPUTS),do-floorplan,$(DBE_RESULTS)/2_floorplan.odb))
+$(eval $(call dbe_stage,place,floorplan,$(DBE_PLACE_INPUTS),do-place,$(DBE_RESULTS)/3_place.odb))
+$(eval $(call dbe_stage,cts,place,$(DBE_CTS_INPUTS),do-cts,$(DBE_RESULTS)/4_cts.odb))
+$(eval $(call dbe_stage,route,cts,$(DBE_ROUTE_INPUTS),do-route,$(DBE_RESULTS)/5_route.odb))
+$(eval $(call dbe_stage,final,route,$(DBE_FINAL_INPUTS),do-finish,$(DBE_RESULTS)/6_final.odb))
+
+# Checks for every landing
+# Synthesis through placement, then the placed design's constraints, macros and supplies, then the
+# floorplan and scan targets. Both checks run inside the flow's environment, so they read its own settings.
+.PHONY: flow-ci check-placed check-floorplan
+flow-ci: check-placed check-floorplan
+
+check-placed: place
+	@rm -f $(DBE_RESULTS)/ci_checks.status
+	@$(DBE_ORFS) run RUN_SCRIPT=$(DBE_HOOKS)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	@test "$$(cat $(DBE_RESULTS)/ci_checks.status 2>/dev/null)" = pass || { echo "dbe: placed-design checks failed"; exit 1; }
+
+check-floorplan: place
+	@$(DBE_ORFS) vars >/dev/null
+	@. $(DBE_WORK)/objects/ihp-sg13g2/dbe/$(DBE_VARIANT)/vars.sh && \
+	  openroad -no_init -no_splash -exit $(DBE_ROOT)/scripts/check_floorplan.tcl > $(DBE_LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) |check_floorplan" $(DBE_LOGS)/check_floorplan.log; \
+	  test $$status -eq 0 || { echo "dbe: floorplan checks failed, see $(DBE_LOGS)/check_floorplan.log"; exit 1; }

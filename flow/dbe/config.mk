@@ -1,0 +1,80 @@
+# Foyaite-DBE block on IHP SG13G2
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = dbe
+export DESIGN_NICKNAME = dbe
+
+DBE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+DBE_DESIGN_JSON ?= $(DBE_ROOT)/designs/dbe.json
+export DBE_FLOW_DIR = $(DBE_ROOT)/flow/dbe
+
+# Synthesis
+export VERILOG_FILES = $(addprefix $(DBE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DBE_DESIGN_JSON)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+
+# The generic ABC pass inside synth fraigs every multiplier and does not finish here. The mapping ABC
+# pass runs as usual.
+export SYNTH_ARGS = -noabc
+
+# The flow reads the functional constraints with the test pins free. SDC_FILE is gone by the clock tree
+# stage, so the hooks find the file under a name of their own.
+export SDC_FILE = $(DBE_ROOT)/constraints/dbe_func.sdc
+export DBE_SDC_FILE = $(SDC_FILE)
+
+# SRAM macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+DBE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(DBE_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(DBE_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(DBE_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(DBE_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(DBE_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+export NUM_CORES = 8
+
+# Floorplan
+# The first outline only carries the netlist into the floorplan hook, which sizes the real one after scan
+# replacement.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.667
+export CORE_MARGIN = 20
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(DBE_FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(DBE_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(DBE_FLOW_DIR)/macros_fixed.tcl
+export TAPCELL_TCL = $(DBE_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(DBE_FLOW_DIR)/pdn.tcl
+export DBE_TARGET_UTILIZATION = 0.53
+export DBE_DIE_MARGIN = 20
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(DBE_FLOW_DIR)/routing_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DBE_FLOW_DIR)/global_route.tcl
+
+# Placement
+# Timing-driven global placement crashes on the scan-replaced netlist of this kit.
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(DBE_FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DBE_FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Reports
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,9 @@
+# Timing repair with the tree built
+# Port budgets count from the mean clock arrival, which is known only now, so the constraints are read again
+# before the repair that the clock tree stage skips.
+set ::clock_tree_built 1
+read_sdc $::env(DBE_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,260 @@
+# Foyaite-DBE floorplan: outline, macros, keep-outs and pins
+
+source $::env(DBE_FLOW_DIR)/scan_replace.tcl
+
+# The flow sources this hook inside a procedure, so the values that the procedures below share are global.
+global core_x core_y site_width row_height pin_width pin_length die_height
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc microns {value} {
+  return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+# Cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Outline
+# The core is sized here, at floorplan time, from the scan netlist: standard cells and macros over the core
+# make the target utilization. The core edge sits on the site grid, so each margin is rounded up from 20 um
+# to whole sites (x) and rows (y), and the die keeps 3:2.
+set utilization $::env(DBE_TARGET_UTILIZATION)
+set margin [expr {round($::env(DBE_DIE_MARGIN) * $dbu)}]
+set margin_x [expr {int(ceil(double($margin) / $site_width)) * $site_width}]
+set margin_y [expr {int(ceil(double($margin) / $row_height)) * $row_height}]
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+
+# (3/2 H - 2 mx)(H - 2 my) = core area, solved for the die height H
+set b [expr {-(3.0 * $margin_y + 2.0 * $margin_x)}]
+set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 6.0 * $c)) / 3.0}]
+set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {round((1.5 * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
+  -core_area [list [microns $margin_x] [microns $margin_y] [microns [expr {$margin_x + $core_width}]] \
+    [microns [expr {$margin_y + $core_height}]]]
+source $::env(MAKE_TRACKS)
+
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set core_top [$core yMax]
+set core_right [$core xMax]
+set centre_x [expr {($core_x + $core_right) / 2}]
+utl::info FLW 910 "Cells [format %.0f [expr {$cell_area / $dbu / $dbu}]] um2, macros\
+  [format %.0f [expr {$macro_area / $dbu / $dbu}]] um2, core [microns $core_width] x [microns $core_height] um,\
+  die [microns $die_width] x [microns $die_height] um, utilization\
+  [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * double($core_height))}]]%"
+
+# Macros
+# Every SRAM has its pins on the bottom edge of its LEF, so R0 faces them south and MX north.
+proc find_macro {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "${name}?u_macro" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 911 "Expected one macro instance for $name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc snap {value origin pitch {direction floor}} {
+  set steps [tcl::mathfunc::$direction [expr {double($value - $origin) / $pitch}]]
+  return [expr {$origin + int($steps) * $pitch}]
+}
+
+# West macros are snapped west and east ones east, so that no channel gets narrower than planned.
+proc place_on_grid {inst x y orient {direction floor}} {
+  global core_x core_y site_width row_height
+  set x [snap $x $core_x $site_width $direction]
+  set y [snap $y $core_y $row_height]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  utl::info FLW 912 "[$inst getName] at ([microns $x], [microns $y]) $orient"
+}
+
+set integ [find_macro u_integ]
+set calib [find_macro u_calib]
+set banks [list [find_macro u_bank0] [find_macro u_bank1] [find_macro u_bank2] [find_macro u_bank3]]
+set coef [find_macro u_coef]
+
+set centre_channel [expr {150 * $dbu}]
+set lane_channel [expr {380 * $dbu}]
+set north_band_share 0.30
+
+# North strip: integ west and calib east of the centre channel, flush with the core's north edge
+set strip_width [[$integ getMaster] getWidth]
+set strip_height [[$integ getMaster] getHeight]
+set strip_y [snap [expr {$core_top - $strip_height}] $core_y $row_height]
+place_on_grid $integ [expr {$centre_x - $centre_channel / 2 - $strip_width}] $strip_y R0
+place_on_grid $calib [expr {$centre_x + $centre_channel / 2}] $strip_y R0 ceil
+
+# Bank block: bank2 and bank3 face the lane channel from above, bank0 and bank1 from below
+set bank_width [[[lindex $banks 0] getMaster] getWidth]
+set bank_height [[[lindex $banks 0] getMaster] getHeight]
+set free_height [expr {$strip_y - $core_y - 2 * $bank_height - $lane_channel}]
+if {$free_height < 0} {
+  utl::error FLW 913 "The core is too short for the bank block"
+}
+set upper_y [snap [expr {$strip_y - int($north_band_share * $free_height) - $bank_height}] $core_y $row_height]
+set lower_y [expr {$upper_y - $lane_channel - $bank_height}]
+set west_x [expr {$centre_x - $centre_channel / 2 - $bank_width}]
+set east_x [expr {$centre_x + $centre_channel / 2}]
+place_on_grid [lindex $banks 0] $west_x $lower_y MX
+place_on_grid [lindex $banks 1] $east_x $lower_y MX ceil
+place_on_grid [lindex $banks 2] $west_x $upper_y R0
+place_on_grid [lindex $banks 3] $east_x $upper_y R0 ceil
+
+# Coefficient memory in the middle of the lane channel's east half, facing lane 1 below it
+set coef_width [[$coef getMaster] getWidth]
+set coef_height [[$coef getMaster] getHeight]
+set lane_bottom [expr {[[[lindex $banks 1] getBBox] yMax]}]
+set lane_top [expr {[[[lindex $banks 3] getBBox] yMin]}]
+set east_bank_centre [expr {([[[lindex $banks 1] getBBox] xMin] + [[[lindex $banks 1] getBBox] xMax]) / 2}]
+place_on_grid $coef [expr {$east_bank_centre - $coef_width / 2}] \
+  [expr {($lane_bottom + $lane_top) / 2 - $coef_height / 2}] R0
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    utl::error FLW 914 "Macro [$inst getName] has no place in the floorplan"
+  }
+}
+
+# Keep-outs
+# A hard blockage rings every macro: 10 um on its back and ends, one row on its pin edge, where the capture
+# and launch flops sit. It also covers the sliver left between the north strip and the core edge.
+set halo [expr {10 * $dbu}]
+set pin_halo $row_height
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set south [expr {[$inst getOrient] eq "R0" ? $pin_halo : $halo}]
+  set north [expr {[$inst getOrient] eq "R0" ? $halo : $pin_halo}]
+  set top [expr {min([$box yMax] + $north, $core_top)}]
+  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, $core_x)}] \
+    [expr {max([$box yMin] - $south, $core_y)}] [expr {min([$box xMax] + $halo, $core_right)}] $top
+}
+
+# The centre channel between the banks is kept for the readout chain's buffers: other logic may take at most
+# a third of it.
+set channel_blockage [odb::dbBlockage_create $block \
+  [expr {[[[lindex $banks 0] getBBox] xMax] + $halo}] [[[lindex $banks 0] getBBox] yMin] \
+  [expr {[[[lindex $banks 1] getBBox] xMin] - $halo}] [[[lindex $banks 2] getBBox] yMax]]
+$channel_blockage setMaxDensity 33
+
+# Pins
+# Each chained input on the south edge has its output at the same x on the north edge. They sit in the
+# centre channel on Metal4.
+set chained {}
+for {set bit 0} {$bit < 18} {incr bit} {
+  lappend chained "ro_in_data\[$bit\]" "ro_out_data\[$bit\]"
+}
+lappend chained ro_in_valid ro_out_valid fp_in fp_out ring_in_clk ring_out_clk ring_in_data ring_out_data \
+  ring_in_frame ring_out_frame
+for {set bit 18} {$bit < 36} {incr bit} {
+  lappend chained "ro_in_data\[$bit\]" "ro_out_data\[$bit\]"
+}
+
+set vertical_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer Metal4]] getGridX]
+set horizontal_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer Metal3]] getGridY]
+set track_pitch [expr {[lindex $horizontal_grid 1] - [lindex $horizontal_grid 0]}]
+set pin_width [expr {round(0.3 * $dbu)}]
+set pin_length [expr {round(1.0 * $dbu)}]
+
+proc nearest_track {tracks value} {
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $value) < abs($best - $value)} {
+      set best $track
+    }
+  }
+  return $best
+}
+
+proc place_port {name layer x y} {
+  global pin_width pin_length die_height
+  if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+    utl::error FLW 915 "No port $name"
+  }
+  if {$layer eq "Metal4"} {
+    set size [list [microns $pin_width] [microns $pin_length]]
+    set y [expr {$y == 0 ? $pin_length / 2 : $die_height - $pin_length / 2}]
+  } else {
+    set size [list [microns $pin_length] [microns $pin_width]]
+    set x [expr {$pin_length / 2}]
+  }
+  place_pin -pin_name $name -layer $layer -location [list [microns $x] [microns $y]] -pin_size $size
+}
+
+set chained_pitch [expr {6 * $site_width}]
+set pairs [expr {[llength $chained] / 2}]
+set first_x [expr {$centre_x - ($pairs - 1) * $chained_pitch / 2}]
+foreach {south north} $chained {
+  set x [nearest_track $vertical_grid $first_x]
+  place_port $south Metal4 $x 0
+  place_port $north Metal4 $x $die_height
+  set first_x [expr {$first_x + $chained_pitch}]
+}
+
+# West edge on Metal3: the ADC bus beside the down-converters in the south band, the clock and resets at the
+# middle of the bank block, and each scan chain's ports at the height of its share of the core.
+set west_pins {}
+set adc_y [expr {($core_y + [[[lindex $banks 0] getBBox] yMin]) / 2}]
+set west_pitch [expr {8 * $track_pitch}]
+set adc_ports {adc_valid}
+for {set bit 7} {$bit >= 0} {incr bit -1} {
+  lappend adc_ports "adc_data\[$bit\]"
+}
+set y [expr {$adc_y - [llength $adc_ports] * $west_pitch / 2}]
+foreach name $adc_ports {
+  lappend west_pins $name $y
+  set y [expr {$y + $west_pitch}]
+}
+
+set clock_y [expr {($lane_bottom + $lane_top) / 2}]
+lappend west_pins ring_rst_n [expr {$clock_y - 2 * $west_pitch}] rst_n [expr {$clock_y - $west_pitch}] \
+  clk $clock_y scan_en [expr {$clock_y + $west_pitch}] test_mode [expr {$clock_y + 2 * $west_pitch}]
+
+set chains 16
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set y [expr {$core_y + ($chain + 0.5) * $core_height / $chains}]
+  lappend west_pins "scan_in\[$chain\]" [expr {$y - $west_pitch / 2}] "scan_out\[$chain\]" [expr {$y + $west_pitch / 2}]
+}
+
+set taken {}
+foreach {name y} $west_pins {
+  set track [nearest_track $horizontal_grid $y]
+  while {[lsearch -exact $taken $track] >= 0} {
+    set track [expr {$track + $track_pitch}]
+  }
+  lappend taken [expr {$track - $track_pitch}] $track [expr {$track + $track_pitch}]
+  place_port $name Metal3 0 $track
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    utl::error FLW 916 "Port [$bterm getName] has no place in the floorplan"
+  }
+}

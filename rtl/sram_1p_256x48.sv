@@ -1,0 +1,32 @@
+// Single-port 256 x 48 SRAM
+module sram_1p_256x48 (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [47:0] write_data,
+    output logic [47:0] read_data
+);
+
+    // Read enable only on reads, so that a write never drives the outputs
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({48{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (48'd0),
+        .A_BIST_BM   (48'd0)
+    );
+
+endmodule
