@@ -69,21 +69,45 @@ set ring_outputs [get_ports {ring_out_data ring_out_frame}]
 set_output_delay -clock ring_out_clk -max 18.0 $ring_outputs
 set_output_delay -clock ring_out_clk -min 0.0 $ring_outputs
 
-# Scan ports
-# Chain 15 holds the ring domain and chains 0 to 14 the compute domain.
-set scan_clk_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
-  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay {*}$clk_edge -max 3.6 $scan_clk_inputs
-set_input_delay {*}$clk_edge -min 0.0 $scan_clk_inputs
-set_input_delay {*}$ring_edge -max 3.6 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[15]}]
+# The forwarded clock is an endpoint too. It gets the ring's budget against its source, which its insertion
+# delay meets by far.
+set_output_delay -clock ring_in_clk -max 18.0 [get_ports ring_out_clk]
+set_output_delay -clock ring_in_clk -min 0.0 [get_ports ring_out_clk]
 
-set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay {*}$clk_edge -max 3.6 $scan_clk_outputs
-set_output_delay {*}$clk_edge -min 0.0 $scan_clk_outputs
-set_output_delay {*}$ring_edge -max 3.6 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[15]}]
+# Scan ports
+# The scan ports carry data only in shift mode, whose constraints give their budgets. The flow times the
+# shift paths in this mode too, so there they get the chained ports' budget. Chain 15 holds the ring domain
+# and chains 0 to 14 the compute domain.
+if {$signoff_mode eq ""} {
+  set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+  set_input_delay {*}$clk_edge -max 3.6 $scan_clk_inputs
+  set_input_delay {*}$clk_edge -min 0.0 $scan_clk_inputs
+  set_input_delay {*}$ring_edge -max 3.6 [get_ports {scan_in[15]}]
+  set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[15]}]
+
+  set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+  set_output_delay {*}$clk_edge -max 3.6 $scan_clk_outputs
+  set_output_delay {*}$clk_edge -min 0.0 $scan_clk_outputs
+  set_output_delay {*}$ring_edge -max 3.6 [get_ports {scan_out[15]}]
+  set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[15]}]
+
+  set_input_delay {*}$clk_edge 0.0 [get_ports {scan_en test_mode}]
+} else {
+  # The specification gives the scan ports no functional budget. Their paths are still bounded, to one
+  # compute clock period, like the asynchronous resets.
+  set_max_delay 7.142 -from [get_ports {scan_in[*]}]
+  # The last flop of each chain drives its scan output in functional mode too, bounded likewise.
+  set_max_delay 7.142 -to [get_ports {scan_out[*]}]
+}
+
+# Static test pins in the flow
+if {$signoff_mode eq ""} {
+  # The flow leaves scan_en and test_mode free but does not time them: both are static in every mode, where
+  # sign-off holds them by case analysis. Their fanout trees then need no repair for the functional clock.
+  set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # Asynchronous resets
 set_input_delay -clock clk 0.0 [get_ports rst_n]

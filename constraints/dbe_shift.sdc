@@ -61,6 +61,10 @@ set ring_outputs [get_ports {ring_out_data ring_out_frame}]
 set_output_delay {*}$ring_out_edge -max 18.0 $ring_outputs
 set_output_delay {*}$ring_out_edge -min 0.0 $ring_outputs
 
+# The forwarded clock is an endpoint too, timed against its source.
+set_output_delay {*}$ring_edge -max 18.0 [get_ports ring_out_clk]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_clk]
+
 # Asynchronous resets
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock ring_in_clk 0.0 [get_ports ring_rst_n]

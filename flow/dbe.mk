@@ -20,7 +20,8 @@ DBE_HOOKS = $(DBE_ROOT)/flow/dbe
 DBE_SYNTH_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RTL)
 DBE_FLOORPLAN_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/1_synth.odb $(DBE_RESULTS)/1_synth.sdc \
   $(addprefix $(DBE_HOOKS)/,tracks.tcl routing_layers.tcl scan_replace.tcl floorplan.tcl macros_fixed.tcl rows.tcl pdn.tcl)
-DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE_HOOKS)/scan_stitch.tcl
+DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE_HOOKS)/scan_stitch.tcl \
+  $(DBE_HOOKS)/supplies.tcl
 DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb $(DBE_HOOKS)/cts_repair.tcl
 DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl
 DBE_FINAL_INPUTS = $(DBE_CONFIG) $(DBE_RESULTS)/5_route.odb
@@ -30,7 +31,8 @@ define dbe_stage
 .PHONY: $(1)
 $(1): $(2)
 	@mkdir -p $(DBE_RESULTS)
-	@cat $(3) >/dev/null || { echo "dbe: $(1): missing input"; exit 1; }; \
+	@exec 9>$(DBE_RESULTS)/.lock; flock -n 9 || { echo "dbe: another run holds $(DBE_RESULTS)"; exit 1; }; \
+	cat $(3) >/dev/null || { echo "dbe: $(1): missing input"; exit 1; }; \
 	hash=$$$$(cat $(3) | sha256sum | cut -c1-64); \
 	stamp=$(DBE_RESULTS)/.$(1).hash; \
 	if [ -f $(5) ] && [ -f $$$$stamp ] && [ "$$$$(cat $$$$stamp)" = "$$$$hash" ]; then \

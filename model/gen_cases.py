@@ -716,14 +716,17 @@ def case_overrun(perturb=None):
 
 
 def case_calibration(perturb=None):
-    case = Case("calibration", 39600, 37501, seed=1010, perturb=perturb)
+    case = Case("calibration", 42000, 37501, seed=1010, perturb=perturb)
     start_of_case(case)
     frequency = 0.1250
     case.decimations([32, 32, 32, 32])
-    case.shifts([16, 15, 16, 16])
-    case.nco_words([nco_word(frequency), nco_word(frequency), 0, 0])
-    case.schedule({0: 0, 32: 0, 8: 1, 40: 1})
-    case.coefficients(0, {0: lowpass_taps(0.25), 1: lowpass_taps(0.15)})
+
+    # Channel 3 is tuned 0.0005 off the tone with a shift of 14, so that its I and Q
+    # outputs sweep through both saturation limits during the full-scale footprints
+    case.shifts([16, 15, 16, 14])
+    case.nco_words([nco_word(frequency), nco_word(frequency), 0, nco_word(frequency + 0.0005)])
+    case.schedule({0: 0, 32: 0, 8: 1, 40: 1, 16: 3, 48: 3})
+    case.coefficients(0, {0: lowpass_taps(0.25), 1: lowpass_taps(0.15), 3: lowpass_taps(0.20)})
     top = (1 << 29) - 1
     terms = {
         (0, 0): ((1 << 32) - 1, 0), (0, 1): (0xDEADBEEF, -12345), (0, 2): (77, top), (0, 3): (1, top + 1),

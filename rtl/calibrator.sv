@@ -19,8 +19,8 @@ module calibrator (
     output logic [1:0]       sum_channel,
     input  logic             sum_grant,
     input  logic [47:0]      sum_data,
-    input  logic [1:0][3:0]  written,
-    input  logic [1:0][3:0]  saturated,
+    input  logic [7:0]       written,
+    input  logic [7:0]       saturated,
 
     output logic             calib_enable,
     output logic             calib_write,
@@ -199,7 +199,7 @@ module calibrator (
     );
 
     always_ff @(posedge multiplicand_clk) begin
-        multiplicand <= written[buffer][channel] ? sum_data : 48'd0;
+        multiplicand <= written[{buffer, channel}] ? sum_data : 48'd0;
     end
 
     clock_gate u_product_gate (
@@ -245,8 +245,8 @@ module calibrator (
 
     always_ff @(posedge result_clk) begin
         value <= {result, value[3:1]};
-        empty <= {!written[buffer][channel], empty[3:1]};
-        sum_saturated <= {saturated[buffer][channel], sum_saturated[3:1]};
+        empty <= {!written[{buffer, channel}], empty[3:1]};
+        sum_saturated <= {saturated[{buffer, channel}], sum_saturated[3:1]};
         value_saturated <= {high | low, value_saturated[3:1]};
     end
 

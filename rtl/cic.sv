@@ -1,10 +1,8 @@
-// Integrators and combs of one rail of the third-order CIC decimator.
-// Every 42-bit register is split into a low and a high half of 21 bits. A
-// high half works one cycle after its low half, with the carry or borrow of
-// the low half registered in between, so the sum stays exact while each
-// adder is only 21 bits long. The integrators take every sample on their
-// gated clocks. For each output one subtractor per half runs the three
-// combs in consecutive cycles, and each comb memory loads in its own cycle.
+// Integrators and combs of one rail of the third-order CIC decimator. Every
+// 42-bit register is split into 21-bit halves, and a high half works one
+// cycle after its low half with the carry or borrow registered in between,
+// so the arithmetic stays exact with 21-bit adders. For each output one
+// subtractor per half runs the three combs in consecutive cycles.
 module cic (
     input  logic               rst_n,
     input  logic               clk_integrate_low,

@@ -108,8 +108,8 @@ module dbe #(
     logic [1:0]              sum_channel;
     logic                    sum_grant;
     logic [47:0]             sum_data;
-    logic [1:0][3:0]         written;
-    logic [1:0][3:0]         saturated;
+    logic [7:0]              written;
+    logic [7:0]              saturated;
     logic                    integ_enable;
     logic                    integ_write;
     logic [5:0]              integ_address;

@@ -2,8 +2,7 @@
 // mixer and a third-order CIC decimator on each of I and Q, rounded to 16
 // bits. Sample t is at the ports in cycle t + 1, and the output that it
 // completes leaves in cycle t + 11. The NCO advances every cycle, while the
-// CIC integrators only take the samples that run and adc_valid admit. The
-// combs and the rounding run on gated clocks, once per output.
+// integrators, combs and rounding run on gated clocks when they have work.
 module ddc (
     input  logic        clk,
     input  logic        rst_n,

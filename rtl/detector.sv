@@ -43,11 +43,13 @@ module detector #(
     end
 
     // Lane sum, p + 7
+    // The rounding adds 2^10 and drops eleven bits, so bits 9:0 of the sum
+    // never reach the result and are not kept.
     logic        sum_clk;
     logic [39:0] lane_sum_i;
     logic [39:0] lane_sum_q;
-    logic [39:0] sum_i;
-    logic [39:0] sum_q;
+    logic [29:0] sum_i;
+    logic [29:0] sum_q;
 
     always_comb begin
         lane_sum_i = '0;
@@ -66,22 +68,22 @@ module detector #(
     );
 
     always_ff @(posedge sum_clk) begin
-        sum_i <= lane_sum_i;
-        sum_q <= lane_sum_q;
+        sum_i <= lane_sum_i[39:10];
+        sum_q <= lane_sum_q[39:10];
     end
 
     // Rounding to 16 bits, I at p + 8 and Q at p + 9
     logic        result_clk;
-    logic [39:0] round_source;
-    logic [39:0] rounded;
+    logic [29:0] round_source;
+    logic [29:0] rounded;
     logic [28:0] shifted;
     logic        overflow;
     logic [15:0] result_next;
     logic [15:0] result;
 
     assign round_source = round_i ? sum_i : sum_q;
-    assign rounded      = round_source + 40'd1024;
-    assign shifted      = rounded[39:11];
+    assign rounded      = round_source + 30'd1;
+    assign shifted      = rounded[29:1];
     assign overflow     = shifted[28:15] != {14{shifted[15]}};
 
     always_comb begin

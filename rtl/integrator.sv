@@ -1,8 +1,9 @@
 // Integrator: adds each detection to its footprint's 48-bit sum in the
-// integrator memory at {buffer, view, channel}. A detection in cycle d reads
+// integrator memory at {0, buffer, view, channel}. A detection in cycle d reads
 // in d + 1, adds in d + 3 and writes back in d + 4, and the calibrator's reads
 // take the other cycles. Written and saturated flags per buffer and channel
-// make the first detection of a footprint overwrite the stale sum.
+// make the first detection of a footprint overwrite the stale sum. The flags
+// are indexed by {buffer, channel}.
 module integrator (
     input  logic            clk,
     input  logic            rst_n,
@@ -23,8 +24,8 @@ module integrator (
     input  logic [1:0]      sum_channel,
     output logic            sum_grant,
     output logic [47:0]     sum_data,
-    output logic [1:0][3:0] written,
-    output logic [1:0][3:0] saturated,
+    output logic [7:0]      written,
+    output logic [7:0]      saturated,
 
     output logic            integ_enable,
     output logic            integ_write,
@@ -73,7 +74,7 @@ module integrator (
     assign write_back = stage[3];
 
     // Saturating add, d + 3
-    assign fresh = !written[buffer][channel];
+    assign fresh = !written[{buffer, channel}];
     assign total = {1'b0, sum_data} + {17'd0, power};
     assign overflow = total[48];
 
@@ -144,13 +145,13 @@ module integrator (
             saturated <= '0;
         end else begin
             if (stream_strobe) begin
-                written[open_buffer] <= 4'd0;
-                saturated[open_buffer] <= 4'd0;
+                written[{open_buffer, 2'd0} +: 4] <= 4'd0;
+                saturated[{open_buffer, 2'd0} +: 4] <= 4'd0;
             end
             if (write_back) begin
-                written[buffer][channel] <= 1'b1;
+                written[{buffer, channel}] <= 1'b1;
                 if (overflow & !fresh) begin
-                    saturated[buffer][channel] <= 1'b1;
+                    saturated[{buffer, channel}] <= 1'b1;
                 end
             end
         end

@@ -66,14 +66,15 @@ module mac_lane #(
     end
 
     // Accumulate, p + 6
+    logic [39:0] base_i;
+    logic [39:0] base_q;
+
+    assign base_i = first ? 40'h0 : accumulator_i;
+    assign base_q = first ? 40'h0 : accumulator_q;
+
     always_ff @(posedge clk) begin
-        if (first) begin
-            accumulator_i <= 40'(product_i);
-            accumulator_q <= 40'(product_q);
-        end else begin
-            accumulator_i <= accumulator_i + 40'(product_i);
-            accumulator_q <= accumulator_q + 40'(product_q);
-        end
+        accumulator_i <= base_i + 40'(product_i);
+        accumulator_q <= base_q + 40'(product_q);
     end
 
 endmodule

@@ -1,7 +1,8 @@
 // Readout chain of one instance: the south port registers, the merge register
-// and the north port registers. Own words enter the merge register in the five
-// cycles after send_start, and a word from below always keeps its slot. The
-// sticky flags collect events until a status word that carries them is merged.
+// and the north port registers. The five own words enter the merge register one
+// per cycle from two cycles after send_start, and a word from below always keeps
+// its slot. The sticky flags collect events until a status word that carries
+// them is merged.
 module readout (
     input  logic             clk,
     input  logic             rst_n,
@@ -57,6 +58,8 @@ module readout (
     logic [9:0]  sticky_next;
 
     // Chain registers
+    // The south-to-merge stage crosses the macro's height, so only the merge mux
+    // may sit on these paths.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             south_data <= '0;

@@ -52,8 +52,8 @@ module sequencer #(
     localparam int GROUPS = 32 / LANES;
     localparam logic [2:0] LAST_GROUP = 3'(GROUPS - 1);
 
-    // The fetch address runs 13 cycles ahead of the start, so that it wraps to
-    // entry 0 in cycle s0 + 15 and entry 0 is evaluated in s0 + 16.
+    // The fetch address holds 51 in cycle s0 + 2, so that it wraps to entry 0
+    // in cycle s0 + 15 and entry 0 is evaluated in s0 + 16.
     localparam logic [5:0] FIRST_FETCH = 6'd51;
 
     // The stop count reaches 0 in cycle s1 + 128
@@ -238,17 +238,20 @@ module sequencer #(
     endgenerate
 
     // Coefficient port, cycle p
-    // A ring write takes any cycle without a lane read. It is refused after
-    // 64 consecutive busy entries, so a full table never blocks the ring.
+    // A ring write takes the port in a cycle without a lane read, except in
+    // the cycles between the start and entry 0, which belong to no entry. It is
+    // refused after 64 busy entries, so a full table never blocks the ring.
     logic       write_served;
     logic [5:0] write_wait;
     logic       write_pending;
+    logic       write_held;
     logic       write_grant;
     logic       write_expired;
     logic       write_clk;
 
     assign write_pending = coef_wr_req && !write_served;
-    assign write_grant   = write_pending && !execute;
+    assign write_held    = run_start || (running && !entry_valid);
+    assign write_grant   = write_pending && !execute && !write_held;
     assign write_expired = write_pending && execute && write_wait == 6'd63;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -265,7 +268,11 @@ module sequencer #(
             coef_wr_done    <= write_grant;
             coef_wr_timeout <= write_expired;
             write_served    <= coef_wr_req && (write_served || write_grant || write_expired);
-            write_wait      <= (write_pending && execute) ? write_wait + 6'd1 : '0;
+            if (!write_pending) begin
+                write_wait <= '0;
+            end else if (execute) begin
+                write_wait <= write_wait + 6'd1;
+            end
         end
     end
 

@@ -1,9 +1,8 @@
 // Cosine and negated sine of a 10-bit phase, from the quarter-wave table.
-// Within a quadrant, position k (the low eight bits of the phase) needs
-// T[k] and T[256 - k]. The table is read at j = k below k = 128 and at
-// j = 256 - k above, where the two values trade places, so one read of
-// T[j] and T[256 - j] serves both. Bits 9 and 8 give the signs. The sine
-// leaves negated, as the mixer forms Q = -(x sin).
+// Position k (the low eight bits of the phase) needs T[k] and T[256 - k],
+// so the table is read at j = k below k = 128 and at j = 256 - k above,
+// where the two values trade places. The sine leaves negated, as the mixer
+// forms Q = -(x sin).
 module sine_cosine (
     input  logic              clk,
     input  logic              rst_n,

@@ -91,8 +91,8 @@ foreach inst $macros {
 verdict macro_placement [expr {[llength $macros] > 0 && [llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros fixed, inside the core, on grid"}]
 
-set violations [check_placement -verbose]
-verdict cell_placement [expr {$violations == 0}] "$violations placement violations"
+set legal [expr {![catch {check_placement -verbose} message]}]
+verdict cell_placement $legal [expr {$legal ? "legal" : $message}]
 
 # Supply pins
 set open_supplies {}

@@ -67,6 +67,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(DBE_FLOW_DIR)/global_route.tcl
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DBE_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DBE_FLOW_DIR)/supplies.tcl
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree too.
