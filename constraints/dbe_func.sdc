@@ -102,11 +102,12 @@ if {$signoff_mode eq ""} {
   set_max_delay 7.142 -to [get_ports {scan_out[*]}]
 }
 
-# Static test pins in the flow
+# Static test pin in the flow
 if {$signoff_mode eq ""} {
-  # The flow leaves scan_en and test_mode free but does not time them: both are static in every mode, where
-  # sign-off holds them by case analysis. Their fanout trees then need no repair for the functional clock.
-  set_false_path -from [get_ports {scan_en test_mode}]
+  # The flow leaves test_mode free but does not time it: it is static in every mode, where sign-off holds it
+  # by case analysis, and its only loads are the reset selectors, whose other inputs keep the reset
+  # pins constrained.
+  set_false_path -from [get_ports test_mode]
 }
 
 # Asynchronous resets

@@ -65,7 +65,7 @@ check-placed: place
 
 check-floorplan: place
 	@$(DBE_ORFS) vars >/dev/null
-	@. $(DBE_WORK)/objects/ihp-sg13g2/dbe/$(DBE_VARIANT)/vars.sh && \
-	  openroad -no_init -no_splash -exit $(DBE_ROOT)/scripts/check_floorplan.tcl > $(DBE_LOGS)/check_floorplan.log 2>&1; \
+	@bash -c '. $(DBE_WORK)/objects/ihp-sg13g2/dbe/$(DBE_VARIANT)/vars.sh 2>/dev/null; \
+	  openroad -no_init -no_splash -exit $(DBE_ROOT)/scripts/check_floorplan.tcl' > $(DBE_LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |check_floorplan" $(DBE_LOGS)/check_floorplan.log; \
 	  test $$status -eq 0 || { echo "dbe: floorplan checks failed, see $(DBE_LOGS)/check_floorplan.log"; exit 1; }

@@ -268,10 +268,15 @@ def reference_signal(case, start, stop, amplitude=30.0, noise=6.0, valid=None, f
 
 
 def start_of_case(case, clk_cycles=30, ring_cycles=6):
-    """Both resets from the first cycle, then frame low for a few ring cycles."""
-    case.clk_reset(0, clk_cycles)
-    case.ring_reset(0, ring_cycles)
-    case.ring_cursor = ring_cycles + 4
+    """Both resets high until every synchronizer holds ones, then asserted once, then frame low.
+    In a simulation from a random state, a synchronizer that starts at 0 gives no falling reset edge,
+    and a register behind a closed clock gate keeps its random value. rst_n also has a synchronizer
+    on the ring clock, so it stays high past the second ring edge."""
+    ring_start = 2
+    clk_start = max(4, case.clk_after_ps(case.ring_ps(ring_start - 1)) + 1)
+    case.clk_reset(clk_start, clk_cycles)
+    case.ring_reset(ring_start, ring_cycles)
+    case.ring_cursor = max(ring_start + ring_cycles, case.ring_at_clk(clk_start + clk_cycles)) + 4
 
 
 def reference_setup(case, taps=None, terms=None, slot_base=5, position=1, passes=None,
@@ -602,10 +607,8 @@ def case_clk_reset(perturb=None):
 
 def case_both_resets(perturb=None):
     case = Case("both_resets", 19400, 2713, seed=808, perturb=perturb)
-    # Both resets at the shortest length from the first cycle: 23 clk cycles and 4 ring cycles
-    case.clk_reset(0, 23)
-    case.ring_reset(0, 4)
-    case.ring_cursor = 8
+    # Both resets at the shortest length: 23 clk cycles and 4 ring cycles
+    start_of_case(case, clk_cycles=23, ring_cycles=4)
     case.coefficients(0, {0: lowpass_taps(0.28)})
     case.calibration(scene_terms(case))
     last = restore_channel0(case, slot_base=30, position=3)

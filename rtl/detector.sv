@@ -1,10 +1,10 @@
 // Lane reduction, result rounding and square-law detection
 //
-// At the end of a pass the lane accumulators are summed into one I and one Q
-// register. Because passes end at least eight cycles apart, the rounding and
-// the squarer are shared: I goes through them one cycle ahead of Q, and the
-// second square is added to the first in the squarer's final stage. Stages are
-// named by their cycle after p of the pass's last group.
+// At the end of a pass the lane accumulators and the rounding constant are
+// summed into one I and one Q register. Because passes end at least eight
+// cycles apart, the saturation and the squarer are shared. I goes through them
+// one cycle ahead of Q, and the squarer's last stage adds the second square to
+// the first. Stages are named by their cycle after p of the pass's last group.
 module detector #(
     parameter int LANES = 4
 ) (
@@ -43,17 +43,17 @@ module detector #(
     end
 
     // Lane sum, p + 7
-    // The rounding adds 2^10 and drops eleven bits, so bits 9:0 of the sum
-    // never reach the result and are not kept.
+    // The rounding constant 2^10 goes into the lane sum, and bits 10:0 of the
+    // sum are dropped, so the rounding stage only saturates.
     logic        sum_clk;
     logic [39:0] lane_sum_i;
     logic [39:0] lane_sum_q;
-    logic [29:0] sum_i;
-    logic [29:0] sum_q;
+    logic [28:0] sum_i;
+    logic [28:0] sum_q;
 
     always_comb begin
-        lane_sum_i = '0;
-        lane_sum_q = '0;
+        lane_sum_i = 40'd1024;
+        lane_sum_q = 40'd1024;
         for (int j = 0; j < LANES; j++) begin
             lane_sum_i = lane_sum_i + accumulator_i[j];
             lane_sum_q = lane_sum_q + accumulator_q[j];
@@ -68,23 +68,19 @@ module detector #(
     );
 
     always_ff @(posedge sum_clk) begin
-        sum_i <= lane_sum_i[39:10];
-        sum_q <= lane_sum_q[39:10];
+        sum_i <= lane_sum_i[39:11];
+        sum_q <= lane_sum_q[39:11];
     end
 
-    // Rounding to 16 bits, I at p + 8 and Q at p + 9
+    // Saturation to 16 bits, I at p + 8 and Q at p + 9
     logic        result_clk;
-    logic [29:0] round_source;
-    logic [29:0] rounded;
     logic [28:0] shifted;
     logic        overflow;
     logic [15:0] result_next;
     logic [15:0] result;
 
-    assign round_source = round_i ? sum_i : sum_q;
-    assign rounded      = round_source + 30'd1;
-    assign shifted      = rounded[29:1];
-    assign overflow     = shifted[28:15] != {14{shifted[15]}};
+    assign shifted  = round_i ? sum_i : sum_q;
+    assign overflow = shifted[28:15] != {14{shifted[15]}};
 
     always_comb begin
         if (!overflow) begin

@@ -331,10 +331,10 @@ module sequencer #(
     endgenerate
 
     // Datapath timing, cycles p + 2 to p + 7
-    logic [6:2]            first_stage;
+    logic [5:2]            first_stage;
     logic [7:2]            last_stage;
     logic [3:2][1:0]       select_stage;
-    logic [4:2][LANES-1:0] zero_stage;
+    logic [3:2][LANES-1:0] zero_stage;
     logic [4:2][2:0]       result_stage;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -342,14 +342,14 @@ module sequencer #(
             first_stage <= '0;
             last_stage  <= '0;
         end else begin
-            first_stage <= {first_stage[5:2], step_first};
+            first_stage <= {first_stage[4:2], step_first};
             last_stage  <= {last_stage[6:2], step_last};
         end
     end
 
     always_ff @(posedge clk) begin
         select_stage <= {select_stage[2], pass_index[1:0]};
-        zero_stage   <= {zero_stage[3:2], zero_next};
+        zero_stage   <= {zero_stage[2], zero_next};
         result_stage <= {result_stage[3:2], pass_buffer, step_channel};
     end
 
@@ -362,8 +362,8 @@ module sequencer #(
     end
 
     assign tap_select       = select_stage[3];
-    assign lane_zero        = zero_stage[4];
-    assign accumulate_first = first_stage[6];
+    assign lane_zero        = zero_stage[3];
+    assign accumulate_first = first_stage[5];
     assign reduce_load      = last_stage[7];
 
 endmodule

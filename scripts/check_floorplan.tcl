@@ -164,7 +164,8 @@ if {[dict size $boxes] == 7} {
   set core_top [um [$core yMax]]
   set gap [expr {$calib_x0 - $integ_x1}]
   verdict north_strip [expr {$core_top - $integ_y1 < $row_height && $core_top - $calib_y1 < $row_height
-    && $integ_x1 <= $centre_x && $calib_x0 >= $centre_x && abs($gap - $centre_channel) <= $site_width}] \
+    && $integ_x1 <= $centre_x && $calib_x0 >= $centre_x && $gap >= $centre_channel
+    && $gap <= $centre_channel + 2 * $site_width}] \
     [format "integ west, calib east, %.2f um from the north edge, %.2f um apart" [expr {$core_top - $integ_y1}] $gap]
 
   lassign [dict get $boxes u_bank0] b0x0 b0y0 b0x1 b0y1
@@ -173,8 +174,9 @@ if {[dict size $boxes] == 7} {
   lassign [dict get $boxes u_bank3] b3x0 b3y0 b3x1 b3y1
   set lane [expr {$b2y0 - $b0y1}]
   set ok [expr {$b0y0 == $b1y0 && $b2y0 == $b3y0 && $b0x1 <= $centre_x && $b1x0 >= $centre_x
-    && $b2x1 <= $centre_x && $b3x0 >= $centre_x && abs($b1x0 - $b0x1 - $centre_channel) <= $site_width
-    && abs($lane - $lane_channel) <= $row_height && $b2y1 <= $integ_y0}]
+    && $b2x1 <= $centre_x && $b3x0 >= $centre_x && $b1x0 - $b0x1 >= $centre_channel
+    && $b1x0 - $b0x1 <= $centre_channel + 2 * $site_width && $lane >= $lane_channel
+    && $lane <= $lane_channel + 2 * $row_height && $b2y1 <= $integ_y0}]
   verdict bank_block $ok [format "bank2 and bank3 above bank0 and bank1, %.2f um apart, lane channel %.2f um" \
     [expr {$b1x0 - $b0x1}] $lane]
 
@@ -391,7 +393,7 @@ proc scan_loads {net} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[string match scan_out* [$bterm getName]]} {
         lappend found [$bterm getName]
       }
     }

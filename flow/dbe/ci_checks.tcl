@@ -41,19 +41,15 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
 verdict sdc_queries [expr {[llength $empty_queries] == 0}] \
   [expr {[llength $empty_queries] ? [join $empty_queries "; "] : "every query matches"}]
 
-# Unconstrained endpoints, unclocked registers and loops
+# Unconstrained endpoints, inputs without delay, unclocked registers and loops
 estimate_parasitics -placement
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops \
+  -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 verdict check_setup [expr {$setup_report eq ""}] \
   [expr {$setup_report eq "" ? "clean" : [string map {"\n" " | "} $setup_report]}]
 
-sta::redirect_string_begin
-report_checks -unconstrained -format end -group_path_count 1000 -path_delay max
-set unconstrained [sta::redirect_string_end]
-set unclocked [regexp -all -line {\(unconstrained\)|unclocked} $unconstrained]
-verdict unconstrained_paths [expr {$unclocked == 0}] "$unclocked unconstrained path ends"
 
 # Macro placement
 set dbu [$block getDbUnitsPerMicron]

@@ -4,7 +4,9 @@ set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock] && [string match u_bank0?u_macro [$inst getName]]} {
     lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + 50 * [[ord::get_db_block] getDbUnitsPerMicron]}] $y
+    $inst setPlacementStatus FIRM
     set moved 1
   }
 }

@@ -1,0 +1,480 @@
+// Self-checking testbench of two chained blocks, replaying one generated case per run
+`timescale 1ns/1ps
+
+module dbe_pair_tb;
+
+  localparam int MAX_CYCLES = 65536;
+  localparam int MAX_RING = 16384;
+  localparam int MAX_EVENTS = 4096;
+  localparam int MAX_EXPECTED = 4096;
+  localparam int MAX_FOOTPRINTS = 256;
+  localparam int MAX_REPORTED_FAILURES = 20;
+  localparam int WATCHDOG_MARGIN = 2000;
+  localparam int CHAIN_DEPTH = 6;
+  localparam int READOUT_DELAY = 576;
+  localparam logic [3:0] NO_WORD = 4'hf;
+  localparam logic [7:0] NO_SLOT = 8'hff;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic ring_rst_n;
+  logic [7:0] adc0_data;
+  logic adc0_valid;
+  logic [7:0] adc1_data;
+  logic adc1_valid;
+  logic scan_en;
+  logic test_mode;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+  logic [35:0] ro_in_data;
+  logic ro_in_valid;
+  logic fp_in;
+  logic [35:0] ro_out_data;
+  logic ro_out_valid;
+  logic fp_out;
+  logic ring_in_clk;
+  logic ring_in_data;
+  logic ring_in_frame;
+  logic ring_out_clk;
+  logic ring_out_data;
+  logic ring_out_frame;
+
+  dbe_pair dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .adc0_data(adc0_data),
+    .adc0_valid(adc0_valid),
+    .adc1_data(adc1_data),
+    .adc1_valid(adc1_valid),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ro_in_data(ro_in_data),
+    .ro_in_valid(ro_in_valid),
+    .fp_in(fp_in),
+    .ro_out_data(ro_out_data),
+    .ro_out_valid(ro_out_valid),
+    .fp_out(fp_out),
+    .ring_in_clk(ring_in_clk),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_clk(ring_out_clk),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame)
+  );
+
+  // Case files
+  logic [31:0] parameters [0:7];
+  logic [23:0] adc_stream [0:MAX_CYCLES-1];
+  logic [71:0] control_events [0:MAX_EVENTS-1];
+  logic [3:0] ring_stream [0:MAX_RING-1];
+  logic [135:0] expected_lines [0:MAX_EXPECTED-1];
+  logic [3:0] ring_expected [0:MAX_RING-1];
+  logic [51:0] footprint_samples [0:MAX_FOOTPRINTS-1];
+
+  string test_name;
+  real period_ns;
+  real ring_offset_ns;
+  int n_cycles;
+  int n_ring_cycles;
+  int span_start;
+  int span_end;
+  int n_footprints;
+  int expect_count;
+
+  // Chain inputs of the last six edges, newest first
+  logic [35:0] ro_in_history [0:CHAIN_DEPTH-1];
+  logic fp_in_history [0:CHAIN_DEPTH-1];
+
+  // Reset bookkeeping on clk edges
+  int first_reset_edge;
+  int reset_assert_edge;
+  int reset_release_edge;
+  logic rst_n_previous;
+
+  // Strobes seen at fp_out
+  int strobe_edges [$];
+  logic fp_out_previous;
+
+  // Results
+  int failures;
+  int checked_lines;
+  int checked_slots;
+  int checked_passes;
+  int second_values;
+  int checked_ring_bits;
+  int expected_index;
+  bit loaded;
+  bit clk_done;
+  bit ring_done;
+  int lines_of_footprint [int];
+  bit bad_footprint [int];
+
+  task automatic fail(input string message);
+    failures++;
+    if (failures <= MAX_REPORTED_FAILURES)
+      $display("FAIL %s", message);
+  endtask
+
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  function automatic bit load_case();
+    string base;
+    string kinds [7];
+    base = {"tests/cases/pair_", test_name};
+    kinds = '{".par.hex", ".adc.hex", ".ctl.hex", ".ring.hex", ".exp.hex", ".rexp.hex", ".fps.hex"};
+    foreach (kinds[i])
+      if (!file_exists({base, kinds[i]})) begin
+        $display("FAIL missing case file %s%s", base, kinds[i]);
+        return 0;
+      end
+
+    foreach (parameters[i])
+      parameters[i] = '1;
+    $readmemh({base, ".par.hex"}, parameters);
+    $readmemh({base, ".adc.hex"}, adc_stream);
+    $readmemh({base, ".ctl.hex"}, control_events);
+    $readmemh({base, ".ring.hex"}, ring_stream);
+    $readmemh({base, ".exp.hex"}, expected_lines);
+    $readmemh({base, ".rexp.hex"}, ring_expected);
+    $readmemh({base, ".fps.hex"}, footprint_samples);
+
+    n_cycles = parameters[0];
+    ring_offset_ns = parameters[1] / 1000.0;
+    n_ring_cycles = parameters[2];
+    span_start = parameters[3];
+    span_end = parameters[4];
+    n_footprints = parameters[5];
+    expect_count = parameters[6];
+    if (parameters[7] != 0 || n_cycles <= 0 || n_cycles > MAX_CYCLES || n_ring_cycles <= 0
+        || n_ring_cycles > MAX_RING || parameters[1] >= 40000 || expect_count >= MAX_EXPECTED
+        || n_footprints >= MAX_FOOTPRINTS) begin
+      $display("FAIL case %s has bad parameters", test_name);
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Slot of a word counted from the last strobe at fp_out at least 576 edges before it
+  function automatic int observed_slot(input int edge_index);
+    for (int i = strobe_edges.size() - 1; i >= 0; i--)
+      if (strobe_edges[i] <= edge_index - READOUT_DELAY)
+        return edge_index - READOUT_DELAY - strobe_edges[i];
+    return -1;
+  endfunction
+
+  // Chain outputs against the expected line of edge k, or against idle and reset values
+  task automatic check_chain(input int edge_index);
+    logic [135:0] line;
+    logic [31:0] line_cycle;
+    logic [3:0] source;
+    logic [15:0] footprint_id;
+    logic [7:0] slot;
+    logic alternative_ok;
+    logic expected_valid;
+    logic expected_strobe;
+    logic [35:0] expected_data;
+    logic [35:0] alternative_data;
+    logic data_ok;
+    int key;
+    bit in_reset;
+    bit taken_back;
+
+    // Outputs are 0 from the reset until two edges after its release, and follow the
+    // chain inputs once the input six edges back was taken by the south block
+    in_reset = reset_release_edge < reset_assert_edge || edge_index <= reset_release_edge + 2;
+    taken_back = !in_reset && edge_index - CHAIN_DEPTH >= reset_release_edge + 2;
+
+    if (fp_out === 1'b1 && fp_out_previous !== 1'b1)
+      strobe_edges.push_back(edge_index);
+    fp_out_previous = fp_out;
+
+    if (taken_back) begin
+      checked_passes++;
+      if (fp_out !== fp_in_history[CHAIN_DEPTH-1])
+        fail($sformatf("cycle %0d: fp_out %0d is not fp_in of cycle %0d (%0d)",
+                       edge_index, fp_out, edge_index - CHAIN_DEPTH, fp_in_history[CHAIN_DEPTH-1]));
+    end
+
+    line = expected_lines[expected_index];
+    line_cycle = line[135:104];
+    if (line_cycle != 32'hffff_ffff && line_cycle < edge_index) begin
+      fail($sformatf("case file: expected line for cycle %0d out of order", line_cycle));
+      expected_index++;
+      return;
+    end
+
+    if (line_cycle == edge_index) begin
+      source = line[103:100];
+      footprint_id = line[99:84];
+      slot = line[83:76];
+      alternative_ok = line[74];
+      expected_valid = line[73];
+      expected_strobe = line[72];
+      expected_data = line[71:36];
+      alternative_data = line[35:0];
+      expected_index++;
+      checked_lines++;
+      key = source * 65536 + footprint_id;
+      if (source <= 1) begin
+        if (!lines_of_footprint.exists(key))
+          lines_of_footprint[key] = 0;
+        lines_of_footprint[key]++;
+      end
+
+      data_ok = (ro_out_data === expected_data) || (alternative_ok && ro_out_data === alternative_data);
+      if (ro_out_data !== expected_data && data_ok)
+        second_values++;
+      if (ro_out_valid !== expected_valid || fp_out !== expected_strobe || !data_ok) begin
+        if (source <= 1)
+          bad_footprint[key] = 1;
+        fail($sformatf("cycle %0d source %0d footprint %0d slot %0d: expected valid %0d fp %0d data %09h%s, got valid %0d fp %0d data %09h",
+                       edge_index, source, footprint_id, slot, expected_valid, expected_strobe, expected_data,
+                       alternative_ok ? $sformatf(" or %09h", alternative_data) : "",
+                       ro_out_valid, fp_out, ro_out_data));
+      end
+
+      // Every word sits 576 + slot edges after its strobe at fp_out
+      if (expected_valid && ro_out_valid === 1'b1 && slot != NO_SLOT) begin
+        checked_slots++;
+        if (observed_slot(edge_index) != slot) begin
+          if (source <= 1)
+            bad_footprint[key] = 1;
+          fail($sformatf("cycle %0d source %0d: word in slot %0d after the strobe at fp_out, expected slot %0d",
+                         edge_index, source, observed_slot(edge_index), slot));
+        end
+      end
+      return;
+    end
+
+    if (in_reset) begin
+      if (ro_out_valid !== 1'b0 || fp_out !== 1'b0 || ro_out_data !== '0)
+        fail($sformatf("cycle %0d: chain outputs not 0 in reset, got valid %0d fp %0d data %09h",
+                       edge_index, ro_out_valid, fp_out, ro_out_data));
+      return;
+    end
+
+    if (ro_out_valid !== 1'b0 || fp_out !== 1'b0)
+      fail($sformatf("cycle %0d: unexpected output, got valid %0d fp %0d data %09h",
+                     edge_index, ro_out_valid, fp_out, ro_out_data));
+    else if (taken_back && ro_out_data !== ro_in_history[CHAIN_DEPTH-1])
+      fail($sformatf("cycle %0d: ro_out_data should pass %09h, got %09h",
+                     edge_index, ro_in_history[CHAIN_DEPTH-1], ro_out_data));
+  endtask
+
+  // clk domain: drive the inputs for edge k, then check what edge k samples
+  task automatic run_clk();
+    int event_index;
+    logic [71:0] control;
+    event_index = 0;
+    expected_index = 0;
+    first_reset_edge = -1;
+    reset_assert_edge = -1;
+    reset_release_edge = -1;
+    rst_n_previous = 1'b1;
+    fp_out_previous = 1'b0;
+    for (int i = 0; i < CHAIN_DEPTH; i++) begin
+      ro_in_history[i] = '0;
+      fp_in_history[i] = 1'b0;
+    end
+
+    for (int k = 0; k < n_cycles; k++) begin
+      wait_until((k + 0.5) * period_ns);
+      clk = 1'b0;
+      while (control_events[event_index][71:40] == k) begin
+        control = control_events[event_index];
+        rst_n = control[38];
+        fp_in = control[37];
+        ro_in_valid = control[36];
+        ro_in_data = control[35:0];
+        event_index++;
+      end
+      if (control_events[event_index][71:40] < k && control_events[event_index] != '1) begin
+        fail($sformatf("case file: control event for cycle %0d out of order", control_events[event_index][71:40]));
+        event_index++;
+      end
+      adc0_valid = adc_stream[k][8];
+      adc0_data = adc_stream[k][7:0];
+      adc1_valid = adc_stream[k][20];
+      adc1_data = adc_stream[k][19:12];
+
+      if (!rst_n && first_reset_edge < 0)
+        first_reset_edge = k;
+      if (!rst_n && rst_n_previous)
+        reset_assert_edge = k;
+      if (rst_n && !rst_n_previous)
+        reset_release_edge = k;
+      rst_n_previous = rst_n;
+
+      // What a block above the pair samples at edge k. Outputs are judged from the edge after the
+      // first reset edge, because a register that starts in reset sees no reset event before it.
+      wait_until((k + 0.75) * period_ns);
+      if (first_reset_edge >= 0 && k > first_reset_edge)
+        check_chain(k);
+
+      wait_until((k + 1.0) * period_ns);
+      clk = 1'b1;
+      for (int i = CHAIN_DEPTH - 1; i > 0; i--) begin
+        ro_in_history[i] = ro_in_history[i-1];
+        fp_in_history[i] = fp_in_history[i-1];
+      end
+      ro_in_history[0] = ro_in_data;
+      fp_in_history[0] = fp_in;
+    end
+
+    if (expected_lines[expected_index] != '1)
+      fail($sformatf("expected line for cycle %0d was never reached", expected_lines[expected_index][135:104]));
+    if (checked_lines != expect_count)
+      fail($sformatf("checked %0d expected lines, the case lists %0d", checked_lines, expect_count));
+    clk_done = 1;
+  endtask
+
+  // Ring domain: drive the inputs for ring edge i, then check what it samples
+  task automatic run_ring();
+    int first_ring_reset;
+    first_ring_reset = -1;
+    for (int i = 0; i < n_ring_cycles; i++) begin
+      real edge_time;
+      edge_time = ring_offset_ns + 40.0 * (i + 1);
+      wait_until(edge_time - 20.0);
+      ring_in_clk = 1'b0;
+      ring_rst_n = ring_stream[i][2];
+      ring_in_frame = ring_stream[i][1];
+      ring_in_data = ring_stream[i][0];
+      if (!ring_rst_n && first_ring_reset < 0)
+        first_ring_reset = i;
+
+      wait_until(edge_time - 10.0);
+      if (ring_out_clk !== 1'b0)
+        fail($sformatf("ring cycle %0d: ring_out_clk is not low with ring_in_clk", i));
+      if (first_ring_reset >= 0 && i > first_ring_reset && ring_expected[i][2]) begin
+        checked_ring_bits++;
+        if (ring_out_frame !== ring_expected[i][1] || ring_out_data !== ring_expected[i][0])
+          fail($sformatf("ring cycle %0d: expected frame %0d data %0d, got frame %0d data %0d",
+                         i, ring_expected[i][1], ring_expected[i][0], ring_out_frame, ring_out_data));
+      end
+      wait_until(edge_time);
+      ring_in_clk = 1'b1;
+      wait_until(edge_time + 10.0);
+      if (ring_out_clk !== 1'b1)
+        fail($sformatf("ring cycle %0d: ring_out_clk is not high with ring_in_clk", i));
+    end
+    ring_done = 1;
+  endtask
+
+  task automatic report();
+    real samples [2];
+    real rates [2];
+    real span_us;
+    int instance_index;
+    int key;
+    samples[0] = 0.0;
+    samples[1] = 0.0;
+    for (int i = 0; i < n_footprints && footprint_samples[i] != '1; i++) begin
+      instance_index = footprint_samples[i][51:48];
+      key = instance_index * 65536 + footprint_samples[i][47:32];
+      if (instance_index <= 1 && lines_of_footprint.exists(key) && !bad_footprint.exists(key))
+        samples[instance_index] += footprint_samples[i][31:0];
+    end
+    $display("checked %0d chain lines (%0d with the second of two allowed values, %0d slots), %0d pass-through cycles and %0d ring bits over %0d cycles",
+             checked_lines, second_values, checked_slots, checked_passes, checked_ring_bits, n_cycles);
+
+    // Each block serves its own ADC, so the figure is the rate of the slower block
+    if (span_end > span_start) begin
+      span_us = (span_end - span_start) * period_ns / 1000.0;
+      rates[0] = samples[0] / span_us;
+      rates[1] = samples[1] / span_us;
+      $display("south block %0.2f MS/s, north block %0.2f MS/s", rates[0], rates[1]);
+      $display("FIGURE sample_rate_msps %0.2f", rates[0] < rates[1] ? rates[0] : rates[1]);
+      $display("FIGURE pair_sample_rate_msps %0.2f", rates[0] + rates[1]);
+      $display("FIGURE workload_start_ns %0.1f", (span_start + 1) * period_ns);
+      $display("FIGURE workload_end_ns %0.1f", (span_end + 1) * period_ns);
+    end
+    if (failures > MAX_REPORTED_FAILURES)
+      $display("%0d more failures not shown", failures - MAX_REPORTED_FAILURES);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+  endtask
+
+  // Start from a known high level so that the first reset is an edge
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    adc0_data = '0;
+    adc0_valid = 1'b0;
+    adc1_data = '0;
+    adc1_valid = 1'b0;
+    fp_in = 1'b0;
+    ro_in_data = '0;
+    ro_in_valid = 1'b0;
+    ring_in_clk = 1'b0;
+    ring_in_data = 1'b0;
+    ring_in_frame = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    failures = 0;
+    checked_lines = 0;
+    checked_slots = 0;
+    checked_passes = 0;
+    second_values = 0;
+    checked_ring_bits = 0;
+    loaded = 0;
+    clk_done = 0;
+    ring_done = 0;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.142;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("FAIL no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+    else if (!load_case()) begin
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+    else begin
+      loaded = 1;
+      fork
+        run_clk();
+        run_ring();
+      join
+      report();
+      $finish(0);
+    end
+  end
+
+  // Watchdog
+  initial begin
+    real limit;
+    #1;
+    wait (loaded);
+    limit = (n_cycles + WATCHDOG_MARGIN) * period_ns;
+    if (limit < ring_offset_ns + 40.0 * (n_ring_cycles + 50))
+      limit = ring_offset_ns + 40.0 * (n_ring_cycles + 50);
+    wait_until(limit);
+    $display("FAIL watchdog at %0.1f ns, clk done %0d, ring done %0d", $realtime, clk_done, ring_done);
+    $display("BENCH FAIL");
+    $finish(0);
+  end
+
+endmodule

@@ -1,0 +1,88 @@
+# Foyaite-DBE
+
+Foyaite-DBE is the digital filter-bank radiometer back end of one receiver of
+a microwave sounder, hardened on IHP SG13G2 at 140 MHz as a macro that the chip
+arrays four times in a column. It mixes the receiver's 8-bit ADC stream down
+to four channels of unequal width, filters and detects them on a shared array
+of four complex MAC lanes, integrates their power per footprint, calibrates
+the sums and merges five words per footprint into a readout chain that passes
+through every instance. A serial control ring loads every setting.
+
+![Placed dbe, standard cells coloured by unit](runs/place-r02.png)
+
+Placed `dbe` from run r02: down-converters in blue, lane array in red, delay
+line in cyan, integrator in green, calibrator in purple, readout in orange,
+configuration in brown, ring interface in pink, SRAMs in yellow.
+
+## Status
+
+Not signed off. The RTL, model and testbench are at full size and pass every
+bench run, coverage and mutant check. The flow reaches placement with timing
+inside 1% of the period at the slow corner. Clock tree, routing, GDS, the
+hand-off views and `dbe_pair` are open.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 | bench `workload`, see below |
+| bench runs on RTL | all pass | 12 of 12 | signoff `bench` |
+| line and branch coverage | 90% | 99.5% lines, 99.1% branches | signoff `coverage` |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff `mutants` |
+| `clk` period, slow corner 1.08 V 125 C, 5% OCV | 7.142 ns | placed WNS −0.047 ns, TNS −0.29 ns | r02 |
+| hold, fast corner | ≥ 0 | −0.006 ns placed, ideal clocks | r02 |
+| outline | 3:2 | 2137.44 × 1425.06 µm die | r01 |
+| starting utilization | 53% | 52.98% | r01 |
+| cells (estimate 31,000; planned limit 62,000) | ≤ 93,000 synthesized | 70,393 | r01 |
+| clock insertion delay, skew | ≤ 2.7 ns, ≤ 0.6 ns | not built yet | |
+| static IR drop | ≤ 2.5% in `dbe` | not run yet | |
+| DRC, LVS | clean | not run yet | |
+| two-instance model against flat timing | within 100 ps | not built yet | |
+
+Figures come from the commit that last changed runs/README.rst. The run
+records in runs/ give the commands and report lines behind each figure.
+
+## What is closed and what is open
+
+Closed:
+- The specification (doc/interface.rst) with the plan (doc/plan.rst) and the
+  review table (doc/design_review.rst).
+- Full-size RTL in rtl/, `LANES` = 4 after the first synthesis.
+- The bit-exact model, twelve bench runs, coverage and mutants.
+- Constraints by mode, floorplan, power grid, scan replacement and
+  stitching, and placement with post-placement timing repair.
+
+Open, each listed in signoff/pending where signoff judges it:
+- Clock tree, routing, fill, GDS, ECO stage, views (LEF, Liberty at three
+  corners, netlist, SPEF, SDC).
+- `dbe_pair` floorplan, grid and sign-off, and the two-instance check.
+- The project's own checks that need a final layout: scan flush through
+  every chain, clock insertion and skew, TopMetal2 spacing.
+- Two mutants survive that no legal stimulus reaches (tests/cases/README.rst).
+
+## Using the repository
+
+Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is
+signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module in
+`$PYTHON_EXE`, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model self-test, cases against the model, bench with coverage and mutants, the flow through placement with its checks, and `signoff --early` on the placed database |
+| `make verify` | bench, coverage and mutants through `signoff` |
+| `make cases` | regenerate tests/cases/ from the model |
+| `make synth`, `make floorplan`, `make place` | flow stages of `dbe`, each redone only when the content of its inputs changes |
+| `make signoff` | the whole flow and a whole `signoff` run |
+
+Build results go to build/, which may be a link to a cache folder.
+
+| folder | contents |
+|---|---|
+| doc/ | specification, plan, review table |
+| rtl/ | SystemVerilog, one module per file |
+| model/ | bit-exact model, case generator, sine table generator |
+| tb/, tests/ | testbench, generated cases, four-state bench |
+| constraints/ | SDC by mode |
+| flow/ | flow settings and hook scripts by stage |
+| scripts/ | own checks and report helpers |
+| signoff/ | sign-off configuration, locked limits, open items |
+| runs/ | run table, run records, layout pictures |
