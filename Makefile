@@ -15,12 +15,14 @@ model-test:
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_pair_cases.py --out tests/cases
 
 # The committed cases must be what the model and generator give now.
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --out build/cases-check
-	diff -r -x README.rst build/cases-check tests/cases
+	$(PYTHON) model/gen_pair_cases.py --out build/cases-check
+	diff -r -x README.rst -x '*.tcl' build/cases-check tests/cases
 
 # Bench, coverage and mutants on the RTL
 bench:
