@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/dbe/config.mk",
     "sdc": [
-      "constraints/dbe_func.sdc",
-      "constraints/dbe_shift.sdc"
+      "constraints/dbe_func.sdc"
     ]
   },
   "goal": {

@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/dbe_pair/config.mk",
     "sdc": [
-      "constraints/dbe_pair_func.sdc",
-      "constraints/dbe_pair_shift.sdc"
+      "constraints/dbe_pair_func.sdc"
     ]
   },
   "goal": {

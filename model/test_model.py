@@ -351,5 +351,5 @@ if __name__ == "__main__":
         except Exception as error:
             failures += 1
             print(f"FAIL {test.__name__}: {error!r}")
-    print(f"{len(tests) - failures} of {len(tests)} passed")
+    print(f"model: {len(tests) - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)

@@ -1,0 +1,36 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup slack at the
+slow corner (1.08 V, 125 C, 5% OCV, 0.2 ns uncertainty), hold is the worst
+hold slack at the fast corner, overflow is global-route overflow, DRC counts
+the router's or the kit deck's markers, area is standard-cell area. A dash
+means the run did not reach that figure. Each run has a record of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (µm²)
+   * - r01
+     - synthesis
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 889,989
+   * - r02
+     - placement with timing repair
+     - −0.047
+     - −0.287
+     - −0.006 (ideal clocks)
+     - –
+     - –
+     - 1,020,072
