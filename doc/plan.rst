@@ -291,7 +291,12 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle, sized for 53% starting utilization (cells
-and macros over the core), with a 20 µm margin from die to core.
+and macros over the core), with a 20 µm margin from die to core. The
+floorplan script computes it from the scan netlist: with the first full
+synthesis the cells take about 0.95 mm² and the macros 0.557 mm², which
+gives a core of about 2,080 × 1,368 µm and a die of about 2,121 × 1,414 µm.
+The core edges sit on the site and row grid, so the margins round up to
+20.16 µm and 22.68 µm.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +324,15 @@ and macros over the core), with a 20 µm margin from die to core.
    * - centre channel
      - free of macros from the south edge to the north edge, for the readout
        chain, the strobe and the ring
+
+The SRAMs block Metal1 to Metal4, so only the centre channel and the two
+side strips let vertical wires cross a bank row. Placement regions therefore
+keep each unit in its band: the down-converters in the south band, the lane
+array and the delay line in the lane channel, and the integrator and
+calibrator under the north strip. The configuration, readout and ring logic
+are free, since they serve every band. Only the plan's own traffic between
+bands crosses a bank row: the down-converter outputs and settings, the
+detection result, the readout chain and the ring.
 
 The chained pins sit in the centre channel on Metal4, south and north at the
 same x. ``clk``, the resets, ``adc_*``, ``scan_*`` and ``test_mode`` are on the
