@@ -21,7 +21,7 @@ DBE_SYNTH_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RTL)
 DBE_FLOORPLAN_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/1_synth.odb $(DBE_RESULTS)/1_synth.sdc \
   $(addprefix $(DBE_HOOKS)/,tracks.tcl routing_layers.tcl scan_replace.tcl floorplan.tcl macros_fixed.tcl rows.tcl pdn.tcl)
 DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE_HOOKS)/scan_stitch.tcl \
-  $(DBE_HOOKS)/supplies.tcl
+  $(addprefix $(DBE_HOOKS)/,supplies.tcl place_repair.tcl)
 DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb $(DBE_HOOKS)/cts_repair.tcl
 DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl
 DBE_FINAL_INPUTS = $(DBE_CONFIG) $(DBE_RESULTS)/5_route.odb
@@ -66,6 +66,6 @@ check-placed: place
 check-floorplan: place
 	@$(DBE_ORFS) vars >/dev/null
 	@bash -c '. $(DBE_WORK)/objects/ihp-sg13g2/dbe/$(DBE_VARIANT)/vars.sh 2>/dev/null; \
-	  openroad -no_init -no_splash -exit $(DBE_ROOT)/scripts/check_floorplan.tcl' > $(DBE_LOGS)/check_floorplan.log 2>&1; \
+	  openroad -no_init -no_splash -threads 8 -exit $(DBE_ROOT)/scripts/check_floorplan.tcl' > $(DBE_LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |check_floorplan" $(DBE_LOGS)/check_floorplan.log; \
 	  test $$status -eq 0 || { echo "dbe: floorplan checks failed, see $(DBE_LOGS)/check_floorplan.log"; exit 1; }

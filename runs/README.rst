@@ -34,3 +34,19 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - –
      - 1,020,072
+   * - r03
+     - global route of r02 (stopped)
+     - –
+     - –
+     - –
+     - 62,463 after 2 iterations
+     - –
+     - 1,020,072
+   * - r04
+     - placement with regions (failed)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –

@@ -49,7 +49,7 @@ set utilization_tolerance 0.5
 set ratio_tolerance 0.001
 set margin_target [setting DBE_DIE_MARGIN]
 set centre_channel 150.0
-set lane_channel 380.0
+set lane_channel 440.0
 set halo 10.0
 set chains 16
 set top_layer Metal5
@@ -214,15 +214,22 @@ foreach {name master facing} $expected {
   set north [expr {$facing eq "north" ? $row_height : $halo}]
   lassign [list [expr {max($x0 - $halo, [um [$core xMin]])}] [expr {max($y0 - $south, [um [$core yMin]])}] \
     [expr {min($x1 + $halo, [um [$core xMax]])}] [expr {min($y1 + $north, [um [$core yMax]])}]] wx0 wy0 wx1 wy1
-  set covered 0
-  foreach box $blockages {
-    lassign $box bx0 by0 bx1 by1
-    if {$bx0 <= $wx0 + 1e-3 && $by0 <= $wy0 + 1e-3 && $bx1 >= $wx1 - 1e-3 && $by1 >= $wy1 - 1e-3} {
-      set covered 1
+  # The ring is four strips: south, north, west and east of the macro
+  set strips [list [list $wx0 $wy0 $wx1 $y0] [list $wx0 $y1 $wx1 $wy1] [list $wx0 $y0 $x0 $y1] [list $x1 $y0 $wx1 $y1]]
+  foreach strip $strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    if {$sx1 - $sx0 < 1e-3 || $sy1 - $sy0 < 1e-3} continue
+    set covered 0
+    foreach box $blockages {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 <= $sx0 + 1e-3 && $by0 <= $sy0 + 1e-3 && $bx1 >= $sx1 - 1e-3 && $by1 >= $sy1 - 1e-3} {
+        set covered 1
+      }
     }
-  }
-  if {!$covered} {
-    lappend problems "$name has no keep-out of $halo um, $row_height um on its pin edge"
+    if {!$covered} {
+      lappend problems "$name has no keep-out of $halo um, $row_height um on its pin edge"
+      break
+    }
   }
 }
 set intruders 0

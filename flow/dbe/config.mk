@@ -63,11 +63,11 @@ export FASTROUTE_TCL = $(DBE_FLOW_DIR)/routing_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(DBE_FLOW_DIR)/global_route.tcl
 
 # Placement
-# Timing-driven global placement crashes on the scan-replaced netlist of this kit.
+# Scan chains on this kit are known to work without timing-driven global placement.
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(DBE_FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(DBE_FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(DBE_FLOW_DIR)/place_repair.tcl
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree too.
@@ -76,6 +76,3 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DBE_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.03
-
-# Reports
-export SKIP_REPORT_METRICS = 0

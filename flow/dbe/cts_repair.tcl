@@ -8,3 +8,9 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min

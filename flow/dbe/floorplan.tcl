@@ -100,9 +100,12 @@ set calib [find_macro u_calib]
 set banks [list [find_macro u_bank0] [find_macro u_bank1] [find_macro u_bank2] [find_macro u_bank3]]
 set coef [find_macro u_coef]
 
+# The lane channel holds the lane array and the delay line, about 0.40 mm2 after scan, which fills 55% of it
+# once the coefficient memory and the centre channel are taken out. The north band below the strip needs
+# little, so it takes a fifth of the remaining height and the down-converters' south band the rest.
 set centre_channel [expr {150 * $dbu}]
-set lane_channel [expr {380 * $dbu}]
-set north_band_share 0.30
+set lane_channel [expr {440 * $dbu}]
+set north_band_share 0.20
 
 # North strip: integ west and calib east of the centre channel, flush with the core's north edge
 set strip_width [[$integ getMaster] getWidth]
@@ -144,17 +147,31 @@ foreach inst [$block getInsts] {
 
 # Keep-outs
 # A hard blockage rings every macro: 10 um on its back and ends, one row on its pin edge, where the capture
-# and launch flops sit. It also covers the sliver left between the north strip and the core edge.
+# and launch flops sit. It also covers the sliver left between the north strip and the core edge. The ring
+# is drawn as four strips, not as one box over the macro, because the placer counts every blockage's whole
+# area against each placement region.
 set halo [expr {10 * $dbu}]
 set pin_halo $row_height
+
+proc keep_out {x0 y0 x1 y1} {
+  if {$x1 > $x0 && $y1 > $y0} {
+    odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1
+  }
+}
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set south [expr {[$inst getOrient] eq "R0" ? $pin_halo : $halo}]
   set north [expr {[$inst getOrient] eq "R0" ? $halo : $pin_halo}]
+  set left [expr {max([$box xMin] - $halo, $core_x)}]
+  set right [expr {min([$box xMax] + $halo, $core_right)}]
+  set bottom [expr {max([$box yMin] - $south, $core_y)}]
   set top [expr {min([$box yMax] + $north, $core_top)}]
-  odb::dbBlockage_create $block [expr {max([$box xMin] - $halo, $core_x)}] \
-    [expr {max([$box yMin] - $south, $core_y)}] [expr {min([$box xMax] + $halo, $core_right)}] $top
+  keep_out $left $bottom $right [$box yMin]
+  keep_out $left [$box yMax] $right $top
+  keep_out $left [$box yMin] [$box xMin] [$box yMax]
+  keep_out [$box xMax] [$box yMin] $right [$box yMax]
 }
 
 # The centre channel between the banks is kept for the readout chain's buffers: other logic may take at most
