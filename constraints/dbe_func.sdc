@@ -9,7 +9,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # Clocks
-create_clock -name clk -period 7.142 [get_ports clk]
+set compute_period 7.142
+create_clock -name clk -period $compute_period [get_ports clk]
 create_clock -name ring_in_clk -period 40.0 [get_ports ring_in_clk]
 
 # The ring clock is forwarded to the next instance, and ring_out_* are timed against it at the pin.
@@ -29,6 +30,13 @@ if {$signoff_mode ne ""} {
   set_case_analysis 0 [get_ports scan_en]
   # test_mode is static low in functional mode and selects the synchronized resets.
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # test_mode is static in every mode, where sign-off holds it by case analysis, so the flow does not time
+  # it. Its only loads are the reset selectors, whose other inputs keep the reset pins constrained.
+  set_false_path -from [get_ports test_mode]
+  # scan_en changes only between shift and capture, at the shift period. Its loads in the ring domain would
+  # otherwise fall under the crossing bound below, which holds for functional data only.
+  set_max_delay 40.0 -from [get_ports scan_en] -to [get_clocks ring_in_clk]
 }
 
 # Drivers and loads
@@ -97,17 +105,9 @@ if {$signoff_mode eq ""} {
 } else {
   # The specification gives the scan ports no functional budget. Their paths are still bounded, to one
   # compute clock period, like the asynchronous resets.
-  set_max_delay 7.142 -from [get_ports {scan_in[*]}]
+  set_max_delay $compute_period -from [get_ports {scan_in[*]}]
   # The last flop of each chain drives its scan output in functional mode too, bounded likewise.
-  set_max_delay 7.142 -to [get_ports {scan_out[*]}]
-}
-
-# Static test pin in the flow
-if {$signoff_mode eq ""} {
-  # The flow leaves test_mode free but does not time it: it is static in every mode, where sign-off holds it
-  # by case analysis, and its only loads are the reset selectors, whose other inputs keep the reset
-  # pins constrained.
-  set_false_path -from [get_ports test_mode]
+  set_max_delay $compute_period -to [get_ports {scan_out[*]}]
 }
 
 # Asynchronous resets
@@ -117,14 +117,14 @@ set_input_delay -clock ring_in_clk 0.0 [get_ports ring_rst_n]
 # Both resets assert asynchronously and are released through two-flop synchronizers, or drive the registers
 # directly in test mode. We bound each path to one compute clock period and drop the removal check, which a
 # synchronized release does not need.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 7.142
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $compute_period
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_in_clk
 # The clocks are asynchronous. Control bits cross through two-flop synchronizers and the ring word is held
 # stable under a four-phase handshake, so we bound every crossing to one compute clock period and drop the
 # hold check, which has no meaning between unrelated clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_in_clk] 7.142
-set_max_delay -ignore_clock_latency -from [get_clocks ring_in_clk] -to [get_clocks clk] 7.142
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_in_clk] $compute_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_in_clk] -to [get_clocks clk] $compute_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_in_clk]
 set_false_path -hold -from [get_clocks ring_in_clk] -to [get_clocks clk]

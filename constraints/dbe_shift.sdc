@@ -70,14 +70,16 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock ring_in_clk 0.0 [get_ports ring_rst_n]
 
 # Both resets assert asynchronously. In test mode they drive the registers directly, past the synchronizers.
-# We bound each path to one compute clock period and drop the removal check, as in functional mode.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 7.142
+# We bound each path to one functional compute clock period and drop the removal check, as in functional
+# mode.
+set functional_period 7.142
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $functional_period
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_in_clk
 # The clocks stay asynchronous in shift mode. Chains never mix the domains, so only paths into the macros and
 # clock gates can cross. We bound them as in functional mode and drop their hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_in_clk] 7.142
-set_max_delay -ignore_clock_latency -from [get_clocks ring_in_clk] -to [get_clocks clk] 7.142
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_in_clk] $functional_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_in_clk] -to [get_clocks clk] $functional_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_in_clk]
 set_false_path -hold -from [get_clocks ring_in_clk] -to [get_clocks clk]
