@@ -36,6 +36,9 @@ module mac_lane #(
     logic [5:0]  digit_one;
     logic [5:0]  digit_two;
     logic [5:0]  digit_negative;
+    logic [5:0]  digit_one_n;
+    logic [5:0]  digit_two_n;
+    logic [5:0]  digit_negative_n;
 
     assign tap      = taps[tap_select];
     assign tap_bits = {tap, 1'b0};
@@ -51,10 +54,24 @@ module mac_lane #(
             assign middle = tap_bits[2*k+1];
             assign high   = tap_bits[2*k+2];
 
+            logic one;
+            logic two;
+            logic negative;
+
+            assign one      = !zero && (middle ^ low);
+            assign two      = !zero && ((high && !middle && !low) || (!high && middle && low));
+            assign negative = !zero && high;
+
+            // The Q rows take inverted copies of the digits, so that synthesis
+            // keeps them apart from the I copies and each digit drives half
+            // the rows.
             always_ff @(posedge clk) begin
-                digit_one[k]      <= !zero && (middle ^ low);
-                digit_two[k]      <= !zero && ((high && !middle && !low) || (!high && middle && low));
-                digit_negative[k] <= !zero && high;
+                digit_one[k]        <= one;
+                digit_two[k]        <= two;
+                digit_negative[k]   <= negative;
+                digit_one_n[k]      <= !one;
+                digit_two_n[k]      <= !two;
+                digit_negative_n[k] <= !negative;
             end
         end
     endgenerate
@@ -75,17 +92,17 @@ module mac_lane #(
             logic [16:0] magnitude_q;
 
             assign magnitude_i = digit_two[k] ? {sample[15:0], 1'b0} : digit_one[k] ? {sample[15], sample[15:0]} : 17'h00000;
-            assign magnitude_q = digit_two[k] ? {sample[31:16], 1'b0} : digit_one[k] ? {sample[31], sample[31:16]} : 17'h00000;
+            assign magnitude_q = !digit_two_n[k] ? {sample[31:16], 1'b0} : !digit_one_n[k] ? {sample[31], sample[31:16]} : 17'h00000;
             assign row_i[k]    = digit_negative[k] ? ~magnitude_i : magnitude_i;
-            assign row_q[k]    = digit_negative[k] ? ~magnitude_q : magnitude_q;
+            assign row_q[k]    = !digit_negative_n[k] ? ~magnitude_q : magnitude_q;
         end
     endgenerate
 
     always_ff @(posedge clk) begin
         low_i  <= partial_sum(row_i[2:0], digit_negative[2:0]);
         high_i <= partial_sum(row_i[5:3], digit_negative[5:3]);
-        low_q  <= partial_sum(row_q[2:0], digit_negative[2:0]);
-        high_q <= partial_sum(row_q[5:3], digit_negative[5:3]);
+        low_q  <= partial_sum(row_q[2:0], ~digit_negative_n[2:0]);
+        high_q <= partial_sum(row_q[5:3], ~digit_negative_n[5:3]);
     end
 
     // Multiply stage 2, p + 5

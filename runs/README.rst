@@ -50,3 +50,19 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - –
      - –
+   * - r05
+     - placement, wider lane channel
+     - −0.510
+     - −0.728
+     - –
+     - –
+     - –
+     - 993,258
+   * - r06
+     - placement, digit copies
+     - −0.043
+     - −0.133
+     - –
+     - see r06
+     - –
+     - 982,098

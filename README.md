@@ -8,36 +8,39 @@ of four complex MAC lanes, integrates their power per footprint, calibrates
 the sums and merges five words per footprint into a readout chain that passes
 through every instance. A serial control ring loads every setting.
 
-![Placed dbe, standard cells coloured by unit](runs/place-r02.png)
+![Placed dbe, standard cells coloured by unit](runs/place-r06.png)
 
-Placed `dbe` from run r02: down-converters in blue, lane array in red, delay
+Placed `dbe` from run r06: down-converters in blue, lane array in red, delay
 line in cyan, integrator in green, calibrator in purple, readout in orange,
 configuration in brown, ring interface in pink, SRAMs in yellow.
 
 ## Status
 
 Not signed off. The RTL, model and testbench are at full size and pass every
-bench run, coverage and mutant check. The flow reaches placement with timing
-inside 1% of the period at the slow corner. Clock tree, routing, GDS, the
+bench run, coverage and mutant check. The flow reaches placement with setup
+timing inside 1% of the period at the slow corner. Global routing of that
+placement still overflows where vertical wires cross the bank rows. Clock tree, routing, GDS, the
 hand-off views and `dbe_pair` are open.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 | bench `workload`, see below |
-| bench runs on RTL | all pass | 12 of 12 | signoff `bench` |
+| sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 | bench `workload` |
+| bench runs on RTL | all pass | 12 of 12 (`dbe`), 5 of 5 (`dbe_pair`) | signoff `bench` |
 | line and branch coverage | 90% | 99.5% lines, 99.1% branches | signoff `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | signoff `mutants` |
-| `clk` period, slow corner 1.08 V 125 C, 5% OCV | 7.142 ns | placed WNS −0.047 ns, TNS −0.29 ns | r02 |
-| hold, fast corner | ≥ 0 | −0.006 ns placed, ideal clocks | r02 |
-| outline | 3:2 | 2137.44 × 1425.06 µm die | r01 |
-| starting utilization | 53% | 52.98% | r01 |
-| cells (estimate 31,000; planned limit 62,000) | ≤ 93,000 synthesized | 70,393 | r01 |
-| clock insertion delay, skew | ≤ 2.7 ns, ≤ 0.6 ns | not built yet | |
-| static IR drop | ≤ 2.5% in `dbe` | not run yet | |
-| DRC, LVS | clean | not run yet | |
-| two-instance model against flat timing | within 100 ps | not built yet | |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff `mutants` |
+| `clk` period at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 7.142 ns | placed WNS −0.043 ns, TNS −0.133 ns (ideal clocks) | r06 |
+| hold at the fast corner | no violation | not measured: no clock tree in the committed flow | |
+| outline | 3:2 | 2120.64 × 1413.72 µm die, 20.16/22.68 µm margins | r05, r06 |
+| starting utilization | 53% | 53.01% | r05, r06 |
+| cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r06 |
+| clock insertion delay, skew | at most 2.7 ns, 0.6 ns | trial tree 4.19 ns and 2.49 ns, not committed | |
+| routing | no overflow, clean | global route overflows on the bank rows | r03, r06 |
+| static IR drop | at most 2.5% in `dbe` | not run | |
+| DRC, LVS | clean | not run | |
+| two-instance model against flat timing | within 100 ps | not built | |
 
-Figures come from the commit that last changed runs/README.rst. The run
+Figures come from commit 'Place with separate digit copies' (the commit that
+adds run r06), and the bench figures from the same RTL. The run
 records in runs/ give the commands and report lines behind each figure.
 
 ## What is closed and what is open
