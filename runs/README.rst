@@ -63,6 +63,14 @@ means the run did not reach that figure. Each run has a record of its own.
      - −0.043
      - −0.133
      - –
-     - see r06
+     - 55,987 after 2 iterations
      - –
      - 982,098
+   * - r07
+     - placement, cell-free side strips (not kept)
+     - −0.019
+     - −0.084
+     - –
+     - 57,632 after 2 iterations
+     - –
+     - 982,046
