@@ -82,9 +82,10 @@ is in the README.
      - The lane array was costed at half its size, and the lane channel would
        have started over 100% full.
      - serious
-     - Revised costs, a 380 µm lane channel, an outline from the first
-       synthesis.
-     - first synthesis and placement (run records)
+     - Revised costs, a lane channel sized from the first synthesis (440 µm
+       once the lanes and delay line came to about 0.40 mm² with scan), an
+       outline from the first synthesis.
+     - first synthesis and placement (runs r01, r05, r06)
    * - DR11
      - Hold across the abutment had no budget, so two instances could miss
        hold with nothing between them.

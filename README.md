@@ -39,8 +39,8 @@ hand-off views and `dbe_pair` are open.
 | DRC, LVS | clean | not run | |
 | two-instance model against flat timing | within 100 ps | not built | |
 
-Figures come from commit 'Place with separate digit copies' (the commit that
-adds run r06), and the bench figures from the same RTL. The run
+The figures come from commit 1ff5725 (run r06 and the bench, coverage and
+mutant runs on the same RTL). The run
 records in runs/ give the commands and report lines behind each figure.
 
 ## What is closed and what is open
