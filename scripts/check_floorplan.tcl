@@ -2,8 +2,8 @@
 #
 # Run through the flow's 'run' target (make -f flow/dbe.mk check-floorplan), which puts the flow's settings in
 # the environment. DBE_CHECK_ODB names another placed database. Every check prints one line, and any miss,
-# a missing file or setting included, ends with exit status 1. It was seen to fail on the placed stand-in
-# with one SRAM moved by tests/cases/floorplan_macro_moved.tcl.
+# a missing file or setting included, ends with exit status 1. It was seen to fail on a placed dbe with one
+# SRAM moved 50 um east by tests/cases/floorplan_macro_moved.tcl (four checks failed).
 
 set failures 0
 
