@@ -74,3 +74,11 @@ means the run did not reach that figure. Each run has a record of its own.
      - 57,632 after 2 iterations
      - –
      - 982,046
+   * - r08
+     - clock tree, trial on an earlier placement
+     - −0.08
+     - −0.13
+     - +0.03
+     - –
+     - –
+     - –
