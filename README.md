@@ -33,7 +33,7 @@ hand-off views and `dbe_pair` are open.
 | outline | 3:2 | 2120.64 × 1413.72 µm die, 20.16/22.68 µm margins | r05, r06 |
 | starting utilization | 53% | 53.01% | r05, r06 |
 | cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r06 |
-| clock insertion delay, skew | at most 2.7 ns, 0.6 ns | trial tree 4.19 ns and 2.49 ns, not committed | |
+| clock insertion delay, skew | at most 2.7 ns, 0.6 ns | own tree on an earlier placement: 2.56 ns, 0.44 ns over registers and SRAMs (slow) | r08 |
 | routing | no overflow, clean | global route overflows on the bank rows | r03, r06 |
 | static IR drop | at most 2.5% in `dbe` | not run | |
 | DRC, LVS | clean | not run | |
@@ -54,8 +54,13 @@ Closed:
   stitching, and placement with post-placement timing repair.
 
 Open, each listed in signoff/pending where signoff judges it:
-- Clock tree, routing, fill, GDS, ECO stage, views (LEF, Liberty at three
-  corners, netlist, SPEF, SDC).
+- Global routing overflows where vertical wires cross the bank rows, since
+  the SRAMs leave only Metal5, which runs horizontally, free over them
+  (r03, r06, r07). The next step is a floorplan review.
+- The clock tree script is in trial (r08) and has not been built on the
+  committed placement.
+- Routing, fill, GDS, ECO stage, views (LEF, Liberty at three corners,
+  netlist, SPEF, SDC).
 - `dbe_pair` floorplan, grid and sign-off, and the two-instance check.
 - The project's own checks that need a final layout: scan flush through
   every chain, clock insertion and skew, TopMetal2 spacing.
