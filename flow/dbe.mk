@@ -22,7 +22,8 @@ DBE_FLOORPLAN_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/1_synth.odb $(DBE
   $(addprefix $(DBE_HOOKS)/,tracks.tcl routing_layers.tcl scan_replace.tcl floorplan.tcl macros_fixed.tcl rows.tcl pdn.tcl)
 DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE_HOOKS)/scan_stitch.tcl \
   $(addprefix $(DBE_HOOKS)/,supplies.tcl place_repair.tcl)
-DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb $(DBE_HOOKS)/cts_repair.tcl
+DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb \
+  $(addprefix $(DBE_HOOKS)/,cts.tcl clock_balance.tcl cts_repair.tcl)
 DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl
 DBE_FINAL_INPUTS = $(DBE_CONFIG) $(DBE_RESULTS)/5_route.odb
 

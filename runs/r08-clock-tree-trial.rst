@@ -56,3 +56,11 @@ corner's). Still open: the clock gates' own clock pins lead their registers
 by up to 1.3 ns at the slow corner, which the skew figure counts if gate
 pins are taken as sinks, and the tree has not been built on the committed
 placement or measured after routing.
+
+A later version of the same scripts (the one committed with this record)
+was run on a copy of the r06 placement: 2,287 ``clk`` sinks behind 135
+clock gates (8 of them fed at the hub), 106 ring registers, repeaters in
+front of 129 distant clock loads. After the SDC re-read and repair, setup
+at the slow corner was WNS −0.00 ns and TNS −0.01 ns, and hold +0.03 ns,
+with placement parasitics. Its insertion delay and skew were not measured
+before this record was written.

@@ -1,6 +1,7 @@
 # Clock insertion delay, skew, slew and fanout of dbe at each corner and mode
 #
-# Run in the flow's environment (make -f flow/dbe.mk clock-report). DBE_CLOCK_ODB names the database and
+# Run in the flow's environment, after sourcing the vars.sh that ORFS writes for the variant, as
+# 'openroad -exit scripts/clock_report.tcl'. DBE_CLOCK_ODB names the database and
 # DBE_CLOCK_SPEF, if set, its parasitics, with CORNER in the path standing for the corner's name; without it
 # they are estimated from placement. The script runs itself once per corner and mode, each in a session with
 # that corner's Liberty alone, prints one line per corner, mode and clock, and exits with status 1 on any
@@ -28,8 +29,8 @@ if {![info exists ::env(DBE_CLOCK_CORNER)]} {
     foreach mode $modes {
       set ::env(DBE_CLOCK_CORNER) $corner
       set ::env(DBE_CLOCK_MODE) $mode
-      set status [catch {exec openroad -no_init -no_splash -threads [limit NUM_CORES 4] -exit [info script] 2>@1} \
-        output]
+      set threads [limit NUM_CORES 4]
+      set status [catch {exec openroad -no_init -no_splash -threads $threads -exit [info script] 2>@1} output]
       set lines [lsearch -all -inline [split $output \n] "clock_report *"]
       foreach line $lines {
         puts $line
@@ -181,6 +182,8 @@ foreach clock $clocks {
   # Arrivals at the sinks and slews on the whole tree
   set earliest ""
   set latest ""
+  set first_register ""
+  set first_gate ""
   set slowest 0.0
   set slowest_pin none
   set count(register) 0
@@ -202,6 +205,13 @@ foreach clock $clocks {
     if {$latest eq "" || $time > $latest} {
       set latest $time
     }
+    if {$type eq "gate"} {
+      if {$first_gate eq "" || $time < $first_gate} {
+        set first_gate $time
+      }
+    } elseif {$first_register eq "" || $time < $first_register} {
+      set first_register $time
+    }
   }
   foreach iterm [concat $tree_pins [lmap sink $sinks {lindex $sink 0}]] {
     set slew [get_property [sta_pin $iterm] slew_max]
@@ -214,7 +224,8 @@ foreach clock $clocks {
   # The walk must find every register that the timer clocks from this clock.
   set registers [llength [all_registers -clock $clock -clock_pins]]
   if {$registers != $count(register) + $count(sram)} {
-    lappend failed "walk found [expr {$count(register) + $count(sram)}] register and SRAM pins, the timer $registers"
+    set found [expr {$count(register) + $count(sram)}]
+    lappend failed "walk found $found register and SRAM pins, the timer $registers"
   }
   if {$unmeasured > 0 || $latest eq ""} {
     lappend failed "$unmeasured sinks without an arrival"
@@ -234,10 +245,16 @@ foreach clock $clocks {
   if {$widest > $fanout_limit} {
     lappend failed "fanout over $fanout_limit"
   }
-  puts [format "%s %s: insertion %.3f to %.3f ns, skew %.3f ns, slew %.3f ns (%s), fanout %d, %d registers, %d\
-    gates, %d SRAM pins, %s parasitics: %s" $tag $clock $earliest $latest $skew $slowest $slowest_pin $widest \
-    $count(register) $count(gate) $count(sram) $parasitics \
-    [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "PASS"}]]
+  # Registers and SRAM pins apart from the clock gates, which lead their own registers by the gated fanout
+  set apart ""
+  if {$first_register ne "" && $first_gate ne ""} {
+    set apart [format " (registers and SRAM pins %.3f ns, clock gates from %.3f ns)" \
+      [expr {$latest - $first_register}] $first_gate]
+  }
+  set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "PASS"}]
+  puts [format "%s %s: insertion %.3f to %.3f ns, skew %.3f ns%s, slew %.3f ns (%s), fanout %d, %d registers,\
+    %d gates, %d SRAM pins, %s parasitics: %s" $tag $clock $earliest $latest $skew $apart $slowest \
+    $slowest_pin $widest $count(register) $count(gate) $count(sram) $parasitics $verdict]
   incr failures [llength $failed]
 }
 exit [expr {$failures > 0}]

@@ -4,18 +4,26 @@
 # sram_lead ahead of it, because the SRAM inputs need a long hold time. A node of the tree (buffer or clock
 # gate) gets pad buffers in front of it for the delay that every sink below it can take, less what its
 # parents already took, so that no sink is pushed past its aim. Arrivals are the latest of the loaded
-# corners, with parasitics estimated from placement. Two rounds catch the error of the pad delay estimate.
+# corners, with parasitics estimated from placement. Two more rounds, each after legalizing the pads, catch
+# the error of the pad delay estimate and the moves of the legalizer, and take pads out again in front of a
+# branch that went past its aim.
 
-global pad_cell pad_count early margin
-set pad_cell sg13g2_buf_2
+global pad_cell gate_cell pad_count early margin ease
+set pad_cell sg13g2_buf_4
+set gate_cell sg13g2_slgcp_1
 set pad_delay 0.16
 set sram_lead 0.25
 set minimum_pad 0.05
+
+# A pad also slows the edge into the cell after it, so the first rounds count each pad for more than its own
+# delay and leave the rest to the last.
+set caution {1.3 1.15 1.0}
 set pad_count 0
 
 proc tree_cell {inst} {
+  global gate_cell
   set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"}]
+  return [expr {[string match sg13g2_buf_* $master] || $master eq $gate_cell}]
 }
 
 proc output_net {inst} {
@@ -58,10 +66,12 @@ proc sinks_below {net} {
   return $sinks
 }
 
-# Least margin to the aim below each input pin of a tree cell, from the sinks up
+# Least and largest margin to the aim below each input pin of a tree cell, from the sinks up. A negative
+# margin is a sink past the aim.
 proc margin_below {net} {
-  global early margin
+  global early margin ease
   set least ""
+  set most ""
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -72,46 +82,102 @@ proc margin_below {net} {
       if {$below eq "NULL"} {
         continue
       }
-      set value [margin_below $below]
+      lassign [margin_below $below] low high
     } elseif {[info exists early($iterm)]} {
-      set value $early($iterm)
+      set low $early($iterm)
+      set high $low
     } else {
       continue
     }
-    if {$value eq ""} {
+    if {$low eq ""} {
       continue
     }
-    set margin($iterm) $value
-    if {$least eq "" || $value < $least} {
-      set least $value
+    set margin($iterm) $low
+    set ease($iterm) $high
+    if {$least eq "" || $low < $least} {
+      set least $low
+    }
+    if {$most eq "" || $high > $most} {
+      set most $high
     }
   }
-  return $least
+  return [list $least $most]
 }
 
-# Pads in front of each node for its margin less the margin of its parent
+# Pads in front of each node for its margin less what its parents already took. A node whose sinks are all
+# past the aim loses pads that an earlier round put in front of it.
 proc place_pads {net taken pad_delay minimum_pad} {
-  global margin
-  set added 0
+  global margin ease
+  set changed 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![info exists margin($iterm)]} {
       continue
     }
+
+    # Pads of earlier rounds are passed through to the node behind them.
+    while {[is_pad [$iterm getInst]]} {
+      set iterm [lindex [clock_loads [output_net [$iterm getInst]]] 0]
+    }
     set inst [$iterm getInst]
     set extra [expr {$margin($iterm) - $taken}]
+    set excess [expr {$taken - $ease($iterm)}]
+    # A pad goes in once the branch is early by 0.7 of a pad, since one that overshoots is only taken out
+    # a round later.
     set count 0
     if {$extra >= $minimum_pad && ([tree_cell $inst] || [[$inst getMaster] isBlock])} {
-      set count [expr {max(1, int(floor($extra / $pad_delay)))}]
+      set count [expr {int(floor($extra / $pad_delay + 0.3))}]
+    } elseif {$excess >= $minimum_pad} {
+      set count [expr {-[remove_pads $iterm [expr {int(floor($excess / $pad_delay + 0.5))}]]}]
     }
     if {[tree_cell $inst]} {
-      incr added [place_pads [output_net $inst] [expr {$taken + $count * $pad_delay}] $pad_delay $minimum_pad]
+      set below [expr {$taken + $count * $pad_delay}]
+      incr changed [place_pads [output_net $inst] $below $pad_delay $minimum_pad]
     }
     if {$count > 0} {
       add_pads $iterm $count
-      incr added $count
+    }
+    incr changed [expr {abs($count)}]
+  }
+  return $changed
+}
+
+proc is_pad {inst} {
+  global pad_cell
+  return [expr {[[$inst getMaster] getName] eq $pad_cell && [string match clock_pad_* [$inst getName]]}]
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
     }
   }
-  return $added
+  return $loads
+}
+
+# Removes up to count pads right in front of iterm and returns how many it removed
+proc remove_pads {iterm count} {
+  global pad_cell
+  set removed 0
+  while {$removed < $count} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set pad [$driver getInst]
+    if {![is_pad $pad]} {
+      break
+    }
+    set parent [[$pad findITerm A] getNet]
+    set own [$iterm getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $own
+    $iterm connect $parent
+    incr removed
+  }
+  return $removed
 }
 
 proc add_pads {iterm count} {
@@ -140,31 +206,55 @@ proc add_pads {iterm count} {
   }
 }
 
+# The tree's own cells stay where they are while the pads are legalized around them.
 set block [ord::get_db_block]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [tree_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+}
+
 foreach port {clk ring_in_clk} {
   set root [[$block findBTerm $port] getNet]
-  for {set round 1} {$round <= 2} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {$round > 1} {
+      detailed_placement
+    }
     estimate_parasitics -placement
     set sinks [sinks_below $root]
-    set latest 0.0
-    foreach sink $sinks {
-      lassign $sink iterm time
-      if {![[[$iterm getInst] getMaster] isBlock] && $time > $latest} {
-        set latest $time
+
+    # The aim stays at the first round's latest arrival, so that a branch that a pad pushed too far does not
+    # drag the others after it.
+    if {$round == 1} {
+      set latest 0.0
+      foreach sink $sinks {
+        lassign $sink iterm time
+        if {![[[$iterm getInst] getMaster] isBlock] && $time > $latest} {
+          set latest $time
+        }
       }
     }
     array unset early
     array unset margin
+    array unset ease
     foreach sink $sinks {
       lassign $sink iterm time
       set aim [expr {[[[$iterm getInst] getMaster] isBlock] ? $latest - $sram_lead : $latest}]
-      set early($iterm) [expr {max(0.0, $aim - $time)}]
+      set early($iterm) [expr {$aim - $time}]
     }
     margin_below $root
     set before $pad_count
-    set added [place_pads $root 0.0 $pad_delay $minimum_pad]
-    utl::info FLW 950 "Clock balance of $port, round $round: latest register arrival\
-      [format %.3f $latest] ns, $added pad buffers"
+    set added [place_pads $root 0.0 [expr {$pad_delay * [lindex $caution [expr {$round - 1}]]}] $minimum_pad]
+    set over [expr {max(0.0, [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]] - $latest)}]
+    utl::info FLW 950 "Clock balance of $port, round $round: aim [format %.3f $latest] ns, latest sink\
+      [format %.3f $over] ns past it, $added pads placed or removed"
 
     # The first round's pads set the delay estimate for the second.
     if {$round == 1 && $added > 0} {
@@ -179,6 +269,10 @@ foreach port {clk ring_in_clk} {
   }
 }
 
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 estimate_parasitics -placement
-utl::info FLW 951 "Clock balance: $pad_count pad buffers of $pad_cell, [format %.3f $pad_delay] ns each"
+set pads [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_pad_*]]
+utl::info FLW 951 "Clock balance: $pads pad buffers of $pad_cell, [format %.3f $pad_delay] ns each"

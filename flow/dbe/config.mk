@@ -70,9 +70,9 @@ export POST_GLOBAL_PLACE_TCL = $(DBE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DBE_FLOW_DIR)/place_repair.tcl
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The trees are built by script ahead of the stock step, which then adds nothing, and their branches are
+# balanced before timing repair.
+export PRE_CTS_TCL = $(DBE_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DBE_FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.03

@@ -6,11 +6,12 @@
 # tap for the registers, a tap for the clock gates and an early tap for the SRAM clock pins. Below every tap,
 # and below every clock gate, the loads are split by halving their bounding box into groups of at most eight,
 # with a buffer at the centre of each group, in as few levels as the fanout limit allows. A clock gate whose
-# registers spread over more than one region is fed from the band buffer, or from the hub when they reach
-# into another band, so that its longer fanout starts earlier. clock_balance.tcl then pads the early
-# branches once the tree stands.
+# registers spread over more than one region is fed from the band buffer, or from the trunk ahead of the hub
+# when they reach into another band, so that its longer fanout starts earlier. clock_balance.tcl then pads
+# the early branches once the tree stands.
 
-global fanout_limit trunk_cell leaf_cell gate_cell local_span wide_span centre_x lower_middle upper_middle feeds
+global fanout_limit trunk_cell leaf_cell gate_cell local_span wide_span centre_x lower_middle upper_middle
+global feeds
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -21,6 +22,7 @@ set fanout_limit 8
 set repeater_spacing [expr {400 * $dbu}]
 set local_span [expr {80 * $dbu}]
 set wide_span [expr {400 * $dbu}]
+set wire_budget [expr {1000 * $dbu}]
 
 proc macro_boxes {pattern} {
   set boxes {}
@@ -105,6 +107,12 @@ proc move_inst {inst x y} {
   $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
 }
 
+proc tree_cell {inst} {
+  global gate_cell
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || $master eq $gate_cell}]
+}
+
 # Splits pins into count groups of equal size by halving the longer side of their bounding box
 proc split_groups {iterms count} {
   if {$count <= 1 || [llength $iterms] <= 1} {
@@ -160,23 +168,30 @@ proc centre_gate {gate} {
   }
 }
 
-# A gated net beyond a short local hop gets a strong driver right at the gate's output before its fanout.
+# The gate cell is too weak for the clock slew limit even with a few registers, so every gated net gets a
+# driver right at the gate's output.
 proc gated_fanout {gate} {
-  global fanout_limit trunk_cell local_span
+  global fanout_limit trunk_cell leaf_cell local_span
   set gated_net [[$gate findITerm GCLK] getNet]
   set loads [clock_loads $gated_net]
+  set cell $trunk_cell
   if {[llength $loads] <= $fanout_limit && [span [concat $loads [$gate findITerm GCLK]]] <= $local_span} {
-    return
+    set cell $leaf_cell
   }
   lassign [pin_xy [$gate findITerm GCLK]] x y
   set name [string map {/u_cell /clock} [$gate getName]]
-  fan_out [add_buffer ${name}_driver $trunk_cell $gated_net $x $y] $loads $name
+  fan_out [add_buffer ${name}_driver $cell $gated_net $x $y] $loads $name
 }
 
-# Tap buffer at the centre of the loads, with their fanout below it
-proc tap {parent_net iterms name} {
-  global trunk_cell
+# Tap buffer at the centre of the loads, with their fanout below it. Loads that fit beside the parent's own
+# go on the parent's net, one level earlier.
+proc tap {parent_net iterms name {direct 0}} {
+  global trunk_cell fanout_limit
   if {[llength $iterms] == 0} {
+    return
+  }
+  if {$direct && [llength [clock_loads $parent_net]] + [llength $iterms] <= $fanout_limit} {
+    move_loads $iterms $parent_net
     return
   }
   lassign [centroid $iterms] x y
@@ -245,10 +260,22 @@ proc feed {key} {
   return {}
 }
 
+# Sinks of every feed whose key has value at position
+proc collect {position value} {
+  global feeds
+  set found {}
+  dict for {key iterms} $feeds {
+    if {[lindex $key $position] eq $value} {
+      lappend found {*}$iterms
+    }
+  }
+  return $found
+}
+
 # Compute clock
 set clk_net [[$block findBTerm clk] getNet]
 sort_sinks [clock_loads $clk_net]
-set gates [concat {*}[lmap key [dict keys $feeds] {expr {[lindex $key 2] eq "gates" ? [dict get $feeds $key] : {}}}]]
+set gates [collect 2 gates]
 
 # Root and repeaters along the lane channel to the hub
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -262,23 +289,24 @@ for {set index 1} {$index <= $repeaters} {incr index} {
   set y [expr {$port_y + $index * ($lane_y - $port_y) / ($repeaters + 1)}]
   set trunk_net [add_buffer clk_trunk_$index $trunk_cell $trunk_net $x $y]
 }
+set hub_parent $trunk_net
 set hub_net [add_buffer clk_hub $trunk_cell $trunk_net $centre_x $lane_y]
-tap $hub_net [feed {hub wide gates}] clk_hub_gates
 
 # Bands and their halves
 foreach band {south lane north} {
-  set band_sinks [concat {*}[lmap key [dict keys $feeds] {expr {[lindex $key 0] eq $band ? [dict get $feeds $key] : {}}}]]
+  set band_sinks [collect 0 $band]
   if {[llength $band_sinks] == 0} {
     utl::error FLW 942 "No clock sinks in the $band band"
   }
   set band_net [add_buffer clk_$band $trunk_cell $hub_net $centre_x [lindex [centroid $band_sinks] 1]]
-  tap $band_net [feed [list $band wide gates]] clk_${band}_gates
   foreach side {west east} {
     foreach kind {registers gates sram} {
       tap $band_net [feed [list $band $side $kind]] clk_${band}_${side}_$kind
     }
   }
+  tap $band_net [feed [list $band wide gates]] clk_${band}_gates 1
 }
+tap $hub_parent [feed {hub wide gates}] clk_hub_gates 1
 foreach gate $gates {
   gated_fanout [$gate getInst]
 }
@@ -286,8 +314,7 @@ utl::info FLW 941 "Clock clk: [llength [concat {*}[dict values $feeds]]] sinks, 
   [llength [feed {hub wide gates}]] of them fed at the hub"
 
 # Ring clock
-# The port also drives the forwarding buffer of ring_out_clk, which stays on the port's net. The registers
-# and the gate get a root buffer of their own next to the port.
+# A root buffer next to the port drives the registers, the gate and the forwarding buffer of ring_out_clk.
 set ring_net [[$block findBTerm ring_in_clk] getNet]
 set forward [[[[$block findBTerm ring_out_clk] getNet] getFirstOutput] getInst]
 set ring_sinks {}
@@ -297,21 +324,41 @@ foreach iterm [clock_loads $ring_net] {
   }
 }
 set ring_box [[lindex [[$block findBTerm ring_in_clk] getBPins] 0] getBBox]
-set ring_root [add_buffer ring_clk_root $trunk_cell $ring_net [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}] \
-  [expr {max([$ring_box yMax], [$core yMin])}]]
+set ring_x [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]
+set ring_y [expr {max([$ring_box yMax], [$core yMin])}]
+set ring_root [add_buffer ring_clk_root $trunk_cell $ring_net $ring_x $ring_y]
 sort_sinks $ring_sinks
-set ring_registers [concat {*}[lmap key [dict keys $feeds] {expr {[lindex $key 2] eq "registers" ? [dict get $feeds $key] : {}}}]]
-set ring_gates [concat {*}[lmap key [dict keys $feeds] {expr {[lindex $key 2] eq "gates" ? [dict get $feeds $key] : {}}}]]
+set ring_registers [collect 2 registers]
+set ring_gates [collect 2 gates]
+if {[llength [collect 2 sram]] > 0} {
+  utl::error FLW 945 "SRAM clock pins on ring_in_clk"
+}
 tap $ring_root $ring_registers ring_clk_registers
 tap $ring_root $ring_gates ring_clk_gates
 foreach gate $ring_gates {
   gated_fanout [$gate getInst]
 }
+
+# The forwarding buffer sits at the north edge, across the whole core from the port. It gets repeaters from
+# the ring's root on the centre channel's axis, so that the forwarded clock keeps its edge and the port
+# drives the root alone.
+set forward_pin [$forward findITerm A]
+lassign [pin_xy $forward_pin] forward_x forward_y
+set hops [expr {int(ceil(double(abs($forward_x - $ring_x) + abs($forward_y - $ring_y)) / $repeater_spacing))}]
+set parent $ring_root
+for {set hop 1} {$hop < $hops} {incr hop} {
+  set x [expr {$ring_x + $hop * ($forward_x - $ring_x) / $hops}]
+  set y [expr {$ring_y + $hop * ($forward_y - $ring_y) / $hops}]
+  set parent [add_buffer ring_clk_forward_$hop $trunk_cell $parent $x $y]
+}
+move_loads [list $forward_pin] $parent
 utl::info FLW 943 "Clock ring_in_clk: [llength $ring_registers] registers, [llength $ring_gates] clock gates"
 
 # Repeaters on long connections
 # Every load of a clock net built here that lies more than repeater_spacing from its driver gets a chain of
-# repeaters of its own, so that no buffer drives a long wire besides its cluster.
+# repeaters of its own. A net of the upper levels whose loads together lie more than wire_budget away also
+# gets one repeater halfway to each of its farthest loads until it is within the budget, because a buf_16
+# with that much wire slows the clock edge past the slew limit.
 set long_loads 0
 set built [list [[ord::get_db] findMaster $trunk_cell] [[ord::get_db] findMaster $leaf_cell]]
 foreach net [$block getNets] {
@@ -323,17 +370,31 @@ foreach net [$block getNets] {
     continue
   }
   lassign [pin_xy $driver] driver_x driver_y
+  set reach {}
   foreach iterm [clock_loads $net] {
     lassign [pin_xy $iterm] x y
-    set hops [expr {int(ceil(double(abs($x - $driver_x) + abs($y - $driver_y)) / $repeater_spacing))}]
+    lappend reach [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  set total 0.0
+  foreach item $reach {
+    set total [expr {$total + [lindex $item 0]}]
+  }
+  foreach item [lsort -real -decreasing -index 0 $reach] {
+    lassign $item distance iterm x y
+    set hops [expr {int(ceil(double($distance) / $repeater_spacing))}]
+    if {$hops < 2 && $total > $wire_budget && $distance > $local_span && [tree_cell [$iterm getInst]]} {
+      set hops 2
+    }
     if {$hops < 2} {
       continue
     }
+    set total [expr {$total - $distance + $distance / $hops}]
     incr long_loads
     set parent $net
     for {set hop 1} {$hop < $hops} {incr hop} {
       set parent [add_buffer [$net getName]_repeater_${long_loads}_$hop $trunk_cell $parent \
-        [expr {$driver_x + $hop * ($x - $driver_x) / $hops}] [expr {$driver_y + $hop * ($y - $driver_y) / $hops}]]
+        [expr {$driver_x + $hop * ($x - $driver_x) / $hops}] \
+        [expr {$driver_y + $hop * ($y - $driver_y) / $hops}]]
     }
     move_loads [list $iterm] $parent
   }
