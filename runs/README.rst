@@ -75,10 +75,10 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - 982,046
    * - r08
-     - clock tree, trial on an earlier placement
-     - −0.08
-     - −0.13
-     - +0.03
+     - clock tree on the r07 placement
+     - −0.004
+     - −0.008
+     - +0.018
      - –
      - –
      - –

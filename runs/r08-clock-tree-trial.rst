@@ -57,10 +57,51 @@ by up to 1.3 ns at the slow corner, which the skew figure counts if gate
 pins are taken as sinks, and the tree has not been built on the committed
 placement or measured after routing.
 
-A later version of the same scripts (the one committed with this record)
-was run on a copy of the r06 placement: 2,287 ``clk`` sinks behind 135
-clock gates (8 of them fed at the hub), 106 ring registers, repeaters in
-front of 129 distant clock loads. After the SDC re-read and repair, setup
-at the slow corner was WNS −0.00 ns and TNS −0.01 ns, and hold +0.03 ns,
-with placement parasitics. Its insertion delay and skew were not measured
-before this record was written.
+The committed version of the scripts was then run on a copy of the r07
+placement (variant ``cts_e``, 6 min 44 s for the stage). The stock step is
+handed only the two root nets and adds nothing. The ring clock has a root of
+its own, and the forwarding buffer for ``ring_out_clk`` hangs on it. 621
+pads balance the branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion (ns)
+     - skew over registers and SRAM pins (ns)
+     - skew with clock-gate pins (ns)
+     - ring skew, registers (ns)
+     - worst tree slew (ns)
+   * - slow
+     - 1.306 to 2.608
+     - 0.353
+     - 1.303
+     - 0.151
+     - 0.175
+   * - typical
+     - 0.906 to 1.771
+     - 0.289
+     - 0.865
+     - 0.096
+     - 0.118
+   * - fast
+     - 0.681 to 1.299
+     - 0.240
+     - 0.618
+     - 0.067
+     - 0.106
+
+After the SDC re-read and repair: setup WNS −0.004 ns and TNS −0.008 ns at
+the slow corner, hold +0.041 ns (slow) and +0.018 ns (fast), 193 hold
+buffers, with placement parasitics. The SRAM clocks arrive at 2.26 to 2.31 ns
+at the slow corner, ahead of the registers (2.42 to 2.61 ns).
+
+Inside the targets: insertion delay, the skew over registers and SRAM clock
+pins, fanout 8 on every clock net, and the clock-pin slew at the typical
+corner. ``scripts/clock_report.tcl`` still fails at every corner because it
+also counts the clock gates' own pins as sinks: a gate leads its registers
+by its delay, its driver and one buffer level per factor of eight, up to
+1.3 ns for the configuration's gates, whose registers span the die. Either
+those gates are split by region, or the skew is judged over the clocked
+elements; that choice is open. The insertion margin (2.61 ns against
+2.7 ns) rests on placement estimates and must be measured after routing.

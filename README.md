@@ -33,7 +33,7 @@ hand-off views and `dbe_pair` are open.
 | outline | 3:2 | 2120.64 × 1413.72 µm die, 20.16/22.68 µm margins | r05, r06 |
 | starting utilization | 53% | 53.01% | r05, r06 |
 | cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r06 |
-| clock insertion delay, skew | at most 2.7 ns, 0.6 ns | own tree on an earlier placement: 2.56 ns, 0.44 ns over registers and SRAMs (slow) | r08 |
+| clock insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.61 ns, 0.35 ns over registers and SRAM pins (slow, placement estimate); 1.30 ns with clock-gate pins | r08 |
 | routing | no overflow, clean | global route overflows on the bank rows | r03, r06 |
 | static IR drop | at most 2.5% in `dbe` | not run | |
 | DRC, LVS | clean | not run | |
@@ -57,8 +57,9 @@ Open, each listed in signoff/pending where signoff judges it:
 - Global routing overflows where vertical wires cross the bank rows, since
   the SRAMs leave only Metal5, which runs horizontally, free over them
   (r03, r06, r07). The next step is a floorplan review.
-- The clock tree script is in trial (r08) and has not been built on the
-  committed placement.
+- The clock tree meets insertion delay and register skew on placement
+  estimates (r08), but clock-gate pins lead their registers by up to 1.3 ns,
+  and nothing is measured after routing yet.
 - Routing, fill, GDS, ECO stage, views (LEF, Liberty at three corners,
   netlist, SPEF, SDC).
 - `dbe_pair` floorplan, grid and sign-off, and the two-instance check.
