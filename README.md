@@ -39,8 +39,9 @@ hand-off views and `dbe_pair` are open.
 | DRC, LVS | clean | not run | |
 | two-instance model against flat timing | within 100 ps | not built | |
 
-The figures come from commit 1ff5725 (run r06 and the bench, coverage and
-mutant runs on the same RTL). The run
+The placement, bench, coverage and mutant figures come from commit 1ff5725
+(run r06 and the runs on the same RTL), the clock-tree figures from commit
+3f35d90 (run r08, same RTL). The run
 records in runs/ give the commands and report lines behind each figure.
 
 ## What is closed and what is open
