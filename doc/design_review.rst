@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reading it against the
-requirements and working concrete cases through it, and a second time later
-on the same terms. Every case below held for the plan as it then stood. The
+requirements and working concrete cases through it, a second time later on
+the same terms, and a third time when the floorplan changed (rows F1 and
+F2). Every case below held for the plan as it then stood. The
 plan and the interface document now carry each fix. The last column names the
 testbench run (``+test=NAME``) or flow run that covers the case, and its state
 is in the README.
@@ -170,3 +171,20 @@ is in the README.
      - lesser
      - The NCO advances every cycle, the CIC and its counter hold.
      - ``gaps``
+   * - F1
+     - The upright ``u_bank3`` flush with the east edge, snapped east onto
+       the site grid, stuck out of the core by 0.17 µm (136.97 µm is not a
+       whole number of 0.48 µm sites), and its east keep-out was skipped.
+     - lesser
+     - Macros on the east edge are snapped west, into the core.
+     - ``check-floorplan`` (``east_edge``, ``keepouts``), run r09
+   * - F2
+     - TopMetal1 straps at a 33.6 µm pitch, chosen to cross the narrowest
+       supply band of an upright SRAM, blocked about 17% of the Metal2 and
+       Metal4 tracks with their stacked vias, against 7.5% at 75.6 µm.
+     - lesser
+     - The pitch stays 75.6 µm, and the grid script chooses the offset that
+       puts a strap wholly inside every supply band of every upright SRAM,
+       and stops if there is none.
+     - run r09 (global-route overflow 27,923 at 33.6 µm, 6,315 at 75.6 µm
+       with the coefficient memory mid-east)

@@ -306,48 +306,61 @@ The core edges sit on the site and row grid, so the margins round up to
    * - north strip
      - ``u_integ`` (west) and ``u_calib`` (east), flush with the north edge,
        pins facing south, 150 µm centre channel between them
-   * - below it
-     - integrator control, calibrator and the readout merge, centred on the
-       channel
-   * - bank block
-     - ``u_bank2`` and ``u_bank3`` (pins facing south) above ``u_bank0`` and
-       ``u_bank1`` (flipped, pins facing north), west and east banks 150 µm
-       apart, a lane channel of about 380 µm between the rows
-   * - lane channel
-     - lanes 0 and 1 along the lower banks' pins, lanes 2 and 3 along the
-       upper banks' pins, ``u_coef`` in the middle of the east half (pins
-       facing south, towards lane 1), sequencer and schedule table in the
-       west half
-   * - south band
-     - the four down-converters, west to east, fed from the ADC pins on the
-       lower west edge
+   * - south row
+     - ``u_bank0`` (west) and ``u_bank1`` (east), flush with the south edge,
+       pins facing north (MX), 150 µm apart around the centre channel
+   * - west edge
+     - ``u_bank2`` upright, pins facing east (R90), centred on the lane area
+   * - east edge
+     - ``u_coef`` upright in the south-east corner and ``u_bank3`` upright
+       above it, both with pins facing west (R270)
+   * - lane area
+     - everything between the macros: the down-converters, the delay line,
+       the sequencer, the lanes next to their banks, and the integrator,
+       calibrator and readout merge under the north strip
    * - centre channel
      - free of macros from the south edge to the north edge, for the readout
-       chain, the strobe and the ring
+       chain, the strobe and the ring, with at most a third of its area open
+       to other logic
 
-The SRAMs block Metal1 to Metal4, so only the centre channel and the two
-side strips let vertical wires cross a bank row. Placement regions therefore
-keep each unit in its band: the down-converters in the south band, the lane
-array and the delay line in the lane channel, and the integrator and
-calibrator under the north strip. The configuration, readout and ring logic
-are free, since they serve every band. Only the plan's own traffic between
-bands crosses a bank row: the down-converter outputs and settings, the
-detection result, the readout chain and the ring.
+The SRAMs block Metal1 to Metal4. Of the signal layers, Metal2 and Metal4 run
+north to south and Metal3 and Metal5 east to west, so no vertical wire can
+cross a macro, while a horizontal one can on Metal5. Every macro therefore
+stands against the core's edge, where nothing has to cross it. Those on the
+west and east edges are upright, so that they take little of the width. A first floorplan with two full-width
+bank rows (1,556 µm of the 2,075 µm core) left vertical wires only the
+centre channel and two side strips of about 260 µm. The placer spread the
+units across the rows, about 3,000 nets crossed the lower row against about
+1,700 tracks, and global routing overflowed by about 56,000 (run records
+r03 to r07). Placement regions did not converge in the placer. With the
+coefficient memory upright in the middle of the east half, the
+down-converters spread round it and global routing still overflowed by
+about 6,000 there, which the corner position removed (run record r09).
+
+Keep-outs are hard placement blockages of 10 µm round each macro and one row
+height (3.78 µm) on its pin edge, where the capture and launch flops sit.
 
 The chained pins sit in the centre channel on Metal4, south and north at the
 same x. ``clk``, the resets, ``adc_*``, ``scan_*`` and ``test_mode`` are on the
-west edge on Metal3. The stage from the south port registers to the merge
-register crosses about 1,000 µm of the macro's height. It gets buffers in
-the centre channel and no other logic, and it cannot be pipelined away,
-because the three-cycle pass-through is fixed.
+west edge on Metal3, in the spans below and above ``u_bank2``: the ADC bus and
+then the clock, resets and test pins below it, and each scan chain's ports at
+the height of its share of the core, or at the nearest end of a free span.
+The stage from the south port registers to the merge register crosses about
+1,200 µm of the macro's height. It gets buffers in the centre channel and no
+other logic, and it cannot be pipelined away, because the three-cycle
+pass-through is fixed.
 
 Power grid and layers
 ---------------------
 
-Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps that
-also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps over the whole
-height, which are the macro's supply pins (VDD and VSS, with VDDARRAY! on
-VDD). TopMetal2 is left to the chip. The static drop limit of 3% per rail is
+Signals use Metal1 to Metal5. The grid has Metal1 rails and TopMetal1
+straps over the whole height at a pitch of 33.6 µm, which are the macro's
+supply pins (VDD and VSS, with VDDARRAY! on VDD). The SRAMs' supply pins run
+along their height on Metal4. On the macros that lie flat, Metal5 straps
+cross them and join the TopMetal1 straps. On the upright ones they run east
+to west, so the TopMetal1 straps cross them directly through stacked vias.
+The pitch puts at least one VDD strap across the shortest VDD! band (38.8 µm
+on the coefficient memory). TopMetal2 is left to the chip. The static drop limit of 3% per rail is
 shared as 2.5% inside ``dbe`` and 0.5% in ``dbe_pair``, whose own grid is a
 TopMetal2 mesh over both copies.
 

@@ -49,7 +49,6 @@ set utilization_tolerance 0.5
 set ratio_tolerance 0.001
 set margin_target [setting DBE_DIE_MARGIN]
 set centre_channel 150.0
-set lane_channel 440.0
 set halo 10.0
 set chains 16
 set top_layer Metal5
@@ -136,9 +135,9 @@ set expected {
   u_calib RM_IHPSG13_1P_64x64_c2_bm_bist south
   u_bank0 RM_IHPSG13_2P_256x32_c2_bm_bist north
   u_bank1 RM_IHPSG13_2P_256x32_c2_bm_bist north
-  u_bank2 RM_IHPSG13_2P_256x32_c2_bm_bist south
-  u_bank3 RM_IHPSG13_2P_256x32_c2_bm_bist south
-  u_coef RM_IHPSG13_1P_256x48_c2_bm_bist south
+  u_bank2 RM_IHPSG13_2P_256x32_c2_bm_bist east
+  u_bank3 RM_IHPSG13_2P_256x32_c2_bm_bist west
+  u_coef RM_IHPSG13_1P_256x48_c2_bm_bist west
 }
 set boxes {}
 foreach {name master facing} $expected {
@@ -172,21 +171,26 @@ if {[dict size $boxes] == 7} {
   lassign [dict get $boxes u_bank1] b1x0 b1y0 b1x1 b1y1
   lassign [dict get $boxes u_bank2] b2x0 b2y0 b2x1 b2y1
   lassign [dict get $boxes u_bank3] b3x0 b3y0 b3x1 b3y1
-  set lane [expr {$b2y0 - $b0y1}]
-  set ok [expr {$b0y0 == $b1y0 && $b2y0 == $b3y0 && $b0x1 <= $centre_x && $b1x0 >= $centre_x
-    && $b2x1 <= $centre_x && $b3x0 >= $centre_x && $b1x0 - $b0x1 >= $centre_channel
-    && $b1x0 - $b0x1 <= $centre_channel + 2 * $site_width && $lane >= $lane_channel
-    && $lane <= $lane_channel + 2 * $row_height && $b2y1 <= $integ_y0}]
-  verdict bank_block $ok [format "bank2 and bank3 above bank0 and bank1, %.2f um apart, lane channel %.2f um" \
-    [expr {$b1x0 - $b0x1}] $lane]
+  set core_bottom [um [$core yMin]]
+  set ok [expr {$b0y0 == $core_bottom && $b1y0 == $core_bottom && $b0x1 <= $centre_x && $b1x0 >= $centre_x
+    && $b1x0 - $b0x1 >= $centre_channel && $b1x0 - $b0x1 <= $centre_channel + 2 * $site_width}]
+  verdict south_row $ok [format "bank0 and bank1 %.2f um from the south edge, %.2f um apart" \
+    [expr {min($b0y0, $b1y0) - $core_bottom}] [expr {$b1x0 - $b0x1}]]
+
+  set lane_bottom [expr {max($b0y1, $b1y1)}]
+  set lane_top [expr {min($integ_y0, $calib_y0)}]
+  set middle [expr {($lane_bottom + $lane_top) / 2}]
+  set core_right [um [$core xMax]]
+  set ok [expr {$b2x0 == [um [$core xMin]] && $b2y0 >= $lane_bottom && $b2y1 <= $lane_top
+    && abs(($b2y0 + $b2y1) / 2 - $middle) <= $row_height}]
+  verdict bank2 $ok [format "x %.2f, y %.2f to %.2f, lane area middle %.2f" $b2x0 $b2y0 $b2y1 $middle]
 
   lassign [dict get $boxes u_coef] cx0 cy0 cx1 cy1
-  set coef_centre [expr {($cx0 + $cx1) / 2}]
-  set east_centre [expr {($b1x0 + $b1x1) / 2}]
-  set ok [expr {$cy0 >= $b1y1 && $cy1 <= $b3y0 && abs($coef_centre - $east_centre) <= $site_width
-    && abs(($cy0 + $cy1) / 2 - ($b1y1 + $b3y0) / 2) <= $row_height}]
-  verdict coef [expr {$ok}] [format "centre (%.2f, %.2f), east half of the lane channel centred at %.2f" \
-    $coef_centre [expr {($cy0 + $cy1) / 2}] $east_centre]
+  set ok [expr {$core_right - $cx1 >= 0 && $core_right - $cx1 < $site_width && $cy0 == $core_bottom
+    && $core_right - $b3x1 >= 0 && $core_right - $b3x1 < $site_width && $b3y0 >= $cy1 + 2 * $halo
+    && $b3y0 < $cy1 + 2 * $halo + $row_height && $b3y1 <= [um [$core yMax]]}]
+  verdict east_edge $ok [format "coef from (%.2f, %.2f) to (%.2f, %.2f), bank3 from y %.2f to %.2f, core edge at x %.2f" \
+    $cx0 $cy0 $cx1 $cy1 $b3y0 $b3y1 $core_right]
 
   set intruders {}
   dict for {name box} $boxes {
@@ -212,8 +216,10 @@ foreach {name master facing} $expected {
   lassign [dict get $boxes $name] x0 y0 x1 y1
   set south [expr {$facing eq "south" ? $row_height : $halo}]
   set north [expr {$facing eq "north" ? $row_height : $halo}]
-  lassign [list [expr {max($x0 - $halo, [um [$core xMin]])}] [expr {max($y0 - $south, [um [$core yMin]])}] \
-    [expr {min($x1 + $halo, [um [$core xMax]])}] [expr {min($y1 + $north, [um [$core yMax]])}]] wx0 wy0 wx1 wy1
+  set west [expr {$facing eq "west" ? $row_height : $halo}]
+  set east [expr {$facing eq "east" ? $row_height : $halo}]
+  lassign [list [expr {max($x0 - $west, [um [$core xMin]])}] [expr {max($y0 - $south, [um [$core yMin]])}] \
+    [expr {min($x1 + $east, [um [$core xMax]])}] [expr {min($y1 + $north, [um [$core yMax]])}]] wx0 wy0 wx1 wy1
   # The ring is four strips: south, north, west and east of the macro
   set strips [list [list $wx0 $wy0 $wx1 $y0] [list $wx0 $y1 $wx1 $wy1] [list $wx0 $y0 $x0 $y1] [list $x1 $y0 $wx1 $y1]]
   foreach strip $strips {

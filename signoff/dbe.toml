@@ -3,9 +3,9 @@ include = "signoff/dbe.limits.toml"
 design = "designs/dbe.json"
 
 [files]
-synth = "build/flow/dbe/results/1_synth.v"
-odb = "build/flow/dbe/results/6_final.odb"
-gds = "build/flow/dbe/results/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dbe/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dbe/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dbe/base/6_final.gds"
 
 # Modes
 [[mode]]

@@ -62,12 +62,19 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(DBE_FLOW_DIR)/routing_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(DBE_FLOW_DIR)/global_route.tcl
 
+# Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # Placement
 # Scan chains on this kit are known to work without timing-driven global placement.
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DBE_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DBE_FLOW_DIR)/place_repair.tcl
+
+# The detailed placer's improvement pass finds the legal placement beside the upright SRAMs illegal and
+# stops (bad optional access), so only legalization runs.
+export ENABLE_DPO = 0
 
 # Clock tree
 # The trees are built by script ahead of the stock step, which then adds nothing, and their branches are

@@ -1,8 +1,8 @@
 # Clock trees of clk and ring_in_clk
 
-# The clk port sits on the west edge at the height of the lane channel. Repeaters carry the clock along the
-# channel to a hub in the centre channel, which feeds one buffer per band (south band, lane channel, north
-# band) on the centre channel's axis. Each band buffer feeds, for the west and the east half of its band, a
+# The clk port sits on the west edge below bank2. Repeaters carry the clock to a hub on the centre channel's
+# axis in the middle of the lane area, which feeds one buffer per band (the lower, middle and upper thirds of
+# the lane area) on that axis. Each band buffer feeds, for the west and the east half of its band, a
 # tap for the registers, a tap for the clock gates and an early tap for the SRAM clock pins. Below every tap,
 # and below every clock gate, the loads are split by halving their bounding box into groups of at most eight,
 # with a buffer at the centre of each group, in as few levels as the fanout limit allows. A clock gate whose
@@ -19,7 +19,7 @@ set trunk_cell sg13g2_buf_16
 set leaf_cell sg13g2_buf_8
 set gate_cell sg13g2_slgcp_1
 set fanout_limit 8
-set repeater_spacing [expr {400 * $dbu}]
+set repeater_spacing [expr {600 * $dbu}]
 set local_span [expr {80 * $dbu}]
 set wide_span [expr {400 * $dbu}]
 set wire_budget [expr {1000 * $dbu}]
@@ -199,16 +199,17 @@ proc tap {parent_net iterms name {direct 0}} {
 }
 
 # Floorplan landmarks
-set lower_banks [concat [macro_boxes u_bank0?u_macro] [macro_boxes u_bank1?u_macro]]
-set upper_banks [concat [macro_boxes u_bank2?u_macro] [macro_boxes u_bank3?u_macro]]
-set lower_middle [expr {([tcl::mathfunc::min {*}[lmap box $lower_banks {$box yMin}]] + \
-  [tcl::mathfunc::max {*}[lmap box $lower_banks {$box yMax}]]) / 2}]
-set upper_middle [expr {([tcl::mathfunc::min {*}[lmap box $upper_banks {$box yMin}]] + \
-  [tcl::mathfunc::max {*}[lmap box $upper_banks {$box yMax}]]) / 2}]
-set lane_y [expr {([tcl::mathfunc::max {*}[lmap box $lower_banks {$box yMax}]] + \
-  [tcl::mathfunc::min {*}[lmap box $upper_banks {$box yMin}]]) / 2}]
-set centre_x [expr {([tcl::mathfunc::min {*}[lmap box $lower_banks {$box xMax}]] + \
-  [tcl::mathfunc::max {*}[lmap box $lower_banks {$box xMin}]]) / 2}]
+# The lane area lies between the south bank row and the north strip. Its lower, middle and upper thirds are
+# the south, lane and north bands of the tree.
+set south_row [concat [macro_boxes u_bank0?u_macro] [macro_boxes u_bank1?u_macro]]
+set north_strip [concat [macro_boxes u_integ?u_macro] [macro_boxes u_calib?u_macro]]
+set lane_bottom [tcl::mathfunc::max {*}[lmap box $south_row {$box yMax}]]
+set lane_top [tcl::mathfunc::min {*}[lmap box $north_strip {$box yMin}]]
+set lower_middle [expr {$lane_bottom + ($lane_top - $lane_bottom) / 3}]
+set upper_middle [expr {$lane_bottom + 2 * ($lane_top - $lane_bottom) / 3}]
+set lane_y [expr {($lane_bottom + $lane_top) / 2}]
+set centre_x [expr {([tcl::mathfunc::min {*}[lmap box $south_row {$box xMax}]] + \
+  [tcl::mathfunc::max {*}[lmap box $south_row {$box xMin}]]) / 2}]
 
 proc band_of {iterm} {
   global lower_middle upper_middle
@@ -277,13 +278,13 @@ set clk_net [[$block findBTerm clk] getNet]
 sort_sinks [clock_loads $clk_net]
 set gates [collect 2 gates]
 
-# Root and repeaters along the lane channel to the hub
+# Root and repeaters from the port to the hub
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {max([$port_box xMax], [$core xMin])}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set trunk_net [add_buffer clk_root $trunk_cell $clk_net $port_x $port_y]
 set distance [expr {$centre_x - $port_x}]
-set repeaters [expr {int(ceil(double($distance) / $repeater_spacing)) - 1}]
+set repeaters [expr {int(ceil(double($distance + abs($lane_y - $port_y)) / $repeater_spacing)) - 1}]
 for {set index 1} {$index <= $repeaters} {incr index} {
   set x [expr {$port_x + $index * $distance / ($repeaters + 1)}]
   set y [expr {$port_y + $index * ($lane_y - $port_y) / ($repeaters + 1)}]

@@ -65,7 +65,10 @@ utl::info FLW 910 "Cells [format %.0f [expr {$cell_area / $dbu / $dbu}]] um2, ma
   [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * double($core_height))}]]%"
 
 # Macros
-# Every SRAM has its pins on the bottom edge of its LEF, so R0 faces them south and MX north.
+# Every SRAM has its pins on the bottom edge of its LEF, so R0 faces them south, MX north, R90 east and R270
+# west. The SRAMs block Metal1 to Metal4, so a macro lying across the die would leave vertical wires only the
+# gaps beside it. Each macro therefore stands against a core edge, or upright (R90 or R270), where horizontal
+# wires cross it on Metal5.
 proc find_macro {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -84,7 +87,8 @@ proc snap {value origin pitch {direction floor}} {
   return [expr {$origin + int($steps) * $pitch}]
 }
 
-# West macros are snapped west and east ones east, so that no channel gets narrower than planned.
+# Macros beside the centre channel are snapped away from it, so that it keeps its width. Those on the east
+# edge are snapped west, into the core.
 proc place_on_grid {inst x y orient {direction floor}} {
   global core_x core_y site_width row_height
   set x [snap $x $core_x $site_width $direction]
@@ -99,13 +103,8 @@ set integ [find_macro u_integ]
 set calib [find_macro u_calib]
 set banks [list [find_macro u_bank0] [find_macro u_bank1] [find_macro u_bank2] [find_macro u_bank3]]
 set coef [find_macro u_coef]
-
-# The lane channel holds the lane array and the delay line, about 0.40 mm2 after scan, which fills 55% of it
-# once the coefficient memory and the centre channel are taken out. The north band below the strip needs
-# little, so it takes a fifth of the remaining height and the down-converters' south band the rest.
 set centre_channel [expr {150 * $dbu}]
-set lane_channel [expr {440 * $dbu}]
-set north_band_share 0.20
+set halo [expr {10 * $dbu}]
 
 # North strip: integ west and calib east of the centre channel, flush with the core's north edge
 set strip_width [[$integ getMaster] getWidth]
@@ -114,30 +113,29 @@ set strip_y [snap [expr {$core_top - $strip_height}] $core_y $row_height]
 place_on_grid $integ [expr {$centre_x - $centre_channel / 2 - $strip_width}] $strip_y R0
 place_on_grid $calib [expr {$centre_x + $centre_channel / 2}] $strip_y R0 ceil
 
-# Bank block: bank2 and bank3 face the lane channel from above, bank0 and bank1 from below
+# South row: bank0 and bank1 flush with the core's south edge, pins facing north, either side of the
+# centre channel
 set bank_width [[[lindex $banks 0] getMaster] getWidth]
 set bank_height [[[lindex $banks 0] getMaster] getHeight]
-set free_height [expr {$strip_y - $core_y - 2 * $bank_height - $lane_channel}]
-if {$free_height < 0} {
-  utl::error FLW 913 "The core is too short for the bank block"
-}
-set upper_y [snap [expr {$strip_y - int($north_band_share * $free_height) - $bank_height}] $core_y $row_height]
-set lower_y [expr {$upper_y - $lane_channel - $bank_height}]
-set west_x [expr {$centre_x - $centre_channel / 2 - $bank_width}]
-set east_x [expr {$centre_x + $centre_channel / 2}]
-place_on_grid [lindex $banks 0] $west_x $lower_y MX
-place_on_grid [lindex $banks 1] $east_x $lower_y MX ceil
-place_on_grid [lindex $banks 2] $west_x $upper_y R0
-place_on_grid [lindex $banks 3] $east_x $upper_y R0 ceil
+place_on_grid [lindex $banks 0] [expr {$centre_x - $centre_channel / 2 - $bank_width}] $core_y MX
+place_on_grid [lindex $banks 1] [expr {$centre_x + $centre_channel / 2}] $core_y MX ceil
 
-# Coefficient memory in the middle of the lane channel's east half, facing lane 1 below it
+# East edge: the coefficient memory upright in the south-east corner, bank3 upright above it, both facing
+# west. West edge: bank2 upright facing east, centred on the lane area. After rotation a bank is
+# bank_height wide.
+set lane_bottom [expr {$core_y + $bank_height}]
+set lane_top $strip_y
 set coef_width [[$coef getMaster] getWidth]
 set coef_height [[$coef getMaster] getHeight]
-set lane_bottom [expr {[[[lindex $banks 1] getBBox] yMax]}]
-set lane_top [expr {[[[lindex $banks 3] getBBox] yMin]}]
-set east_bank_centre [expr {([[[lindex $banks 1] getBBox] xMin] + [[[lindex $banks 1] getBBox] xMax]) / 2}]
-place_on_grid $coef [expr {$east_bank_centre - $coef_width / 2}] \
-  [expr {($lane_bottom + $lane_top) / 2 - $coef_height / 2}] R0
+place_on_grid $coef [expr {$core_right - $coef_height}] $core_y R270
+
+set column_y [expr {($lane_bottom + $lane_top) / 2 - $bank_width / 2}]
+place_on_grid [lindex $banks 2] $core_x $column_y R90
+set east_y [snap [expr {$core_y + $coef_width + 2 * $halo}] $core_y $row_height ceil]
+if {$east_y + $bank_width > $core_top} {
+  utl::error FLW 913 "The core is too short for the coefficient memory and bank3 on the east edge"
+}
+place_on_grid [lindex $banks 3] [expr {$core_right - $bank_height}] $east_y R270
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
@@ -146,11 +144,10 @@ foreach inst [$block getInsts] {
 }
 
 # Keep-outs
-# A hard blockage rings every macro: 10 um on its back and ends, one row on its pin edge, where the capture
-# and launch flops sit. It also covers the sliver left between the north strip and the core edge. The ring
+# A hard blockage rings every macro: 10 um on its back and ends, one row height on its pin edge, where the
+# capture and launch flops sit. It also covers the sliver left between the north strip and the core edge. The ring
 # is drawn as four strips, not as one box over the macro, because the placer counts every blockage's whole
 # area against each placement region.
-set halo [expr {10 * $dbu}]
 set pin_halo $row_height
 
 proc keep_out {x0 y0 x1 y1} {
@@ -162,10 +159,13 @@ proc keep_out {x0 y0 x1 y1} {
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set south [expr {[$inst getOrient] eq "R0" ? $pin_halo : $halo}]
-  set north [expr {[$inst getOrient] eq "R0" ? $halo : $pin_halo}]
-  set left [expr {max([$box xMin] - $halo, $core_x)}]
-  set right [expr {min([$box xMax] + $halo, $core_right)}]
+  set orient [$inst getOrient]
+  set south [expr {$orient eq "R0" ? $pin_halo : $halo}]
+  set north [expr {$orient eq "MX" ? $pin_halo : $halo}]
+  set west [expr {$orient eq "R270" ? $pin_halo : $halo}]
+  set east [expr {$orient eq "R90" ? $pin_halo : $halo}]
+  set left [expr {max([$box xMin] - $west, $core_x)}]
+  set right [expr {min([$box xMax] + $east, $core_right)}]
   set bottom [expr {max([$box yMin] - $south, $core_y)}]
   set top [expr {min([$box yMax] + $north, $core_top)}]
   keep_out $left $bottom $right [$box yMin]
@@ -178,7 +178,7 @@ foreach inst [$block getInsts] {
 # a third of it.
 set channel_blockage [odb::dbBlockage_create $block \
   [expr {[[[lindex $banks 0] getBBox] xMax] + $halo}] [[[lindex $banks 0] getBBox] yMin] \
-  [expr {[[[lindex $banks 1] getBBox] xMin] - $halo}] [[[lindex $banks 2] getBBox] yMax]]
+  [expr {[[[lindex $banks 1] getBBox] xMin] - $halo}] [[$integ getBBox] yMin]]
 $channel_blockage setMaxDensity 33
 
 # Pins
@@ -235,31 +235,45 @@ foreach {south north} $chained {
   set first_x [expr {$first_x + $chained_pitch}]
 }
 
-# West edge on Metal3: the ADC bus beside the down-converters in the south band, the clock and resets at the
-# middle of the bank block, and each scan chain's ports at the height of its share of the core.
-set west_pins {}
-set adc_y [expr {($core_y + [[[lindex $banks 0] getBBox] yMin]) / 2}]
+# West edge on Metal3
+# bank2 covers the middle of the west edge, so the pins keep to the spans below and above it. The ADC bus
+# and then the clock and resets sit in the lower span, near the down-converters and the middle of the core.
+# Each scan chain's ports go at the height of its share of the core, or at the nearest end of a free span.
 set west_pitch [expr {8 * $track_pitch}]
+set blocked_bottom [expr {[[[lindex $banks 2] getBBox] yMin] - $halo - 4 * $west_pitch}]
+set blocked_top [expr {[[[lindex $banks 2] getBBox] yMax] + $halo + 4 * $west_pitch}]
+
+set west_pins {}
 set adc_ports {adc_valid}
 for {set bit 7} {$bit >= 0} {incr bit -1} {
   lappend adc_ports "adc_data\[$bit\]"
 }
-set y [expr {$adc_y - [llength $adc_ports] * $west_pitch / 2}]
+set y [expr {$core_y + ($blocked_bottom - $core_y) / 3 - [llength $adc_ports] * $west_pitch / 2}]
 foreach name $adc_ports {
   lappend west_pins $name $y
   set y [expr {$y + $west_pitch}]
 }
 
-set clock_y [expr {($lane_bottom + $lane_top) / 2}]
+set clock_y [expr {$core_y + 2 * ($blocked_bottom - $core_y) / 3}]
 lappend west_pins ring_rst_n [expr {$clock_y - 2 * $west_pitch}] rst_n [expr {$clock_y - $west_pitch}] \
   clk $clock_y scan_en [expr {$clock_y + $west_pitch}] test_mode [expr {$clock_y + 2 * $west_pitch}]
 
 set chains 16
+set below {}
+set above {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set y [expr {$core_y + ($chain + 0.5) * $core_height / $chains}]
-  lappend west_pins "scan_in\[$chain\]" [expr {$y - $west_pitch / 2}] "scan_out\[$chain\]" [expr {$y + $west_pitch / 2}]
+  set ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  if {$y > $blocked_bottom && $y < ($blocked_bottom + $blocked_top) / 2} {
+    set below [concat $ports $below]
+  } elseif {$y >= ($blocked_bottom + $blocked_top) / 2 && $y < $blocked_top} {
+    lappend above {*}$ports
+  } else {
+    lappend west_pins [lindex $ports 0] [expr {$y - $west_pitch / 2}] [lindex $ports 1] [expr {$y + $west_pitch / 2}]
+  }
 }
 
+# Ports pushed out of the blocked span are stacked away from it, the chains nearest to it closest.
 set taken {}
 foreach {name y} $west_pins {
   set track [nearest_track $horizontal_grid $y]
@@ -268,6 +282,18 @@ foreach {name y} $west_pins {
   }
   lappend taken [expr {$track - $track_pitch}] $track [expr {$track + $track_pitch}]
   place_port $name Metal3 0 $track
+}
+foreach {names start step} [list $below $blocked_bottom -$west_pitch $above $blocked_top $west_pitch] {
+  set y $start
+  foreach name $names {
+    set track [nearest_track $horizontal_grid $y]
+    while {[lsearch -exact $taken $track] >= 0} {
+      set track [expr {$track + ($step > 0 ? $track_pitch : -$track_pitch)}]
+    }
+    lappend taken [expr {$track - $track_pitch}] $track [expr {$track + $track_pitch}]
+    place_port $name Metal3 0 $track
+    set y [expr {$y + $step}]
+  }
 }
 
 foreach bterm [$block getBTerms] {
