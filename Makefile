@@ -8,6 +8,9 @@ JOBS ?= 4
 all: place
 
 include flow/dbe.mk
+include flow/views.mk
+include flow/dbe_pair.mk
+include flow/checks.mk
 
 # Model and generated cases
 model-test:
@@ -22,7 +25,7 @@ cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --out build/cases-check
 	$(PYTHON) model/gen_pair_cases.py --out build/cases-check
-	diff -r -x README.rst -x '*.tcl' build/cases-check tests/cases
+	diff -r -x README.rst -x '*.tcl' -x '*.py' build/cases-check tests/cases
 
 # Bench, coverage and mutants on the RTL
 bench:
@@ -30,6 +33,7 @@ bench:
 
 verify:
 	$(SIGNOFF) run signoff/dbe.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/dbe-verify
+	$(SIGNOFF) run signoff/dbe_pair.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/pair-verify
 
 # Constraints and taps of the placed design
 early: place
@@ -38,9 +42,12 @@ early: place
 # Every landing
 ci: model-test cases-check verify flow-ci early
 
-# Whole sign-off of the routed design
-signoff: final
-	$(SIGNOFF) run signoff/dbe.toml -j $(JOBS)
+# Whole sign-off: both levels to GDS, the command on each, then the project's own checks
+signoff: final views pair-final
+	$(SIGNOFF) run signoff/dbe.toml -j $(JOBS); status=$$?; \
+	$(SIGNOFF) run signoff/dbe_pair.toml -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/cases-check
+	rm -rf build/flow build/signoff build/cases-check build/views build/views_work build/flow_pair build/own-checks

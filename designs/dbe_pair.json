@@ -75,6 +75,7 @@
   "spec": "doc/interface.rst",
   "model": "model/dbe_model.py",
   "macros": [
+    "dbe",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"

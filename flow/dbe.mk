@@ -25,7 +25,8 @@ DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE
 DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb \
   $(addprefix $(DBE_HOOKS)/,cts.tcl clock_balance.tcl cts_repair.tcl)
 DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl
-DBE_FINAL_INPUTS = $(DBE_CONFIG) $(DBE_RESULTS)/5_route.odb
+DBE_ECO_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/5_route.odb $(DBE_HOOKS)/eco.tcl
+DBE_FINAL_INPUTS = $(DBE_CONFIG) $(DBE_RESULTS)/6_1_fill.odb
 
 # Stage rule: name, stage it follows, inputs, ORFS targets, database it leaves
 define dbe_stage
@@ -39,9 +40,9 @@ $(1): $(2)
 	if [ -f $(5) ] && [ -f $$$$stamp ] && [ "$$$$(cat $$$$stamp)" = "$$$$hash" ]; then \
 	  echo "dbe: $(1) is up to date"; \
 	else \
-	  rm -f $$$$stamp; \
+	  rm -f $$$$stamp $(5); \
 	  start=$$$$(date +%s); \
-	  $(DBE_ORFS) $(4) && echo $$$$hash > $$$$stamp || exit 1; \
+	  $(DBE_ORFS) $(4) && test -f $(5) && echo $$$$hash > $$$$stamp || { echo "dbe: $(1) failed"; exit 1; }; \
 	  echo "dbe: $(1) took $$$$(( $$$$(date +%s) - start )) s"; \
 	fi
 endef
@@ -51,7 +52,10 @@ $(eval $(call dbe_stage,floorplan,synth,$(DBE_FLOORPLAN_INPUTS),do-floorplan,$(D
 $(eval $(call dbe_stage,place,floorplan,$(DBE_PLACE_INPUTS),do-place,$(DBE_RESULTS)/3_place.odb))
 $(eval $(call dbe_stage,cts,place,$(DBE_CTS_INPUTS),do-cts,$(DBE_RESULTS)/4_cts.odb))
 $(eval $(call dbe_stage,route,cts,$(DBE_ROUTE_INPUTS),do-route,$(DBE_RESULTS)/5_route.odb))
-$(eval $(call dbe_stage,final,route,$(DBE_FINAL_INPUTS),do-finish,$(DBE_RESULTS)/6_final.odb))
+# The ECO script runs through the flow's 'run' target, whose status is that of a pipe, so the stage judges
+# it by the database that it leaves.
+$(eval $(call dbe_stage,eco,route,$(DBE_ECO_INPUTS),run RUN_SCRIPT=$(DBE_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(DBE_RESULTS)/6_1_fill.odb))
+$(eval $(call dbe_stage,final,eco,$(DBE_FINAL_INPUTS),do-6_final.sdc do-6_report do-gds,$(DBE_RESULTS)/6_final.gds))
 
 # Checks for every landing
 # Synthesis through placement, then the placed design's constraints, macros and supplies, then the

@@ -1,19 +1,33 @@
 # Clock insertion delay, skew, slew and fanout of dbe at each corner and mode
 #
 # Run in the flow's environment, after sourcing the vars.sh that ORFS writes for the variant, as
-# 'openroad -exit scripts/clock_report.tcl'. DBE_CLOCK_ODB names the database and
-# DBE_CLOCK_SPEF, if set, its parasitics, with CORNER in the path standing for the corner's name; without it
-# they are estimated from placement. The script runs itself once per corner and mode, each in a session with
-# that corner's Liberty alone, prints one line per corner, mode and clock, and exits with status 1 on any
-# figure over its limit or any figure that cannot be measured. It was seen to fail on the clock tree stage's
-# database with DBE_CLOCK_SKEW_LIMIT=0.1, and on a missing database.
+# 'openroad -exit scripts/clock_report.tcl'. DBE_CLOCK_ODB names the database and DBE_CLOCK_SPEF its
+# parasitics, with CORNER in the path standing for the corner's name. Only DBE_CLOCK_ESTIMATE=1 lets a trial
+# run estimate them from placement instead. The script runs itself once per corner and mode, each in a session
+# with that corner's Liberty alone, prints one line per corner, mode and clock, and exits with status 1 on any
+# figure over its limit or any figure that cannot be measured. Sinks are register and SRAM clock pins. Clock
+# gates and muxes are part of the tree, and their pins' arrival is printed for information. Where the mode's
+# SDC sets set_max_transition -clock_path, the slew at every pin of the tree is judged against it at every
+# corner. It was seen to fail on the clock tree stage's database with DBE_CLOCK_SKEW_LIMIT=0.1, with an
+# SDC copy that limits clock-path transitions to 0.1 ns, without parasitics and on a missing database.
 
 set corners {slow typ fast}
 set modes {func shift}
+foreach {name list} {DBE_CLOCK_CORNERS corners DBE_CLOCK_MODES modes} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $list $::env($name)
+  }
+}
 set clocks {clk ring_in_clk}
 set root [file dirname [file dirname [file normalize [info script]]]]
 set sdc(func) $root/constraints/dbe_func.sdc
 set sdc(shift) $root/constraints/dbe_shift.sdc
+foreach mode $modes {
+  set name DBE_CLOCK_SDC_[string toupper $mode]
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set sdc($mode) $::env($name)
+  }
+}
 
 proc limit {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -85,6 +99,7 @@ foreach file $libraries {
 }
 read_db $odb
 set ::clock_tree_built 1
+set ::SIGNOFF_MODE $mode
 read_sdc $sdc($mode)
 set spef [limit DBE_CLOCK_SPEF ""]
 if {$spef ne ""} {
@@ -94,16 +109,42 @@ if {$spef ne ""} {
   }
   read_spef $spef
   set parasitics extracted
-} else {
+} elseif {[limit DBE_CLOCK_ESTIMATE 0] eq "1"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
   set parasitics estimated
+} else {
+  give_up "no parasitics: DBE_CLOCK_SPEF is not set"
 }
+
+# Clock-path transition limit of the mode's SDC, if it sets one
+# The value is read from the file's text, so it must be a number there, not a variable.
+set transition_limit ""
+set file [open $sdc($mode)]
+foreach line [split [read $file] \n] {
+  set line [string trim $line]
+  if {[string match "#*" $line] || ![string match "set_max_transition*" $line] || [string first -clock_path $line] < 0} {
+    continue
+  }
+  set value ""
+  foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+    if {[string is double -strict $word]} {
+      set value $word
+      break
+    }
+  }
+  if {$value eq ""} {
+    close $file
+    give_up "cannot read the value of '$line' in $sdc($mode)"
+  }
+  set transition_limit [expr {$transition_limit eq "" ? $value : min($transition_limit, $value)}]
+}
+close $file
 
 # Clock network
 # The walk goes from the clock's port through buffers and inverters. A cell whose output also carries the
-# clock is a clock gate: its clock pin counts as a sink and the walk goes on through it. Every other load is
-# a register or SRAM clock pin.
+# clock is a clock gate or mux, part of the tree: the walk goes on through it. Every other load is a register
+# or SRAM clock pin, and only those are sinks.
 array set kind {}
 proc cell_kind {master} {
   global kind
@@ -125,7 +166,7 @@ proc sta_pin {iterm} {
 }
 
 proc walk {net} {
-  global sinks tree_pins widest
+  global sinks tree_pins gates widest
   set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -135,11 +176,13 @@ proc walk {net} {
     set inst [$iterm getInst]
     set kind [cell_kind [[$inst getMaster] getName]]
     set onward ""
+    set driven ""
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         set pin [sta_pin $output]
         if {$kind eq "repeater" || ($kind eq "other" && [llength [get_property $pin clocks]] > 0)} {
           set onward [$output getNet]
+          set driven $output
         }
       }
     }
@@ -147,10 +190,12 @@ proc walk {net} {
       # A buffer without a load is a dummy that the tree builder left for balance.
       lappend tree_pins $iterm
       if {$onward ne ""} {
+        lappend tree_pins $driven
         walk $onward
       }
     } elseif {$onward ne ""} {
-      lappend sinks [list $iterm gate]
+      lappend tree_pins $iterm $driven
+      lappend gates $iterm
       walk $onward
     } elseif {[[$inst getMaster] isBlock]} {
       lappend sinks [list $iterm sram]
@@ -170,6 +215,7 @@ foreach clock $clocks {
   }
   set sinks {}
   set tree_pins {}
+  set gates {}
   set widest 0
   foreach source [get_property $object sources] {
     set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
@@ -182,19 +228,15 @@ foreach clock $clocks {
   # Arrivals at the sinks and slews on the whole tree
   set earliest ""
   set latest ""
-  set first_register ""
-  set first_gate ""
   set slowest 0.0
   set slowest_pin none
   set count(register) 0
-  set count(gate) 0
   set count(sram) 0
   set unmeasured 0
   foreach sink $sinks {
     lassign $sink iterm type
     incr count($type)
-    set pin [sta_pin $iterm]
-    set time [get_property $pin arrival_max_rise]
+    set time [get_property [sta_pin $iterm] arrival_max_rise]
     if {$time eq "" || abs($time) > 1e6} {
       incr unmeasured
       continue
@@ -205,19 +247,36 @@ foreach clock $clocks {
     if {$latest eq "" || $time > $latest} {
       set latest $time
     }
-    if {$type eq "gate"} {
-      if {$first_gate eq "" || $time < $first_gate} {
-        set first_gate $time
-      }
-    } elseif {$first_register eq "" || $time < $first_register} {
-      set first_register $time
+  }
+
+  # Clock gate and mux inputs, for information
+  set gate_times {}
+  foreach iterm $gates {
+    set time [get_property [sta_pin $iterm] arrival_max_rise]
+    if {$time ne "" && abs($time) < 1e6} {
+      lappend gate_times $time
     }
   }
+
+  # Slew at every pin of the tree and at every sink
+  set over 0
+  set unread 0
   foreach iterm [concat $tree_pins [lmap sink $sinks {lindex $sink 0}]] {
     set slew [get_property [sta_pin $iterm] slew_max]
-    if {$slew ne "" && $slew > $slowest} {
+    if {$slew eq ""} {
+      incr unread
+      continue
+    }
+    if {$slew > $slowest} {
       set slowest $slew
       set slowest_pin [get_full_name [sta_pin $iterm]]
+    }
+    if {$transition_limit ne "" && $slew > $transition_limit} {
+      incr over
+      if {$over <= 5} {
+        puts [format "%s %s: slew %.3f ns at %s over the SDC's clock-path limit %.3f ns" $tag $clock $slew \
+          [get_full_name [sta_pin $iterm]] $transition_limit]
+      }
     }
   }
 
@@ -242,19 +301,22 @@ foreach clock $clocks {
   if {$corner eq $slew_corner && $slowest > $slew_limit} {
     lappend failed "slew over $slew_limit"
   }
+  if {$transition_limit ne "" && ($over > 0 || $unread > 0)} {
+    lappend failed "$over tree pins over the clock-path transition $transition_limit, $unread unread"
+  }
   if {$widest > $fanout_limit} {
     lappend failed "fanout over $fanout_limit"
   }
-  # Registers and SRAM pins apart from the clock gates, which lead their own registers by the gated fanout
-  set apart ""
-  if {$first_register ne "" && $first_gate ne ""} {
-    set apart [format " (registers and SRAM pins %.3f ns, clock gates from %.3f ns)" \
-      [expr {$latest - $first_register}] $first_gate]
+  set gate_range "none"
+  if {[llength $gate_times]} {
+    set gate_range [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$gate_times] [tcl::mathfunc::max {*}$gate_times]]
   }
+  set transition [expr {$transition_limit eq "" ? "no clock-path limit in the SDC" : "clock-path limit $transition_limit ns"}]
   set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "PASS"}]
-  puts [format "%s %s: insertion %.3f to %.3f ns, skew %.3f ns%s, slew %.3f ns (%s), fanout %d, %d registers,\
-    %d gates, %d SRAM pins, %s parasitics: %s" $tag $clock $earliest $latest $skew $apart $slowest \
-    $slowest_pin $widest $count(register) $count(gate) $count(sram) $parasitics $verdict]
+  puts [format "%s %s: insertion %.3f to %.3f ns, skew %.3f ns over %d registers and %d SRAM pins,\
+    %d gate and mux pins at %s, slew %.3f ns (%s, %s), fanout %d, %s parasitics: %s" $tag $clock $earliest \
+    $latest $skew $count(register) $count(sram) [llength $gates] $gate_range $slowest $slowest_pin $transition \
+    $widest $parasitics $verdict]
   incr failures [llength $failed]
 }
 exit [expr {$failures > 0}]

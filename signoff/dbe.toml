@@ -2,6 +2,9 @@
 include = "signoff/dbe.limits.toml"
 design = "designs/dbe.json"
 
+# A flat block of about 70,000 cells with seven SRAMs: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/dbe/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/dbe/base/6_final.odb"

@@ -61,6 +61,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(DBE_FLOW_DIR)/routing_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(DBE_FLOW_DIR)/global_route.tcl
+# Thirty congestion rounds leave about ten overflows, at the pin faces of the upright SRAMs where tie
+# cells reach pins far along the edge. The detailed router clears those, so global routing goes on with
+# them after fifteen rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,75 @@
+# Own checks of the final dbe and dbe_pair; defaults read dbe from $(DBE_RESULTS), views from build/views/dbe/$(DBE_VARIANT), dbe_pair from build/flow_pair
+
+ifndef DBE_RESULTS
+include $(dir $(lastword $(MAKEFILE_LIST)))dbe.mk
+endif
+
+PYTHON_EXE ?= python3
+CHECKS_BUILD ?= $(DBE_ROOT)/build/own-checks
+
+# Final dbe and its views, CORNER standing for slow, typ or fast
+CHECKS_DBE_ODB ?= $(DBE_RESULTS)/6_final.odb
+CHECKS_DBE_NETLIST ?= $(DBE_RESULTS)/6_final.v
+CHECKS_VIEWS ?= $(DBE_ROOT)/build/views/dbe/$(DBE_VARIANT)
+CHECKS_VIEW_NETLIST ?= $(CHECKS_VIEWS)/dbe.v
+CHECKS_VIEW_LIB ?= $(CHECKS_VIEWS)/dbe_CORNER.lib
+CHECKS_VIEW_SPEF ?= $(CHECKS_VIEWS)/dbe_CORNER.spef
+
+# Final dbe_pair
+CHECKS_PAIR_RESULTS ?= $(DBE_ROOT)/build/flow_pair/results/ihp-sg13g2/dbe_pair/base
+CHECKS_PAIR_NETLIST ?= $(CHECKS_PAIR_RESULTS)/6_final.v
+CHECKS_PAIR_SPEF ?= $(CHECKS_PAIR_RESULTS)/6_final_CORNER.spef
+CHECKS_PAIR_GDS ?= $(CHECKS_PAIR_RESULTS)/6_final.gds
+CHECKS_PAIR_TOP ?= dbe_pair
+CHECKS_PAIR_SDC ?= $(DBE_ROOT)/constraints/dbe_pair_func.sdc
+
+OWN_CHECKS = check-final-floorplan check-scan-flush check-fourstate check-clock-tree pair-checks check-tm2-spacing check-two-instance
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Every check runs, and the list of failures comes at the end.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
+	echo "PASS own-checks: $(OWN_CHECKS)"
+
+# Outline, utilization, macros, pins and scan structure of the final database
+# The floorplan check of the flow is reused with the placement stage taken as done, so that it never
+# reruns the flow.
+check-final-floorplan:
+	@test -f $(CHECKS_DBE_ODB) || { echo "FAIL $@: missing $(CHECKS_DBE_ODB)"; exit 1; }
+	@DBE_CHECK_ODB=$(CHECKS_DBE_ODB) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o place check-floorplan
+
+check-scan-flush:
+	@bash $(DBE_ROOT)/scripts/scan_flush.sh --build $(CHECKS_BUILD)/scan_flush $(CHECKS_DBE_NETLIST)
+
+# Reset of the RTL, then of the final netlist
+check-fourstate:
+	@bash $(DBE_ROOT)/scripts/fourstate.sh --build $(CHECKS_BUILD)/fourstate/rtl
+	@test -f $(CHECKS_DBE_NETLIST) || { echo "FAIL $@: missing $(CHECKS_DBE_NETLIST)"; exit 1; }
+	@bash $(DBE_ROOT)/scripts/fourstate.sh --build $(CHECKS_BUILD)/fourstate/netlist $(CHECKS_DBE_NETLIST)
+
+check-clock-tree:
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@$(DBE_ORFS) vars >/dev/null
+	@bash -c '. $(DBE_WORK)/objects/ihp-sg13g2/dbe/$(DBE_VARIANT)/vars.sh || exit 1; \
+	  export DBE_CLOCK_ODB=$(CHECKS_DBE_ODB) DBE_CLOCK_SPEF=$(CHECKS_VIEW_SPEF) NUM_CORES=3; \
+	  unset DBE_CLOCK_ESTIMATE DBE_CLOCK_CORNER DBE_CLOCK_MODE; \
+	  openroad -no_init -no_splash -threads 3 -exit $(DBE_ROOT)/scripts/clock_report.tcl' \
+	  > $(CHECKS_BUILD)/clock/clock_report.log 2>&1; \
+	  status=$$?; grep "^clock_report" $(CHECKS_BUILD)/clock/clock_report.log; \
+	  test $$status -eq 0 || { echo "FAIL $@: see $(CHECKS_BUILD)/clock/clock_report.log"; exit 1; }
+
+check-tm2-spacing:
+	@$(PYTHON_EXE) $(DBE_ROOT)/scripts/tm2_spacing.py --top $(CHECKS_PAIR_TOP) $(CHECKS_PAIR_GDS)
+
+check-two-instance:
+	@command -v sta >/dev/null || { echo "FAIL $@: sta not found"; exit 1; }
+	@TWO_INSTANCE_PAIR_NETLIST=$(CHECKS_PAIR_NETLIST) TWO_INSTANCE_PAIR_SPEF=$(CHECKS_PAIR_SPEF) \
+	  TWO_INSTANCE_SDC=$(CHECKS_PAIR_SDC) TWO_INSTANCE_DBE_NETLIST=$(CHECKS_VIEW_NETLIST) \
+	  TWO_INSTANCE_DBE_SPEF=$(CHECKS_VIEW_SPEF) TWO_INSTANCE_DBE_LIB=$(CHECKS_VIEW_LIB) \
+	  TWO_INSTANCE_BUILD=$(CHECKS_BUILD)/two_instance TWO_INSTANCE_STANDIN= \
+	  sta -no_init -exit $(DBE_ROOT)/scripts/two_instance.tcl

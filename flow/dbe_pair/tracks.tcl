@@ -1,0 +1,10 @@
+# Routing tracks
+# The same grid as inside dbe, counted from the die's corner. The blocks sit on whole sites and rows, so
+# their pins fall on these tracks.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+
+# Supply layers, as the platform has them
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0

@@ -1,0 +1,123 @@
+# Liberty model of dbe at one corner
+# Each corner runs in a session of its own. With several corners loaded, every model would get the slow
+# corner's clock-to-output.
+
+set corner $::env(VIEWS_CORNER)
+set out $::env(VIEWS_DIR)
+foreach lib $::env(VIEWS_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEWS_SOURCE).odb
+
+if {[file exists $out/dbe_$corner.spef]} {
+  read_spef $out/dbe_$corner.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  utl::warn FLW 932 "dbe_$corner.lib uses placement estimates of the wires"
+}
+
+read_sdc $out/dbe.sdc
+set_propagated_clock [all_clocks]
+
+# A clock generated on an output port would be its own related pin in the model. Without it, the forwarded
+# clock's arcs start at the master clock's pin.
+set forwarded {}
+foreach clock [all_clocks] {
+  if {[$clock is_generated]} {
+    foreach pin [$clock sources] {
+      lappend forwarded [get_full_name $pin]
+    }
+    delete_generated_clock $clock
+  }
+}
+
+# write_timing_model counts source latency into the arcs, and the chip gives its own.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name dbe_$corner -cell_name dbe $out/dbe_$corner.lib
+
+# Clock arrival
+# The chained and ADC ports are timed from the mean clock arrival at the registers, which a level above
+# cannot see inside the model. So every clk arc is moved to count from that arrival, as the block's own
+# budgets do: clock-to-output and hold become shorter and setup longer by the registers' mean latency behind
+# the clk pin. The ring is timed against its clock at the pin and keeps its arcs.
+source /opt/signoff/sdc.tcl
+set latency [mean_clock_arrival clk]
+set shift {rising_edge -1 setup_rising 1 hold_rising -1 recovery_rising 1 removal_rising -1}
+set tables {cell_rise cell_fall rise_constraint fall_constraint}
+set file [open $out/dbe_$corner.lib]
+set lines [split [read $file] \n]
+close $file
+set file [open $out/dbe_$corner.lib w]
+set related ""
+set sign 0
+set moved 0
+foreach line $lines {
+  regexp {related_pin : "([^"]+)"} $line -> related
+  if {[regexp {timing_type : (\w+)} $line -> type]} {
+    set sign [expr {$related eq "clk" && [dict exists $shift $type] ? [dict get $shift $type] : 0}]
+  }
+  if {[regexp {^\s*(\w+)\(} $line -> group] && $group in $tables} {
+    set table $group
+  } elseif {[regexp {^\s*(\w+)\(} $line -> group] && $group ni {values index_1 index_2}} {
+    set table ""
+  }
+  if {$sign != 0 && $table ne "" && [regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head numbers tail]} {
+    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {$value + $sign * $latency}]}] ,]
+    set line "$head$numbers$tail"
+    incr moved
+  }
+  puts $file $line
+}
+close $file
+if {$moved == 0} {
+  utl::error FLW 936 "dbe_$corner.lib has no clk arc to move"
+}
+
+# Forwarded clocks
+# The model gives a forwarded clock a rising-edge and a falling-edge arc, each with one true table (rise
+# after rise, fall after fall) and one that is not a delay at all. A level above must carry the clock
+# through the block, so the two true tables become one positive-unate combinational arc.
+set file [open $out/dbe_$corner.lib]
+set text [read $file]
+close $file
+foreach port $forwarded {
+  set start [string first "    pin(\"$port\") \{" $text]
+  if {$start < 0 || ![regexp -indices -start $start {\n    \}} $text end]} {
+    utl::error FLW 937 "dbe_$corner.lib has no pin $port"
+  }
+  set last [lindex $end 1]
+  set pin [string range $text $start $last]
+  set groups {}
+  set from [string first "\n      timing() \{" $pin]
+  while {$from >= 0} {
+    set next [string first "\n      timing() \{" $pin [expr {$from + 1}]]
+    set to [expr {$next < 0 ? [string last "\n    \}" $pin] : $next}]
+    lappend groups [string range $pin $from [expr {$to - 1}]]
+    set from $next
+  }
+  set rising [lsearch -inline -glob $groups "*timing_type : rising_edge;*"]
+  set falling [lsearch -inline -glob $groups "*timing_type : falling_edge;*"]
+  if {[llength $groups] != 2 || $rising eq "" || $falling eq ""} {
+    utl::error FLW 938 "The forwarded clock $port has no rising and falling arcs in dbe_$corner.lib"
+  }
+  regexp {cell_fall\([^)]*\) \{[^\}]*\}} $falling cell_fall
+  regexp {fall_transition\([^)]*\) \{[^\}]*\}} $falling fall_transition
+  set arc [string map [list "timing_type : rising_edge;" \
+    "timing_type : combinational;\n        timing_sense : positive_unate;"] $rising]
+  regsub {cell_fall\([^)]*\) \{[^\}]*\}} $arc $cell_fall arc
+  regsub {fall_transition\([^)]*\) \{[^\}]*\}} $arc $fall_transition arc
+  set pin [string map [list $rising $arc $falling ""] $pin]
+  set text "[string range $text 0 [expr {$start - 1}]]$pin[string range $text [expr {$last + 1}] end]"
+  utl::info FLW 939 "dbe_$corner.lib: $port is a combinational arc from its master clock's pin"
+}
+# The clk pin's latency is stated in the library, for whoever times the block from its pin.
+set note [format "clk arcs count from the mean clock arrival at the registers, %.3f ns after the clk pin" $latency]
+if {![regsub {comment\s*: "[^"]*";} $text "comment : \"$note\";" text]} {
+  regsub {(library \([^)]*\) \{\n)} $text "\\1  comment : \"$note\";\n" text
+}
+set file [open $out/dbe_$corner.lib w]
+puts -nonewline $file $text
+close $file
+utl::info FLW 935 "dbe_$corner.lib: $moved clk tables count from the registers' mean clock arrival,\
+  [format %.3f $latency] ns after the clk pin"
