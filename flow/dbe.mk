@@ -19,7 +19,7 @@ DBE_HOOKS = $(DBE_ROOT)/flow/dbe
 # Inputs of each stage
 DBE_SYNTH_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RTL)
 DBE_FLOORPLAN_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/1_synth.odb $(DBE_RESULTS)/1_synth.sdc \
-  $(addprefix $(DBE_HOOKS)/,tracks.tcl routing_layers.tcl scan_replace.tcl floorplan.tcl macros_fixed.tcl rows.tcl pdn.tcl)
+  $(addprefix $(DBE_HOOKS)/,tracks.tcl routing_layers.tcl scan_replace.tcl supply_bands.tcl floorplan.tcl macros_fixed.tcl rows.tcl pdn.tcl)
 DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE_HOOKS)/scan_stitch.tcl \
   $(addprefix $(DBE_HOOKS)/,supplies.tcl place_repair.tcl)
 DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb \

@@ -186,7 +186,7 @@ if {[dict size $boxes] == 7} {
   verdict bank2 $ok [format "x %.2f, y %.2f to %.2f, lane area middle %.2f" $b2x0 $b2y0 $b2y1 $middle]
 
   lassign [dict get $boxes u_coef] cx0 cy0 cx1 cy1
-  set ok [expr {$core_right - $cx1 >= 0 && $core_right - $cx1 < $site_width && $cy0 == $core_bottom
+  set ok [expr {$core_right - $cx1 >= 0 && $core_right - $cx1 < 60.0 + $site_width && $cy0 == $core_bottom
     && $core_right - $b3x1 >= 0 && $core_right - $b3x1 < $site_width && $b3y0 >= $cy1 + 2 * $halo
     && $b3y0 < $cy1 + 2 * $halo + $row_height && $b3y1 <= [um [$core yMax]]}]
   verdict east_edge $ok [format "coef from (%.2f, %.2f) to (%.2f, %.2f), bank3 from y %.2f to %.2f, core edge at x %.2f" \

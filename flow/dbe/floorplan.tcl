@@ -137,6 +137,26 @@ if {$east_y + $bank_width > $core_top} {
 }
 place_on_grid [lindex $banks 3] [expr {$core_right - $bank_height}] $east_y R270
 
+# TopMetal1 offset
+# The power grid's straps must cross every supply band of the upright SRAMs (supply_bands.tcl). The banks
+# stay flush with their edges, and the coefficient memory steps west from the corner, a site at a time up
+# to 60 um, until one offset serves them all. The grid script reads the offset from the block.
+source $::env(DBE_FLOW_DIR)/supply_bands.tcl
+set coef_flush [lindex [$coef getLocation] 0]
+set strap_offset ""
+for {set step 0} {$step * $site_width <= 60 * $dbu && $strap_offset eq ""} {incr step} {
+  $coef setPlacementStatus PLACED
+  $coef setLocation [expr {$coef_flush - $step * $site_width}] $core_y
+  $coef setPlacementStatus FIRM
+  set strap_offset [strap_offset $block]
+}
+if {$strap_offset eq ""} {
+  utl::error FLW 917 "No TopMetal1 offset crosses every supply band of the upright SRAMs"
+}
+odb::dbIntProperty_create $block dbe_strap_offset $strap_offset
+utl::info FLW 918 "u_coef [microns [expr {$coef_flush - [lindex [$coef getLocation] 0]}]] um west of the corner,\
+  TopMetal1 straps at [microns $strap_offset] um from the core edge"
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
     utl::error FLW 914 "Macro [$inst getName] has no place in the floorplan"
