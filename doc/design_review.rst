@@ -183,8 +183,9 @@ is in the README.
        supply band of an upright SRAM, blocked about 17% of the Metal2 and
        Metal4 tracks with their stacked vias, against 7.5% at 75.6 µm.
      - lesser
-     - The pitch stays 75.6 µm, and the grid script chooses the offset that
+     - The pitch stays 75.6 µm. The floorplan script chooses the offset that
        puts a strap wholly inside every supply band of every upright SRAM,
-       and stops if there is none.
+       stepping the coefficient memory west from the corner until one
+       exists, and the grid script stops if a band is missed.
      - run r09 (global-route overflow 27,923 at 33.6 µm, 6,315 at 75.6 µm
        with the coefficient memory mid-east)

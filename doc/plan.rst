@@ -354,15 +354,16 @@ Power grid and layers
 ---------------------
 
 Signals use Metal1 to Metal5. The grid has Metal1 rails and TopMetal1
-straps over the whole height at a pitch of 33.6 µm, which are the macro's
+straps over the whole height at a pitch of 75.6 µm, which are the macro's
 supply pins (VDD and VSS, with VDDARRAY! on VDD). The SRAMs' supply pins run
 along their height on Metal4. On the macros that lie flat, Metal5 straps
 cross them and join the TopMetal1 straps. On the upright ones they run east
 to west, so the TopMetal1 straps cross them directly through stacked vias.
-The pitch puts at least one VDD strap across the shortest VDD! band (38.8 µm
-on the coefficient memory). TopMetal2 is left to the chip. The static drop limit of 3% per rail is
-shared as 2.5% inside ``dbe`` and 0.5% in ``dbe_pair``, whose own grid is a
-TopMetal2 mesh over both copies.
+The floorplan chooses the straps' offset so that a VDD strap lies wholly
+inside every supply band of every upright SRAM (the shortest, 38.8 µm of
+VDD! on the coefficient memory), moving the coefficient memory west from
+the corner by whole sites until one offset serves. In run r10 that took
+7.2 µm.
 
 Port timing
 -----------
