@@ -82,3 +82,19 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - –
      - –
+   * - r09
+     - global route, every macro against an edge
+     - +0.001 (placement)
+     - 0.0
+     - –
+     - 305 after 2 iterations, 10 after 30
+     - –
+     - –
+   * - r10
+     - clock tree, ``u_coef`` 7.2 µm off the corner
+     - −0.01
+     - −0.02
+     - +0.03
+     - –
+     - –
+     - 1,034,284

@@ -8,64 +8,84 @@ of four complex MAC lanes, integrates their power per footprint, calibrates
 the sums and merges five words per footprint into a readout chain that passes
 through every instance. A serial control ring loads every setting.
 
-![Placed dbe, standard cells coloured by unit](runs/place-r06.png)
+![Placed dbe, standard cells coloured by unit](runs/place-r09.png)
 
-Placed `dbe` from run r06: down-converters in blue, lane array in red, delay
+Placed `dbe` from run r09: down-converters in blue, lane array in red, delay
 line in cyan, integrator in green, calibrator in purple, readout in orange,
-configuration in brown, ring interface in pink, SRAMs in yellow.
+configuration in brown, ring interface in pink, SRAMs in yellow. Every SRAM
+stands against a core edge, so that no macro lies across the wires.
 
 ## Status
 
-Not signed off. The RTL, model and testbench are at full size and pass every
-bench run, coverage and mutant check. The flow reaches placement with setup
-timing inside 1% of the period at the slow corner. Global routing of that
-placement still overflows where vertical wires cross the bank rows. Clock tree, routing, GDS, the
-hand-off views and `dbe_pair` are open.
+Not signed off. The RTL is frozen (see below). The model, RTL and both
+levels' testbenches are at full size and pass every bench run, coverage and
+mutant check. `dbe` is placed with its own floorplan, grid and clock trees
+and goes through global routing with ten overflows left for the detailed
+router; detailed routing, the ECO stage, GDS, the hand-off views, `dbe_pair`
+on the real views and the whole `signoff` runs are open.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 | bench `workload` |
 | bench runs on RTL | all pass | 12 of 12 (`dbe`), 5 of 5 (`dbe_pair`) | signoff `bench` |
-| line and branch coverage | 90% | 99.5% lines, 99.1% branches | signoff `coverage` |
+| line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`) | signoff `coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff `mutants` |
-| `clk` period at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 7.142 ns | placed WNS −0.043 ns, TNS −0.133 ns (ideal clocks) | r06 |
-| hold at the fast corner | no violation | not measured: no clock tree in the committed flow | |
-| outline | 3:2 | 2120.64 × 1413.72 µm die, 20.16/22.68 µm margins | r05, r06 |
-| starting utilization | 53% | 53.01% | r05, r06 |
-| cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r06 |
-| clock insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.61 ns, 0.35 ns over registers and SRAM pins (slow, placement estimate); 1.30 ns with clock-gate pins | r08 |
-| routing | no overflow, clean | global route overflows on the bank rows | r03, r06 |
+| `clk` period at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 7.142 ns | WNS −0.01 ns, TNS −0.02 ns after the clock tree (placement parasitics) | r10 |
+| hold at the fast corner | no violation | +0.03 ns after the clock tree (placement parasitics) | r10 |
+| outline | 3:2 | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm | r09, r10 |
+| starting utilization | 53% | 52.95% | r09, r10 |
+| cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r10 |
+| clock insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.18 to 2.57 ns, 0.39 ns over registers and SRAM pins (slow, placement estimate); the own script's 0.150 ns slew bound at typical is missed at the hub input (0.162 ns) | r10 |
+| routing | no overflow, clean | global route: 10 overflows after 30 rounds (r09 placement); detailed route open | r09 |
 | static IR drop | at most 2.5% in `dbe` | not run | |
 | DRC, LVS | clean | not run | |
-| two-instance model against flat timing | within 100 ps | not built | |
+| two-instance model against flat timing | within 100 ps | script written, not run on final views | |
 
-The placement, bench, coverage and mutant figures come from commit 1ff5725
-(run r06 and the runs on the same RTL), the clock-tree figures from commit
-3f35d90 (run r08, same RTL). The run
-records in runs/ give the commands and report lines behind each figure.
+The bench, coverage and mutant figures come from commit 1ff5725, whose RTL
+is the frozen one. The floorplan, placement and clock-tree figures come from
+commit 67e8b5d (runs r09 and r10). The run records in runs/ give the
+commands and report lines behind each figure.
+
+## RTL freeze
+
+The RTL is frozen as of commit 1ff5725: `LANES` = 4, 64,885 cells and
+855,677 µm² of standard cells from synthesis (1,412,572 µm² with the seven
+SRAMs), 942,053 µm² of cells after scan replacement. At 53% starting
+utilization and 3:2 that gives a core of 2074.56 × 1364.58 µm and a die of
+2114.88 × 1409.94 µm. Every later RTL change cites the report, review finding
+or failing test that needs it.
 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/interface.rst) with the plan (doc/plan.rst) and the
-  review table (doc/design_review.rst).
-- Full-size RTL in rtl/, `LANES` = 4 after the first synthesis.
-- The bit-exact model, twelve bench runs, coverage and mutants.
-- Constraints by mode, floorplan, power grid, scan replacement and
-  stitching, and placement with post-placement timing repair.
+- The specification (doc/interface.rst) with the plan (doc/plan.rst), the
+  review table (doc/design_review.rst) and the integration notes
+  (doc/integration.rst).
+- Full-size RTL in rtl/, `LANES` = 4, frozen.
+- The bit-exact model, twelve bench runs for `dbe` and five for
+  `dbe_pair`, coverage over both in CI, mutants.
+- Constraints by mode for both levels, floorplan with every macro against
+  a core edge, power grid, scan replacement and stitching, placement with
+  timing repair, own clock trees with balancing and repair.
+- Scripts for everything after the clock tree: routing with a scripted ECO
+  stage on the routed database, final reports and GDS, the hand-off views
+  (flow/views.mk), the `dbe_pair` flow (flow/dbe_pair.mk), and the project's
+  own checks (flow/checks.mk), all run by `make signoff`.
 
 Open, each listed in signoff/pending where signoff judges it:
-- Global routing overflows where vertical wires cross the bank rows, since
-  the SRAMs leave only Metal5, which runs horizontally, free over them
-  (r03, r06, r07). The next step is a floorplan review.
-- The clock tree meets insertion delay and register skew on placement
-  estimates (r08), but clock-gate pins lead their registers by up to 1.3 ns,
-  and nothing is measured after routing yet.
-- Routing, fill, GDS, ECO stage, views (LEF, Liberty at three corners,
-  netlist, SPEF, SDC).
-- `dbe_pair` floorplan, grid and sign-off, and the two-instance check.
-- The project's own checks that need a final layout: scan flush through
-  every chain, clock insertion and skew, TopMetal2 spacing.
+- Detailed routing of `dbe`, the ECO stage, GDS and the views from the
+  routed database.
+- `dbe_pair` on the real views: it was built to GDS on views of an earlier
+  unrouted `dbe`, where sign-off's timing, placement, routing and equivalence
+  checks passed; its DRC and LVS have not run.
+- The whole `signoff` runs of both levels in both modes.
+- The project's own checks on final data: scan flush through every chain,
+  four-state on the final netlist, clock insertion and skew from SPEF, clk
+  feed balance, TopMetal2 spacing and the two-instance check. Each was seen
+  to fail on a bad input and runs only on stand-ins so far.
+- The timing models count `clk` arcs from the mean register clock arrival,
+  as the port budgets do (doc/integration.rst); the two-instance check is
+  the test of that convention and has not run.
 - Two mutants survive that no legal stimulus reaches (tests/cases/README.rst).
 
 ## Using the repository
@@ -80,8 +100,10 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make ci` | the test command: model self-test, cases against the model, bench with coverage and mutants, the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make verify` | bench, coverage and mutants through `signoff` |
 | `make cases` | regenerate tests/cases/ from the model |
-| `make synth`, `make floorplan`, `make place` | flow stages of `dbe`, each redone only when the content of its inputs changes |
-| `make signoff` | the whole flow and a whole `signoff` run |
+| `make synth` … `make final` | flow stages of `dbe` (synth, floorplan, place, cts, route, eco, final), each redone only when the content of its inputs changes |
+| `make views`, `make pair-final` | hand-off views of `dbe`, and `dbe_pair` to GDS on them |
+| `make own-checks` | the project's own checks on the final data |
+| `make signoff` | both levels to GDS, a whole `signoff` run of each, then the own checks |
 
 Build results go to build/, which may be a link to a cache folder.
 
