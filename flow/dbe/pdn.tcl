@@ -24,7 +24,7 @@ if {$property eq "NULL"} {
   utl::error FLW 950 "The floorplan recorded no TopMetal1 offset"
 }
 set strap_offset [$property getValue]
-if {![covered $block $strap_offset]} {
+if {![covered $block $strap_offset [upright_bands $block]]} {
   utl::error FLW 954 "TopMetal1 straps at [expr {$strap_offset / double($dbu)}] um miss a supply band of an upright SRAM"
 }
 utl::info FLW 951 "TopMetal1 straps at [expr {$strap_offset / double($dbu)}] um from the core edge"

@@ -53,13 +53,13 @@ proc upright_bands {block} {
 
 # Whether straps at this offset cross every part of every band. The grid centres its first strap, a VSS
 # one, on the offset, the VDD straps half a pitch later, and none lies west of the offset.
-proc covered {block offset} {
+proc covered {block offset bands} {
   global strap_width_um strap_pitch_um
   set dbu [$block getDbUnitsPerMicron]
   set width [expr {round($strap_width_um * $dbu)}]
   set pitch [expr {round($strap_pitch_um * $dbu)}]
   set core_x [[$block getCoreArea] xMin]
-  foreach band [upright_bands $block] {
+  foreach band $bands {
     lassign $band name pin ranges
     foreach range $ranges {
       lassign $range low high
@@ -82,8 +82,9 @@ proc strap_offset {block} {
   global strap_pitch_um
   set dbu [$block getDbUnitsPerMicron]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set bands [upright_bands $block]
   for {set offset 0} {$offset < round($strap_pitch_um * $dbu)} {incr offset $site} {
-    if {[covered $block $offset]} {
+    if {[covered $block $offset $bands]} {
       return $offset
     }
   }
