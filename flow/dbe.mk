@@ -24,7 +24,8 @@ DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE
   $(addprefix $(DBE_HOOKS)/,supplies.tcl place_repair.tcl)
 DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb \
   $(addprefix $(DBE_HOOKS)/,cts.tcl clock_balance.tcl cts_repair.tcl)
-DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl
+DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl \
+  $(DBE_HOOKS)/global_route_stage.tcl
 DBE_ECO_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/5_route.odb $(DBE_HOOKS)/eco.tcl
 DBE_FINAL_INPUTS = $(DBE_CONFIG) $(DBE_RESULTS)/6_1_fill.odb
 
@@ -51,7 +52,10 @@ $(eval $(call dbe_stage,synth,,$(DBE_SYNTH_INPUTS),do-yosys-canonicalize do-yosy
 $(eval $(call dbe_stage,floorplan,synth,$(DBE_FLOORPLAN_INPUTS),do-floorplan,$(DBE_RESULTS)/2_floorplan.odb))
 $(eval $(call dbe_stage,place,floorplan,$(DBE_PLACE_INPUTS),do-place,$(DBE_RESULTS)/3_place.odb))
 $(eval $(call dbe_stage,cts,place,$(DBE_CTS_INPUTS),do-cts,$(DBE_RESULTS)/4_cts.odb))
-$(eval $(call dbe_stage,route,cts,$(DBE_ROUTE_INPUTS),do-route,$(DBE_RESULTS)/5_route.odb))
+# Global routing runs as the project's own step (global_route_stage.tcl), detailed routing and fill as the
+# flow's.
+$(eval $(call dbe_stage,route,cts,$(DBE_ROUTE_INPUTS),run RUN_SCRIPT=$(DBE_HOOKS)/global_route_stage.tcl \
+  RUN_LOG_NAME_STEM=5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(DBE_RESULTS)/5_route.odb))
 # The ECO script runs through the flow's 'run' target, whose status is that of a pipe, so the stage judges
 # it by the database that it leaves.
 $(eval $(call dbe_stage,eco,route,$(DBE_ECO_INPUTS),run RUN_SCRIPT=$(DBE_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(DBE_RESULTS)/6_1_fill.odb))

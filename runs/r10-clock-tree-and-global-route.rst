@@ -58,7 +58,12 @@ Global routing failed twice before detailed routing:
   the flow's repair after global routing moved cells and rerouted
   incrementally without that allowance, and stopped with GRT-0232.
 
-So the route stage now allows the overflow after ten rounds and skips the
-flow's incremental repair (``SKIP_INCREMENTAL_REPAIR = 1``). Timing is
-repaired at the clock tree and again by the ECO stage on the extracted,
-routed database.
+- With ``SKIP_INCREMENTAL_REPAIR = 1`` and ten rounds (74 overflows) the
+  flow's step still rerouted incrementally once more, after its power
+  recovery, and stopped there (GRT-0116).
+
+So global routing is now the project's own step
+(``flow/dbe/global_route_stage.tcl``): one routing call that allows the
+overflow after ten rounds, with detailed routing and fill left to the flow.
+Timing is repaired at the clock tree and again by the ECO stage on the
+extracted, routed database, and antennas by the detailed-route stage.

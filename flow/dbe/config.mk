@@ -62,11 +62,8 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(DBE_FLOW_DIR)/routing_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(DBE_FLOW_DIR)/global_route.tcl
 # Thirty congestion rounds leave about ten overflows, at the pin faces of the upright SRAMs where tie
-# cells reach pins far along the edge. The detailed router clears those, so global routing goes on with
-# them after ten rounds. The flow's repair after global routing moves cells and reroutes incrementally
-# without that allowance, which stops on the remaining overflow, so timing is repaired before (clock tree
-# stage) and after (ECO stage on the extracted routed database) instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# cells reach pins far along the edge. The detailed router clears those, so global routing (the project's
+# own step, global_route_stage.tcl) goes on with them after ten rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
