@@ -98,3 +98,11 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - –
      - 1,034,284
+   * - r10
+     - global route, then detailed route before antenna repair
+     - −1.015 (global-route parasitics)
+     - −64.6
+     - −0.135
+     - 74 after 10 iterations
+     - 0 router markers after 4 iterations
+     - –

@@ -1,5 +1,5 @@
-r10: clock tree and global routing on the edge floorplan
-========================================================
+r10: clock tree and routing on the edge floorplan
+================================================
 
 The r09 floorplan with two fixes that its first placed-design check asked
 for. The grid script had assumed straps west of its offset, which pdngen
@@ -67,3 +67,41 @@ So global routing is now the project's own step
 overflow after ten rounds, with detailed routing and fill left to the flow.
 Timing is repaired at the clock tree and again by the ECO stage on the
 extracted, routed database, and antennas by the detailed-route stage.
+
+Global routing then ended with 74 overflows, all at the pin faces of the
+upright SRAMs::
+
+    Metal2          307341        181754           59.14%             0 /  1 /  1
+    Metal3          376238        201904           53.66%             1 /  0 /  1
+    Metal4          528215        291898           55.26%             0 /  1 / 12
+    Metal5          648400        127931           19.73%             3 /  0 / 60
+    Total          1860194        803487           43.19%             4 /  2 / 74
+
+With global-route parasitics the slow-corner setup WNS read −1.015 ns (TNS
+−64.6 ns) and the fast-corner hold −0.135 ns. No repair ran there, and the
+ECO stage takes the misses on the extracted database.
+
+The flow's detailed router (8 threads) cleared them in about 45 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - violations
+     - 28,627
+     - 9,440
+     - 9,001
+     - 169
+     - 0
+
+Its antenna check then found 1,083 violations and inserted 1,199 diodes, and
+the router started again on the changed nets. That pass and any further
+antenna rounds, fill, the ECO stage, the final report and the GDS had not
+finished when this record was written, so the routed figures after antenna
+repair, the extracted timing and every sign-off figure of the layout are
+still open.

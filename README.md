@@ -19,10 +19,10 @@ stands against a core edge, so that no macro lies across the wires.
 
 Not signed off. The RTL is frozen (see below). The model, RTL and both
 levels' testbenches are at full size and pass every bench run, coverage and
-mutant check. `dbe` is placed with its own floorplan, grid and clock trees
-and goes through global routing with ten overflows left for the detailed
-router; detailed routing, the ECO stage, GDS, the hand-off views, `dbe_pair`
-on the real views and the whole `signoff` runs are open.
+mutant check. `dbe` is placed with its own floorplan, grid and clock trees,
+and global and detailed routing reach zero router markers (r10); the
+antenna repair round, the ECO stage, GDS, the hand-off views, `dbe_pair` on
+the real views and the whole `signoff` runs are open.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,20 +30,20 @@ on the real views and the whole `signoff` runs are open.
 | bench runs on RTL | all pass | 12 of 12 (`dbe`), 5 of 5 (`dbe_pair`) | signoff `bench` |
 | line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`) | signoff `coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff `mutants` |
-| `clk` period at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 7.142 ns | WNS −0.01 ns, TNS −0.02 ns after the clock tree (placement parasitics) | r10 |
-| hold at the fast corner | no violation | +0.03 ns after the clock tree (placement parasitics) | r10 |
+| `clk` period at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 7.142 ns | WNS −0.01 ns, TNS −0.02 ns after the clock tree (placement parasitics); −1.015 ns, TNS −64.6 ns with global-route parasitics, unrepaired | r10 |
+| hold at the fast corner | no violation | +0.03 ns after the clock tree (placement parasitics); −0.135 ns with global-route parasitics, unrepaired | r10 |
 | outline | 3:2 | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm | r09, r10 |
 | starting utilization | 53% | 52.95% | r09, r10 |
 | cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r10 |
 | clock insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.18 to 2.57 ns, 0.39 ns over registers and SRAM pins (slow, placement estimate); the own script's 0.150 ns slew bound at typical is missed at the hub input (0.162 ns) | r10 |
-| routing | no overflow, clean | global route: 10 overflows after 30 rounds (r09 placement); detailed route open | r09 |
+| routing | no overflow, clean | global route 74 overflows after 10 rounds, detailed route 0 markers after 4 iterations, before antenna repair (1,083 antenna violations, 1,199 diodes, reroute not finished) | r10 |
 | static IR drop | at most 2.5% in `dbe` | not run | |
 | DRC, LVS | clean | not run | |
 | two-instance model against flat timing | within 100 ps | script written, not run on final views | |
 
 The bench, coverage and mutant figures come from commit 1ff5725, whose RTL
 is the frozen one. The floorplan, placement and clock-tree figures come from
-commit 67e8b5d (runs r09 and r10). The run records in runs/ give the
+commits 67e8b5d and b3e3b26 (runs r09 and r10, the same placement and clock tree since 67e8b5d). The run records in runs/ give the
 commands and report lines behind each figure.
 
 ## RTL freeze
@@ -67,14 +67,19 @@ Closed:
 - Constraints by mode for both levels, floorplan with every macro against
   a core edge, power grid, scan replacement and stitching, placement with
   timing repair, own clock trees with balancing and repair.
-- Scripts for everything after the clock tree: routing with a scripted ECO
-  stage on the routed database, final reports and GDS, the hand-off views
-  (flow/views.mk), the `dbe_pair` flow (flow/dbe_pair.mk), and the project's
-  own checks (flow/checks.mk), all run by `make signoff`.
+- Global and detailed routing of `dbe` to zero router markers before
+  antenna repair (r10).
+- Scripts for the rest, all run by `make signoff`: the ECO stage on the
+  routed database (flow/dbe/eco.tcl), final reports and GDS, the hand-off
+  views (flow/views.mk), the `dbe_pair` flow (flow/dbe_pair.mk) and the
+  project's own checks (flow/checks.mk). The ECO and final stages have not
+  run yet. The views and the pair flow ran only on an earlier unrouted
+  `dbe`.
 
 Open, each listed in signoff/pending where signoff judges it:
-- Detailed routing of `dbe`, the ECO stage, GDS and the views from the
-  routed database.
+- The antenna repair round of detailed routing, the ECO stage on the
+  extracted routed database (the setup and hold misses above), GDS and the
+  views from the final database.
 - `dbe_pair` on the real views: it was built to GDS on views of an earlier
   unrouted `dbe`, where sign-off's timing, placement, routing and equivalence
   checks passed; its DRC and LVS have not run.
