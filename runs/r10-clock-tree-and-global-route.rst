@@ -99,9 +99,10 @@ The flow's detailed router (8 threads) cleared them in about 45 minutes:
      - 169
      - 0
 
-Its antenna check then found 1,083 violations and inserted 1,199 diodes, and
-the router started again on the changed nets. That pass and any further
-antenna rounds, fill, the ECO stage, the final report and the GDS had not
-finished when this record was written, so the routed figures after antenna
-repair, the extracted timing and every sign-off figure of the layout are
-still open.
+Its antenna check then found 1,083 violations and inserted 1,199 diodes.
+The router's pass over the changed nets went 26,951, 3,515, 2,984, 154, 77,
+18, 7, 7 and 0 markers (about 30 minutes). The second antenna check found 66
+violations and inserted 88 diodes, and the router had started again when
+this record was written. So the final antenna count, fill, the ECO stage,
+the final report, the GDS and every sign-off figure of the layout are still
+open.

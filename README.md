@@ -36,7 +36,7 @@ the real views and the whole `signoff` runs are open.
 | starting utilization | 53% | 52.95% | r09, r10 |
 | cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r10 |
 | clock insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.18 to 2.57 ns, 0.39 ns over registers and SRAM pins (slow, placement estimate); the own script's 0.150 ns slew bound at typical is missed at the hub input (0.162 ns) | r10 |
-| routing | no overflow, clean | global route 74 overflows after 10 rounds, detailed route 0 markers after 4 iterations, before antenna repair (1,083 antenna violations, 1,199 diodes, reroute not finished) | r10 |
+| routing | no overflow, clean | global route 74 overflows after 10 rounds, detailed route 0 markers after 4 iterations, before antenna repair; after the first antenna round (1,083 violations, 1,199 diodes) 0 markers again, the second round (66 violations, 88 diodes) unfinished | r10 |
 | static IR drop | at most 2.5% in `dbe` | not run | |
 | DRC, LVS | clean | not run | |
 | two-instance model against flat timing | within 100 ps | script written, not run on final views | |
