@@ -15,7 +15,8 @@ or east of it, and steps ``u_coef`` west from the corner a site at a time
 until one offset crosses every band. Here that took 7.2 µm, with the straps
 22.08 µm from the core edge, and the row pieces narrower than 20 µm left
 beside ``u_coef`` are dropped, since no strap reaches their rails
-(PDN-0179). The grid script only reads and checks the offset.
+(PDN-0179). The grid script only reads and checks the offset. The unit map of this
+placement is ``runs/place-r10.png``.
 
 Clock tree (``make cts``, 8 threads, 6 minutes), with the trunk repeaters
 600 µm apart instead of 400 µm, which took 0.3 ns off the insertion delay of
@@ -103,6 +104,6 @@ Its antenna check then found 1,083 violations and inserted 1,199 diodes.
 The router's pass over the changed nets went 26,951, 3,515, 2,984, 154, 77,
 18, 7, 7 and 0 markers (about 30 minutes). The second antenna check found 66
 violations and inserted 88 diodes, and the router had started again when
-this record was written. So the final antenna count, fill, the ECO stage,
+this record was written, and it was stopped there. So the final antenna count, fill, the ECO stage,
 the final report, the GDS and every sign-off figure of the layout are still
 open.

@@ -8,9 +8,9 @@ of four complex MAC lanes, integrates their power per footprint, calibrates
 the sums and merges five words per footprint into a readout chain that passes
 through every instance. A serial control ring loads every setting.
 
-![Placed dbe, standard cells coloured by unit](runs/place-r09.png)
+![Placed dbe, standard cells coloured by unit](runs/place-r10.png)
 
-Placed `dbe` from run r09: down-converters in blue, lane array in red, delay
+Placed `dbe` from run r10: down-converters in blue, lane array in red, delay
 line in cyan, integrator in green, calibrator in purple, readout in orange,
 configuration in brown, ring interface in pink, SRAMs in yellow. Every SRAM
 stands against a core edge, so that no macro lies across the wires.
@@ -36,7 +36,7 @@ the real views and the whole `signoff` runs are open.
 | starting utilization | 53% | 52.95% | r09, r10 |
 | cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r10 |
 | clock insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.18 to 2.57 ns, 0.39 ns over registers and SRAM pins (slow, placement estimate); the own script's 0.150 ns slew bound at typical is missed at the hub input (0.162 ns) | r10 |
-| routing | no overflow, clean | global route 74 overflows after 10 rounds, detailed route 0 markers after 4 iterations, before antenna repair; after the first antenna round (1,083 violations, 1,199 diodes) 0 markers again, the second round (66 violations, 88 diodes) unfinished | r10 |
+| routing | no overflow, clean | global route 74 overflows after 10 rounds, detailed route 0 markers after 4 iterations, before antenna repair; after the first antenna round (1,083 violations, 1,199 diodes) 0 markers again, the second round (66 violations, 88 diodes) stopped unfinished | r10 |
 | static IR drop | at most 2.5% in `dbe` | not run | |
 | DRC, LVS | clean | not run | |
 | two-instance model against flat timing | within 100 ps | script written, not run on final views | |
