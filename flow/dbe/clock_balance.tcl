@@ -196,7 +196,7 @@ proc add_pads {iterm count} {
     set pad [odb::dbInst_create $block $master $name]
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     set parent [$iterm getNet]
     $iterm disconnect

@@ -78,7 +78,8 @@ proc clock_loads {net} {
   return $loads
 }
 
-# Buffer at (x, y) on parent_net, driving a new clock net of the same name
+# Buffer at (x, y) on parent_net, driving a new clock net named after it with '_out'. A net may not share
+# its instance's name, since the Verilog netlist cannot hold both.
 proc add_buffer {name cell parent_net x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -88,7 +89,7 @@ proc add_buffer {name cell parent_net x y} {
   set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $parent_net
   [$inst findITerm X] connect $net
