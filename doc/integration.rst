@@ -74,5 +74,9 @@ Pins
 The ADC bus, ``clk``, the resets, ``scan_*`` and ``test_mode`` are on Metal3
 on the west edge, outside the span of ``u_bank2``. The chained pins are on
 Metal4 in the centre channel, each south pin at the same x as its north pin.
-The abstract carries no antenna data for the block's pins, so the chip's
-antenna check does not see the gates behind them.
+Each signal pin of the abstract carries the gate area and diffusion area of
+the cells on its net inside the block (OXIDE1 model, on the pin's layer), so
+the chip's antenna check and repair see the gates behind the pins. The block's
+own wiring on those nets is not given as partial metal area, and it can be
+long (a median of about 300 µm from an input pin to its farthest cell), so
+the chip's antenna ratio at a block pin is an estimate on the low side.
