@@ -53,12 +53,13 @@ $(eval $(call dbe_stage,floorplan,synth,$(DBE_FLOORPLAN_INPUTS),do-floorplan,$(D
 $(eval $(call dbe_stage,place,floorplan,$(DBE_PLACE_INPUTS),do-place,$(DBE_RESULTS)/3_place.odb))
 $(eval $(call dbe_stage,cts,place,$(DBE_CTS_INPUTS),do-cts,$(DBE_RESULTS)/4_cts.odb))
 # Global routing runs as the project's own step (global_route_stage.tcl), detailed routing and fill as the
-# flow's.
-$(eval $(call dbe_stage,route,cts,$(DBE_ROUTE_INPUTS),run RUN_SCRIPT=$(DBE_HOOKS)/global_route_stage.tcl \
+# flow's. Detailed routing is most of the run and nothing else waits beside it, so the route and ECO stages
+# take 12 threads; the count stays fixed, since the router's result depends on it.
+$(eval $(call dbe_stage,route,cts,$(DBE_ROUTE_INPUTS),NUM_CORES=12 run RUN_SCRIPT=$(DBE_HOOKS)/global_route_stage.tcl \
   RUN_LOG_NAME_STEM=5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(DBE_RESULTS)/5_route.odb))
 # The ECO script runs through the flow's 'run' target, whose status is that of a pipe, so the stage judges
 # it by the database that it leaves.
-$(eval $(call dbe_stage,eco,route,$(DBE_ECO_INPUTS),run RUN_SCRIPT=$(DBE_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(DBE_RESULTS)/6_1_fill.odb))
+$(eval $(call dbe_stage,eco,route,$(DBE_ECO_INPUTS),NUM_CORES=12 run RUN_SCRIPT=$(DBE_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(DBE_RESULTS)/6_1_fill.odb))
 $(eval $(call dbe_stage,final,eco,$(DBE_FINAL_INPUTS),do-6_final.sdc do-6_report do-gds,$(DBE_RESULTS)/6_final.gds))
 
 # Checks for every landing

@@ -66,6 +66,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(DBE_FLOW_DIR)/global_route.tcl
 # own step, global_route_stage.tcl) goes on with them after ten rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# One antenna round after detailed routing: the first clears about a thousand violations, and the ECO
+# stage repairs what is left together with timing, so that each reroute serves both.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
