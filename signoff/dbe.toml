@@ -36,5 +36,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in placement; the RTL declares the ports and ties scan_out low"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_if.u_receiver.request", "u_ring_if.acknowledge", "u_ring_if.u_receiver.dropped_toggle", "u_ring_if.u_receiver.truncated_toggle"]
+reason = "word handshake and flag toggles between ring_in_clk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_if.u_receiver.held_data", "u_ring_if.u_receiver.held_address", "u_ring_if.u_receiver.held_target"]
+reason = "the word is held in the ring domain while its request crosses, and clk takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
+
 [power]
 workload = "test=workload"
