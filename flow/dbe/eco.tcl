@@ -1,8 +1,8 @@
 # ECO on the routed database: the last setup and hold misses
 #
-# Run through the flow's 'run' target after the route stage. It reads 5_route.odb, extracts it, and when
-# either corner misses timing it repairs in place and routes the changed nets again. It always writes
-# 6_1_fill.odb and 6_1_fill.sdc, which the final stage takes.
+# Run through the flow's 'run' target after the route stage. It reads 5_route.odb and extracts it. When
+# either corner misses timing or an antenna violation is left, it repairs in place and routes the changed
+# nets again. It always writes 6_1_fill.odb and 6_1_fill.sdc, which the final stage takes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -10,10 +10,11 @@ set block [ord::get_db_block]
 
 source $::env(DBE_FLOW_DIR)/routing_layers.tcl
 source $::env(DBE_FLOW_DIR)/global_route.tcl
-define_process_corner -ext_model_index 0 X
-
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Parasitics of a written database, from a session of its own
+proc extract {stem} {
+  exec env DBE_EXTRACT_STEM=$stem $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(DBE_FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  read_spef $::env(RESULTS_DIR)/$stem.spef
 }
 
 proc misses {} {
@@ -41,24 +42,16 @@ proc snapshot {} {
   return $state
 }
 
-extract
-if {![misses]} {
-  utl::info FLW 961 "No timing miss on the routed database, nothing to change"
-} else {
-  set before [snapshot]
-  remove_fillers
-  global_route -start_incremental
+# Detailed routing of whatever has no wires, with the route stage's settings
+proc eco_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
-  # Hold first, with setup guarded, then setup
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-  detailed_placement
-  check_placement -verbose
-
-  # Every net whose pins changed, or whose cells moved, loses its wires and is routed again
-  set after [snapshot]
+# Nets whose pins changed, or whose cells moved, since the snapshot
+proc changed_nets {before} {
+  set block [ord::get_db_block]
   set changed {}
-  dict for {key value} $after {
+  dict for {key value} [snapshot] {
     if {![dict exists $before $key] || [dict get $before $key] ne $value} {
       lassign [split $key :] kind name
       if {$kind eq "net"} {
@@ -72,7 +65,38 @@ if {![misses]} {
       }
     }
   }
-  set changed [lsort -unique $changed]
+  return [lsort -unique $changed]
+}
+
+extract 5_route
+set timing_miss [misses]
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log]
+utl::info FLW 963 "$violations antenna violations on the routed database"
+
+if {!$timing_miss && $violations == 0} {
+  utl::info FLW 961 "No timing miss and no antenna violation on the routed database, nothing to change"
+} else {
+  set before [snapshot]
+  remove_fillers
+  global_route -start_incremental
+
+  # Diodes on the routed wires first, so that one reroute serves them and the timing repair
+  if {$violations > 0} {
+    repair_antennas
+  }
+
+  # Slew and capacitance first, since the long nets that miss them also carry the worst setup paths, then
+  # setup, then hold with setup guarded
+  if {$timing_miss} {
+    repair_design
+    repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
+  }
+  detailed_placement
+  check_placement -verbose
+
+  # Every changed net loses its wires and is routed again
+  set changed [changed_nets $before]
   foreach name $changed {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -81,16 +105,23 @@ if {![misses]} {
   }
   utl::info FLW 962 "[llength $changed] nets routed again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  eco_route
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
+  # One more round for the antennas that the reroute brought. What is left after it is reported.
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_reroute.log]
+  utl::info FLW 964 "$violations antenna violations after the ECO's reroute"
+  if {$violations > 0 && [repair_antennas]} {
+    eco_route
+  }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-  extract
-  misses
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if {$timing_miss || $violations > 0} {
+  extract 6_1_fill
+  misses
+}
