@@ -44,8 +44,8 @@ ci: model-test cases-check verify flow-ci early
 
 # Whole sign-off: both levels to GDS, the command on each, then the project's own checks
 signoff: final views pair-final
-	$(SIGNOFF) run signoff/dbe.toml -j $(JOBS); status=$$?; \
-	$(SIGNOFF) run signoff/dbe_pair.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/dbe.toml -j $(JOBS) -D variant=$(DBE_VARIANT); status=$$?; \
+	$(SIGNOFF) run signoff/dbe_pair.toml -j $(JOBS) -D variant=$(PAIR_VARIANT) -D views=$(PAIR_DBE_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

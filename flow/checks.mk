@@ -16,7 +16,7 @@ CHECKS_VIEW_LIB ?= $(CHECKS_VIEWS)/dbe_CORNER.lib
 CHECKS_VIEW_SPEF ?= $(CHECKS_VIEWS)/dbe_CORNER.spef
 
 # Final dbe_pair
-CHECKS_PAIR_RESULTS ?= $(DBE_ROOT)/build/flow_pair/results/ihp-sg13g2/dbe_pair/base
+CHECKS_PAIR_RESULTS ?= $(or $(PAIR_RESULTS),$(DBE_ROOT)/build/flow_pair/results/ihp-sg13g2/dbe_pair/base)
 CHECKS_PAIR_NETLIST ?= $(CHECKS_PAIR_RESULTS)/6_final.v
 CHECKS_PAIR_SPEF ?= $(CHECKS_PAIR_RESULTS)/6_final_CORNER.spef
 CHECKS_PAIR_GDS ?= $(CHECKS_PAIR_RESULTS)/6_final.gds

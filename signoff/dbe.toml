@@ -5,10 +5,14 @@ design = "designs/dbe.json"
 # A flat block of about 70,000 cells with seven SRAMs: every tool gets four times its usual time
 patience = 4
 
+# The flow variant
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/dbe/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dbe/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dbe/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dbe/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/dbe/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/dbe/$variant/6_final.gds"
 
 # Modes
 [[mode]]
