@@ -504,4 +504,26 @@ if {$missed} {
 verdict scan_chains [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$chains chains of [join $lengths {, }] flops, one domain each"}]
 
+# Supply rails at the macros
+# A Metal1 rail that reaches a macro's edge touches the macro's own Metal1, which LVS reads as a fault.
+set touching {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "Metal1"} continue
+        if {[$wire xMin] <= [$box xMax] && [$wire xMax] >= [$box xMin] && [$wire yMin] <= [$box yMax]
+            && [$wire yMax] >= [$box yMin]} {
+          lappend touching "[$net getName] at [$inst getName]"
+        }
+      }
+    }
+  }
+}
+verdict macro_rails [expr {[llength $touching] == 0}] \
+  [expr {[llength $touching] ? "[llength $touching] Metal1 rails touch a macro: [join [lrange $touching 0 2] {, }]" : "no Metal1 rail touches a macro"}]
+
 finish
