@@ -41,5 +41,20 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# Asynchronous inputs into the blocks
+# Each dbe releases its resets through two-flop synchronizers of its own domains, which its own run checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_dbe0.rst_n", "u_dbe1.rst_n", "u_dbe0.ring_rst_n", "u_dbe1.ring_rst_n"]
+reason = "the resets go straight to both blocks' reset pins, and each block synchronizes their release inside"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_dbe0.scan_in", "u_dbe1.scan_in"]
+modes = ["func"]
+reason = "scan_in carries data only in shift mode and is held in functional mode"
+
 [power]
 workload = "test=workload"
