@@ -106,3 +106,27 @@ means the run did not reach that figure. Each run has a record of its own.
      - 74 after 10 iterations
      - 0 router markers after 4 iterations
      - –
+   * - r11
+     - global route, then detailed route with one antenna round
+     - −0.874 (global-route parasitics)
+     - −73.6
+     - −0.125
+     - 90 after 10 iterations
+     - 0 router markers (84 antenna nets left)
+     - –
+   * - r11
+     - ECO on the extracted routed database, final, GDS
+     - −1.153 (ECO's own extraction, flow constraints); −1.662 func (signoff)
+     - −53.6 (ECO's own extraction); −156.9 func (signoff)
+     - −0.026 (ECO's own extraction); −0.031 in each mode (signoff)
+     - –
+     - 0 router markers, 12 antenna nets, 22 deck markers (M1.b)
+     - 1,055,719
+   * - r12
+     - second ECO round on the r11 final database (not taken further)
+     - −0.972 (ECO's own extraction)
+     - −16.9
+     - +0.026
+     - –
+     - 8 antenna nets
+     - –

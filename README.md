@@ -8,43 +8,50 @@ of four complex MAC lanes, integrates their power per footprint, calibrates
 the sums and merges five words per footprint into a readout chain that passes
 through every instance. A serial control ring loads every setting.
 
-![Placed dbe, standard cells coloured by unit](runs/place-r10.png)
+![Routed dbe, standard cells coloured by unit](runs/final-r11.png)
 
-Placed `dbe` from run r10: down-converters in blue, lane array in red, delay
+Final `dbe` from run r11: down-converters in blue, lane array in red, delay
 line in cyan, integrator in green, calibrator in purple, readout in orange,
-configuration in brown, ring interface in pink, SRAMs in yellow. Every SRAM
-stands against a core edge, so that no macro lies across the wires.
+configuration in brown, ring interface in pink, SRAMs as yellow outlines.
+Every SRAM stands against a core edge, so that no macro lies across the
+wires. The routing layers of the same layout are in runs/route-r11.png.
 
 ## Status
 
-Not signed off. The RTL is frozen (see below). The model, RTL and both
-levels' testbenches are at full size and pass every bench run, coverage and
-mutant check. `dbe` is placed with its own floorplan, grid and clock trees,
-and global and detailed routing reach zero router markers (r10); the
-antenna repair round, the ECO stage, GDS, the hand-off views, `dbe_pair` on
-the real views and the whole `signoff` runs are open.
+Not signed off. The RTL is frozen (see below). Both levels have been
+through a whole `signoff` run in both modes (run r11): `dbe` to GDS with
+its own floorplan, grid, clock trees, routing, antenna repair and a scripted
+ECO stage, then its hand-off views, and `dbe_pair` built to GDS on those
+views. Every miss is listed in signoff/pending and below.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 | bench `workload` |
-| bench runs on RTL | all pass | 12 of 12 (`dbe`), 5 of 5 (`dbe_pair`) | signoff `bench` |
+| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 5 of 5 runs (`dbe_pair`) | r11 signoff `bench` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 runs | r11 signoff `gatesim` |
 | line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`) | signoff `coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff `mutants` |
-| `clk` period at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty | 7.142 ns | WNS −0.01 ns, TNS −0.02 ns after the clock tree (placement parasitics); −1.015 ns, TNS −64.6 ns with global-route parasitics, unrepaired | r10 |
-| hold at the fast corner | no violation | +0.03 ns after the clock tree (placement parasitics); −0.135 ns with global-route parasitics, unrepaired | r10 |
-| outline | 3:2 | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm | r09, r10 |
-| starting utilization | 53% | 52.95% | r09, r10 |
-| cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r10 |
-| clock insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.18 to 2.57 ns, 0.39 ns over registers and SRAM pins (slow, placement estimate); the own script's 0.150 ns slew bound at typical is missed at the hub input (0.162 ns) | r10 |
-| routing | no overflow, clean | global route 74 overflows after 10 rounds, detailed route 0 markers after 4 iterations, before antenna repair; after the first antenna round (1,083 violations, 1,199 diodes) 0 markers again, the second round (66 violations, 88 diodes) stopped unfinished | r10 |
-| static IR drop | at most 2.5% in `dbe` | not run | |
-| DRC, LVS | clean | not run | |
-| two-instance model against flat timing | within 100 ps | script written, not run on final views | |
+| final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 (60 of 21,774 points on random cycles) | r11 |
+| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | −1.662 ns in func (446 endpoints, TNS −156.9 ns); recovery −0.492 ns (func), −0.202 ns (shift) | r11 signoff `slack` |
+| hold at the fast corner | no violation | −0.031 ns, 6 endpoints in each mode | r11 signoff `slack` |
+| slew, capacitance, port buffers | Liberty and SDC limits | 32 pins over 2.507 ns, 100 over 300 fF (slow); 21 `scan_in` ports unbuffered | r11 signoff `electrical` |
+| outline | 3:2 | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm | r11 |
+| starting utilization | 53% | 52.95% | r11 |
+| cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r11 signoff `size` |
+| clock insertion delay, skew (own script, extracted) | at most 2.7 ns, 0.6 ns | `clk` 1.938 to 2.734 ns, skew 0.796 ns at the slow corner; 0.530 ns typical, 0.368 ns fast | r11 own `clock_tree` |
+| routing | no overflow, clean | global route 90 overflows, detailed route 0 markers; 12 nets over the antenna ratio | r11 |
+| static IR drop | at most 2.5% in `dbe` | passes | r11 signoff `ir` |
+| DRC | clean | 22 markers of M1.b beside `u_integ` | r11 signoff `drc` |
+| LVS | clean | opens, shorts, ports and devices pass; 618 faults where Metal1 rails touch the SRAMs | r11 signoff `lvs` |
+| two-instance model against flat timing | within 100 ps | up to 0.65 ns apart at the slow corner | r11 own `two_instance` |
 
 The bench, coverage and mutant figures come from commit 1ff5725, whose RTL
-is the frozen one. The floorplan, placement and clock-tree figures come from
-commits 67e8b5d and b3e3b26 (runs r09 and r10, the same placement and clock tree since 67e8b5d). The run records in runs/ give the
-commands and report lines behind each figure.
+is the frozen one, and were measured again in the r11 run. The layout and
+sign-off figures come from run r11, built with the flow of commit 1815a26
+(the ECO stage as committed there) and judged with the configuration of
+commit 9fb77f2. Later commits change the rows beside the macros and the
+pair's crossing entries, which r11 predates. The run records in runs/ give
+the commands and report lines behind each figure.
 
 ## RTL freeze
 
@@ -62,35 +69,48 @@ Closed:
   review table (doc/design_review.rst) and the integration notes
   (doc/integration.rst).
 - Full-size RTL in rtl/, `LANES` = 4, frozen.
-- The bit-exact model, twelve bench runs for `dbe` and five for
-  `dbe_pair`, coverage over both in CI, mutants.
+- The bit-exact model, the benches of both levels, coverage over both in
+  CI, mutants.
 - Constraints by mode for both levels, floorplan with every macro against
   a core edge, power grid, scan replacement and stitching, placement with
   timing repair, own clock trees with balancing and repair.
-- Global and detailed routing of `dbe` to zero router markers before
-  antenna repair (r10).
-- Scripts for the rest, all run by `make signoff`: the ECO stage on the
-  routed database (flow/dbe/eco.tcl), final reports and GDS, the hand-off
-  views (flow/views.mk), the `dbe_pair` flow (flow/dbe_pair.mk) and the
-  project's own checks (flow/checks.mk). The ECO and final stages have not
-  run yet. The views and the pair flow ran only on an earlier unrouted
-  `dbe`.
+- `dbe` through routing, antenna repair, the ECO stage, final reports and
+  GDS (r11), and its hand-off views: abstract LEF with antenna areas on
+  every signal pin, Liberty at slow, typical and fast, each written in its
+  own session, netlist, SDC, SPEF and GDS.
+- `dbe_pair` built to GDS on those views.
+- Whole `signoff` runs of both levels in both modes. On `dbe` these pass:
+  lock, design, size, structure, crossings, placement, grid, equiv, rtl,
+  bench, coverage, gatesim, power, ir, routing, macros and parasitics.
+- The own checks in `make signoff`, run on the r11 data: scan flush through
+  all 16 chains of the final netlist, four-state on the RTL, the `clk` feed
+  balance of `dbe_pair` (0.4 ps) and TopMetal2 spacing on its GDS pass.
 
 Open, each listed in signoff/pending where signoff judges it:
-- The antenna repair round of detailed routing, the ECO stage on the
-  extracted routed database (the setup and hold misses above), GDS and the
-  views from the final database.
-- `dbe_pair` on the real views: it was built to GDS on views of an earlier
-  unrouted `dbe`, where sign-off's timing, placement, routing and equivalence
-  checks passed; its DRC and LVS have not run.
-- The whole `signoff` runs of both levels in both modes.
-- The project's own checks on final data: scan flush through every chain,
-  four-state on the final netlist, clock insertion and skew from SPEF, clk
-  feed balance, TopMetal2 spacing and the two-instance check. Each was seen
-  to fail on a bad input and runs only on stand-ins so far.
-- The timing models count `clk` arcs from the mean register clock arrival,
-  as the port budgets do (doc/integration.rst); the two-instance check is
-  the test of that convention and has not run.
+- Timing of `dbe`: setup −1.662 ns, recovery −0.492 ns, hold −0.031 ns (r11
+  signoff). The worst paths run through fanout trees of `sg13g2_buf_1` that
+  the placement repair built on long nets, and through the reset tree of
+  `clk`. The flow's placement wire model reads 12 to 15% less capacitance
+  than extraction on long nets, and sign-off's slow corner adds its maximum
+  RC on top. The ECO stage's repair sees no wire on the nets that it changes,
+  so its own prediction (−0.297 ns) missed the extracted result.
+- Slew and capacitance misses on the same nets, and 21 `scan_in` ports
+  without a buffer.
+- 12 nets over the antenna ratio after the ECO.
+- LVS faults and the M1.b markers where Metal1 rails touch the SRAMs. Rows
+  now end 1 µm short of every macro (commit 8059ce9), and the floorplan
+  check fails on a rail that touches one; the r11 layout predates that.
+- Clock tree from the extracted layout: skew 0.796 ns and insertion up to
+  2.734 ns at the slow corner, over the 0.6 ns and 2.7 ns targets, and the
+  0.150 ns slew bound at typical.
+- The four-state check of the final netlist: `scan_out` stays unknown after
+  reset, because the chains end on flops without a reset, while the RTL
+  ties `scan_out` low.
+- The two-instance check: the timing models and flat timing differ by up to
+  0.65 ns at the pair's inputs.
+- `dbe_pair`: its run on the r11 views listed no crossing entries for the
+  resets and `scan_in` (added since), and it cannot pass `levels` until
+  `dbe` passes.
 - Two mutants survive that no legal stimulus reaches (tests/cases/README.rst).
 
 ## Using the repository
