@@ -30,7 +30,7 @@ views. Every miss is listed in signoff/pending and below.
 | bench runs on RTL | all pass | 16 of 16 items (`dbe`), 5 of 5 runs (`dbe_pair`) | r11 signoff `bench` |
 | bench on the synthesized and final netlists | all pass | 24 of 24 runs | r11 signoff `gatesim` |
 | line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`) | signoff `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff `mutants` |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | r11 signoff `mutants` |
 | final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 (60 of 21,774 points on random cycles) | r11 |
 | `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | −1.662 ns in func (446 endpoints, TNS −156.9 ns); recovery −0.492 ns (func), −0.202 ns (shift) | r11 signoff `slack` |
 | hold at the fast corner | no violation | −0.031 ns, 6 endpoints in each mode | r11 signoff `slack` |
@@ -39,8 +39,10 @@ views. Every miss is listed in signoff/pending and below.
 | starting utilization | 53% | 52.95% | r11 |
 | cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r11 signoff `size` |
 | clock insertion delay, skew (own script, extracted) | at most 2.7 ns, 0.6 ns | `clk` 1.938 to 2.734 ns, skew 0.796 ns at the slow corner; 0.530 ns typical, 0.368 ns fast | r11 own `clock_tree` |
+| clock-pin slew at typical | at most 150 ps | 207.5 ps on 2 of 6,569 pins; signoff's latency 2.319 ns, skew 0.521 ns | r11 signoff `clocks` |
 | routing | no overflow, clean | global route 90 overflows, detailed route 0 markers; 12 nets over the antenna ratio | r11 |
-| static IR drop | at most 2.5% in `dbe` | passes | r11 signoff `ir` |
+| power at 140 MHz on the workload | – | 67.6 mW (19.9 mW clock, 7.4 mW SRAMs) | r11 signoff `power` |
+| static IR drop | at most 2.5% in `dbe` | 0.12% (1.4 mV) | r11 signoff `ir` |
 | DRC | clean | 22 markers of M1.b beside `u_integ` | r11 signoff `drc` |
 | LVS | clean | opens, shorts, ports and devices pass; 618 faults where Metal1 rails touch the SRAMs | r11 signoff `lvs` |
 | two-instance model against flat timing | within 100 ps | up to 0.65 ns apart at the slow corner | r11 own `two_instance` |
@@ -81,7 +83,8 @@ Closed:
 - `dbe_pair` built to GDS on those views.
 - Whole `signoff` runs of both levels in both modes. On `dbe` these pass:
   lock, design, size, structure, crossings, placement, grid, equiv, rtl,
-  bench, coverage, gatesim, power, ir, routing, macros and parasitics.
+  bench, coverage, mutants, gatesim, power, ir, routing, macros,
+  parasitics, corners, sdc, constrained, exceptions and goals.
 - The own checks in `make signoff`, run on the r11 data: scan flush through
   all 16 chains of the final netlist, four-state on the RTL, the `clk` feed
   balance of `dbe_pair` (0.4 ps) and TopMetal2 spacing on its GDS pass.
