@@ -192,3 +192,16 @@ Own checks (``make own-checks DBE_VARIANT=r11``):
      - fails, model and flat up to 0.65 ns apart (slow, inputs of ``u_dbe0``)
 
 Not run in this record: the kit's strict antenna deck on either GDS.
+
+The pair
+--------
+
+``signoff run signoff/dbe_pair.toml -D views=build/views/dbe/r11 -j 3``
+first stopped on crossings: ``rst_n``, ``ring_rst_n`` and ``scan_in`` go
+straight into both blocks, and ``signoff/dbe_pair.toml`` had no entries for
+them. Its DRC with the extra rules then ran for over two hours on the
+2.2 × 2.9 mm GDS, holding every core of the run. So every check but drc ran
+again with the entries added (``--only`` all but drc, 4 cores): all passed
+but lvs, which errs on ``inside/dbe`` until ``dbe`` itself passes DRC and
+LVS. Setup, hold, clocks and electrical pass at the pair's own level, which
+times ``dbe`` by its Liberty views and leaves out paths inside the blocks.

@@ -19,10 +19,12 @@ wires. The routing layers of the same layout are in runs/route-r11.png.
 ## Status
 
 Not signed off. The RTL is frozen (see below). Both levels have been
-through a whole `signoff` run in both modes (run r11): `dbe` to GDS with
+through a `signoff` run in both modes (run r11): `dbe` to GDS with
 its own floorplan, grid, clock trees, routing, antenna repair and a scripted
 ECO stage, then its hand-off views, and `dbe_pair` built to GDS on those
-views. Every miss is listed in signoff/pending and below.
+views. The run of `dbe` is whole; that of `dbe_pair` is whole but for its
+DRC, which had not finished when these figures were taken. Every miss is
+listed in signoff/pending and below.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -80,7 +82,12 @@ Closed:
   GDS (r11), and its hand-off views: abstract LEF with antenna areas on
   every signal pin, Liberty at slow, typical and fast, each written in its
   own session, netlist, SDC, SPEF and GDS.
-- `dbe_pair` built to GDS on those views.
+- `dbe_pair` built to GDS on those views. Its sign-off on them passed
+  every check that ran but lvs, which waits for a clean `dbe`: bench,
+  coverage, gatesim, equiv, rtl, structure, crossings, placement, macros,
+  grid, routing, antenna, power, ir, slack, clocks, electrical, corners,
+  parasitics, sdc, constrained and exceptions. Its DRC is still open (see
+  below).
 - Whole `signoff` runs of both levels in both modes. On `dbe` these pass:
   lock, design, size, structure, crossings, placement, grid, equiv, rtl,
   bench, coverage, mutants, gatesim, power, ir, routing, macros,
@@ -111,9 +118,11 @@ Open, each listed in signoff/pending where signoff judges it:
   ties `scan_out` low.
 - The two-instance check: the timing models and flat timing differ by up to
   0.65 ns at the pair's inputs.
-- `dbe_pair`: its run on the r11 views listed no crossing entries for the
-  resets and `scan_in` (added since), and it cannot pass `levels` until
-  `dbe` passes.
+- `dbe_pair`: the whole run's DRC with the kit's extra rules had not
+  finished after two hours on the 2.2 × 2.9 mm pair, so every other check
+  ran again in a run without drc. Its lvs and `levels` wait for `dbe` to
+  pass. The crossing entries for its resets and `scan_in` were added after
+  the whole run, which stopped on them.
 - Two mutants survive that no legal stimulus reaches (tests/cases/README.rst).
 
 ## Using the repository
