@@ -205,3 +205,6 @@ again with the entries added (``--only`` all but drc, 4 cores): all passed
 but lvs, which errs on ``inside/dbe`` until ``dbe`` itself passes DRC and
 LVS. Setup, hold, clocks and electrical pass at the pair's own level, which
 times ``dbe`` by its Liberty views and leaves out paths inside the blocks.
+Mutants failed at the pair: its bench caught 21 of 30 over all modules (70%,
+against 85%) and 14 of 20 in control logic. The survivors lie inside
+``dbe``, whose internals the pair bench does not compare.

@@ -32,7 +32,7 @@ listed in signoff/pending and below.
 | bench runs on RTL | all pass | 16 of 16 items (`dbe`), 5 of 5 runs (`dbe_pair`) | r11 signoff `bench` |
 | bench on the synthesized and final netlists | all pass | 24 of 24 runs | r11 signoff `gatesim` |
 | line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`) | signoff `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | r11 signoff `mutants` |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (`dbe`); 21 of 30, 14 of 20 (`dbe_pair`) | r11 signoff `mutants` |
 | final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 (60 of 21,774 points on random cycles) | r11 |
 | `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | −1.662 ns in func (446 endpoints, TNS −156.9 ns); recovery −0.492 ns (func), −0.202 ns (shift) | r11 signoff `slack` |
 | hold at the fast corner | no violation | −0.031 ns, 6 endpoints in each mode | r11 signoff `slack` |
@@ -83,8 +83,8 @@ Closed:
   every signal pin, Liberty at slow, typical and fast, each written in its
   own session, netlist, SDC, SPEF and GDS.
 - `dbe_pair` built to GDS on those views. Its sign-off on them passed
-  every check that ran but lvs, which waits for a clean `dbe`: bench,
-  coverage, gatesim, equiv, rtl, structure, crossings, placement, macros,
+  every check that ran but lvs, which waits for a clean `dbe`, and mutants
+  (below): bench, coverage, gatesim, equiv, rtl, structure, crossings, placement, macros,
   grid, routing, antenna, power, ir, slack, clocks, electrical, corners,
   parasitics, sdc, constrained and exceptions. Its DRC is still open (see
   below).
@@ -124,6 +124,9 @@ Open, each listed in signoff/pending where signoff judges it:
   pass. The crossing entries for its resets and `scan_in` were added after
   the whole run, which stopped on them.
 - Two mutants survive that no legal stimulus reaches (tests/cases/README.rst).
+- The `dbe_pair` bench catches 21 of 30 mutants over all modules (70%,
+  against 85%). The survivors lie inside `dbe`, whose internals the pair
+  bench does not compare with the model.
 
 ## Using the repository
 
