@@ -202,8 +202,8 @@ straight into both blocks, and ``signoff/dbe_pair.toml`` had no entries for
 them. Its DRC with the extra rules then ran for over two hours on the
 2.2 × 2.9 mm GDS, holding every core of the run. So every check but drc ran
 again with the entries added (``--only`` all but drc, 4 cores): all passed
-but lvs, which errs on ``inside/dbe`` until ``dbe`` itself passes DRC and
-LVS. Setup, hold, clocks and electrical pass at the pair's own level, which
+but mutants (below) and lvs, which errs on ``inside/dbe`` until ``dbe``
+itself passes DRC and LVS. Setup, hold, clocks and electrical pass at the pair's own level, which
 times ``dbe`` by its Liberty views and leaves out paths inside the blocks.
 Mutants failed at the pair: its bench caught 21 of 30 over all modules (70%,
 against 85%) and 14 of 20 in control logic. The survivors lie inside
