@@ -29,8 +29,8 @@ listed in signoff/pending and below.
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 | bench `workload` |
-| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 5 of 5 runs (`dbe_pair`) | r11 signoff `bench` |
-| bench on the synthesized and final netlists | all pass | 24 of 24 runs | r11 signoff `gatesim` |
+| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 9 of 9 items (`dbe_pair`) | r11 signoff `bench` |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`), 10 of 10 (`dbe_pair`) | r11 signoff `gatesim` |
 | line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`) | signoff `coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 (`dbe`); 21 of 30, 14 of 20 (`dbe_pair`) | r11 signoff `mutants` |
 | final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 (60 of 21,774 points on random cycles) | r11 |
@@ -82,16 +82,16 @@ Closed:
   GDS (r11), and its hand-off views: abstract LEF with antenna areas on
   every signal pin, Liberty at slow, typical and fast, each written in its
   own session, netlist, SDC, SPEF and GDS.
+- The whole `signoff` run of `dbe` in both modes. These checks pass: lock,
+  design, size, structure, crossings, placement, grid, equiv, rtl, bench,
+  coverage, mutants, gatesim, power, ir, routing, macros, parasitics,
+  corners, sdc, constrained, exceptions and goals.
 - `dbe_pair` built to GDS on those views. Its sign-off on them passed
-  every check that ran but lvs, which waits for a clean `dbe`, and mutants
-  (below): bench, coverage, gatesim, equiv, rtl, structure, crossings, placement, macros,
-  grid, routing, antenna, power, ir, slack, clocks, electrical, corners,
-  parasitics, sdc, constrained and exceptions. Its DRC is still open (see
-  below).
-- Whole `signoff` runs of both levels in both modes. On `dbe` these pass:
-  lock, design, size, structure, crossings, placement, grid, equiv, rtl,
-  bench, coverage, mutants, gatesim, power, ir, routing, macros,
-  parasitics, corners, sdc, constrained, exceptions and goals.
+  every check that ran but mutants and lvs (see below): bench, coverage,
+  gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
+  routing, antenna, power, ir, slack, clocks, electrical, corners,
+  parasitics, sdc, constrained, exceptions and goals. Its DRC is still
+  open.
 - The own checks in `make signoff`, run on the r11 data: scan flush through
   all 16 chains of the final netlist, four-state on the RTL, the `clk` feed
   balance of `dbe_pair` (0.4 ps) and TopMetal2 spacing on its GDS pass.
