@@ -339,6 +339,8 @@ about 6,000 there, which the corner position removed (run record r09).
 
 Keep-outs are hard placement blockages of 10 µm round each macro and one row
 height (3.78 µm) on its pin edge, where the capture and launch flops sit.
+The rows themselves stop 1 µm short of every macro, since a Metal1 rail that
+reaches a macro's edge touches the macro's own Metal1 (LVS, run record r11).
 
 The chained pins sit in the centre channel on Metal4, south and north at the
 same x. ``clk``, the resets, ``adc_*``, ``scan_*`` and ``test_mode`` are on the
