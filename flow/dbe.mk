@@ -15,18 +15,19 @@ DBE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DES
 DBE_RTL = $(DBE_DESIGN_JSON) $(addprefix $(DBE_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DBE_DESIGN_JSON) 2>/dev/null))
 DBE_SDC = $(DBE_ROOT)/constraints/dbe_func.sdc
 DBE_HOOKS = $(DBE_ROOT)/flow/dbe
+DBE_ESTIMATES = $(DBE_HOOKS)/wire_rc.tcl $(DBE_HOOKS)/repair_cells.tcl
 
 # Inputs of each stage
 DBE_SYNTH_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RTL)
 DBE_FLOORPLAN_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/1_synth.odb $(DBE_RESULTS)/1_synth.sdc \
   $(addprefix $(DBE_HOOKS)/,tracks.tcl routing_layers.tcl scan_replace.tcl supply_bands.tcl floorplan.tcl macros_fixed.tcl rows.tcl pdn.tcl)
-DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE_HOOKS)/scan_stitch.tcl \
+DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE_HOOKS)/scan_stitch.tcl \
   $(addprefix $(DBE_HOOKS)/,supplies.tcl place_repair.tcl)
-DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb \
+DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb \
   $(addprefix $(DBE_HOOKS)/,cts.tcl clock_balance.tcl cts_repair.tcl)
-DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl \
+DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl \
   $(DBE_HOOKS)/global_route_stage.tcl
-DBE_ECO_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/5_route.odb $(DBE_HOOKS)/eco.tcl $(DBE_HOOKS)/extract.tcl
+DBE_ECO_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/5_route.odb $(DBE_HOOKS)/eco.tcl $(DBE_HOOKS)/extract.tcl
 DBE_FINAL_INPUTS = $(DBE_CONFIG) $(DBE_RESULTS)/6_1_fill.odb
 
 # Stage rule: name, stage it follows, inputs, ORFS targets, database it leaves

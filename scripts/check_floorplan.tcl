@@ -417,6 +417,10 @@ proc scan_loads {net} {
         lappend found $inst
       } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_and2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"
+          && [source_port [[$inst findITerm B] getNet]] eq "scan_en"} {
+        # The gate with scan_en in front of scan_out
+        lappend pending [[$inst findITerm X] getNet]
       }
     }
   }

@@ -231,6 +231,12 @@ def passing(cell):
     return None
 
 
+# An AND with scan_en passes a scan bit on its A input, since scan_en is 1 in shift
+def shift_gate(netlist, inst, pin, memo):
+    return (re.match(r"sg13g2_and2_\d+$", netlist.cells[inst]) is not None and pin == "A"
+            and source_of(netlist, netlist.pin_net(inst, "B"), memo) == ("scan_en", 0))
+
+
 def clock_gate(cell):
     return re.match(r"sg13g2_s?lgcp_\d+$", cell) is not None
 
@@ -296,7 +302,7 @@ def scan_loads(netlist, net, scan_flops):
             cell = netlist.cells[inst]
             if inst in scan_flops and pin == "SCD":
                 found.append((inst, pin))
-            elif passing(cell) is not None and pin == passing(cell)[0]:
+            elif (passing(cell) is not None and pin == passing(cell)[0]) or shift_gate(netlist, inst, pin, {}):
                 for output in netlist.pins[inst]:
                     if output != pin:
                         output_net = netlist.pin_net(inst, output)
@@ -327,6 +333,8 @@ def trace(netlist, chain, scan_flops):
         if through is not None:
             inverted ^= through[1]
             net = netlist.pin_net(inst, through[0])
+        elif shift_gate(netlist, inst, "A", {}):
+            net = netlist.pin_net(inst, "A")
         elif inst in scan_flops and pin in ("Q", "Q_N") and inst not in flops:
             flops.append(inst)
             scan_nets.append(netlist.pin_net(inst, pin))

@@ -54,6 +54,10 @@ export MACRO_PLACEMENT_TCL = $(DBE_FLOW_DIR)/macros_fixed.tcl
 export TAPCELL_TCL = $(DBE_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(DBE_FLOW_DIR)/pdn.tcl
 export DBE_TARGET_UTILIZATION = 0.53
+
+# Parasitic estimates
+# Wire RC fitted to extraction of the routed block, per timing corner
+export LAYER_PARASITICS_FILE = $(DBE_FLOW_DIR)/wire_rc.tcl
 export DBE_DIE_MARGIN = 20
 
 # Routing layers
@@ -78,6 +82,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(DBE_FLOW_DIR)/scan_stitch.tcl
+# Slew and capacitance repair aims at 35% of the Liberty slew limit (0.88 ns at the slow corner) and 75% of
+# the capacitance limit. At the full limits the repair left nets that reached 3.1 ns and 487 fF once
+# extracted (r11), and the setup and recovery paths ran through them.
+export PRE_RESIZE_TCL = $(DBE_FLOW_DIR)/repair_cells.tcl
+export SLEW_MARGIN = 65
+export CAP_MARGIN = 25
 export POST_DETAIL_PLACE_TCL = $(DBE_FLOW_DIR)/place_repair.tcl
 
 # The detailed placer's improvement pass finds the legal placement beside the upright SRAMs illegal and

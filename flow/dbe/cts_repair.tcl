@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(DBE_SDC_FILE)
 source $::env(DBE_FLOW_DIR)/clock_balance.tcl
+source $::env(DBE_FLOW_DIR)/repair_cells.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

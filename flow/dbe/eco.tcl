@@ -10,11 +10,15 @@ set block [ord::get_db_block]
 
 source $::env(DBE_FLOW_DIR)/routing_layers.tcl
 source $::env(DBE_FLOW_DIR)/global_route.tcl
+source $::env(DBE_FLOW_DIR)/repair_cells.tcl
+
 # Parasitics of a written database, from a session of its own
 proc extract {stem} {
   exec env DBE_EXTRACT_STEM=$stem $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
     $::env(DBE_FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
-  read_spef $::env(RESULTS_DIR)/$stem.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
 }
 
 proc misses {} {
@@ -88,7 +92,7 @@ if {!$timing_miss && $violations == 0} {
   # Slew and capacitance first, since the long nets that miss them also carry the worst setup paths, then
   # setup, then hold with setup guarded
   if {$timing_miss} {
-    repair_design
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
   }

@@ -22,6 +22,34 @@ proc port_net {name} {
   return [stitch_net $bterm]
 }
 
+# Net behind the buffer that the placement step put on an input port, or the port's own net
+proc buffered_port_net {name} {
+  set net [port_net $name]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  return $net
+}
+
+# Cell beside a port on the west edge, driving a new net
+proc port_cell {name master inputs port} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  $inst setLocation [[$block getCoreArea] xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  set net [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm X] connect $net
+  return $net
+}
+
 # The first stage of a synchronizer samples another domain or a constant. No chain may end on one, since
 # its output must reach nothing but the second stage outside shift.
 proc first_stage {inst domain_of} {
@@ -97,7 +125,7 @@ for {set chain 0} {$chain < $compute_chains} {incr chain} {
 lappend chains [serpentine [dict get $members ring_in_clk]]
 
 # Stitch
-set enable [port_net scan_en]
+set enable [buffered_port_net scan_en]
 set lengths {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set order [lindex $chains $chain]
@@ -114,7 +142,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
   }
 
-  set previous [port_net "scan_in\[$chain\]"]
+  # Each scan_in port drives a buffer, so that the port sees one known load and the chain's first flop a
+  # strong driver.
+  set previous [port_cell scan_in_buffer_$chain sg13g2_buf_2 [list A [port_net "scan_in\[$chain\]"]] \
+    "scan_in\[$chain\]"]
   foreach inst $order {
     foreach {pin net} [list SCE $enable SCD $previous] {
       set iterm [$inst findITerm $pin]
@@ -126,12 +157,16 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous [stitch_net [$inst findITerm Q]]
   }
 
-  # The port was tied low until the chain was stitched.
+  # The RTL ties scan_out low, and the chain's last flop may have no reset. The port therefore takes the
+  # chain's end through an AND with scan_en, so that it stays low outside shift as in the RTL, and then a
+  # buffer. The port was tied low until the chain was stitched.
+  set gated [port_cell scan_out_gate_$chain sg13g2_and2_2 [list A $previous B $enable] "scan_out\[$chain\]"]
+  set driven [port_cell scan_out_buffer_$chain sg13g2_buf_2 [list A $gated] "scan_out\[$chain\]"]
   set output [$block findBTerm "scan_out\[$chain\]"]
   if {[$output getNet] ne "NULL"} {
     $output disconnect
   }
-  $output connect $previous
+  $output connect $driven
   lappend lengths [llength $order]
 }
 
