@@ -81,6 +81,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Scan chains on this kit are known to work without timing-driven global placement.
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.60
+# Port buffers drive like the neighbour that the constraints assume (sg13g2_buf_4), so that a chained port's
+# slew at the abutment is as sharp as in the block's own timing and its Liberty model.
+export BUFFER_PORTS_ARGS = -inputs -outputs -buffer_cell sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = $(DBE_FLOW_DIR)/scan_stitch.tcl
 # Slew and capacitance repair aims at 35% of the Liberty slew limit (0.88 ns at the slow corner) and 75% of
 # the capacitance limit. At the full limits the repair left nets that reached 3.1 ns and 487 fF once

@@ -61,6 +61,8 @@ export POST_DETAIL_ROUTE_TCL = $(PAIR_FLOW_DIR)/abutment.tcl
 
 # Placement
 export PLACE_DENSITY = 0.3
+# Port buffers drive like the neighbour that the constraints assume (sg13g2_buf_4)
+export BUFFER_PORTS_ARGS = -inputs -outputs -buffer_cell sg13g2_buf_4
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
