@@ -49,6 +49,13 @@ times a copy from its ``clk`` pin adds the stated delay to every ``clk`` arc.
 The ring ports are timed against the ring clock at the pin and keep their
 arcs.
 
+The tool that writes the models leaves out the 5% OCV derates, while a flat
+analysis of an assembly derates every cell and wire inside each copy. So each
+setup and hold arc also carries the slack that the derates cost the worst
+path from its pin in the block's own analysis, and the mean insertion delay
+in the shift is taken without derates. The level above still derates the
+models' delay arcs itself, as it does any cell.
+
 The forwarded ring clock ``ring_out_clk`` is modelled as one positive-unate
 arc from ``ring_in_clk``, so that a level above carries the ring clock on to
 the next copy.

@@ -20,6 +20,39 @@ if {[file exists $out/dbe_$corner.spef]} {
 read_sdc $out/dbe.sdc
 set_propagated_clock [all_clocks]
 
+# OCV of the check arcs
+# write_timing_model leaves out set_timing_derate, which flat timing of an assembly applies to every cell and
+# wire inside the block. Each input's setup and hold arcs therefore take the slack that the derates cost its
+# worst path here, under the block's own budgets, per capturing clock.
+proc input_slacks {} {
+  set slacks {}
+  foreach port [all_inputs] {
+    foreach clock {clk ring_in_clk} {
+      foreach delay {max min} {
+        foreach path [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $delay -group_path_count 1] {
+          if {![$path is_unconstrained]} {
+            dict set slacks [get_full_name $port],$clock,$delay [sta::time_sta_ui [$path slack]]
+          }
+        }
+      }
+    }
+  }
+  return $slacks
+}
+set derated [input_slacks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set plain [input_slacks]
+set ocv {}
+dict for {key slack} $derated {
+  if {[dict exists $plain $key]} {
+    dict set ocv $key [expr {[dict get $plain $key] - $slack}]
+  }
+}
+if {[dict size $ocv] == 0} {
+  utl::error FLW 980 "No input of dbe reaches a register"
+}
+
 # A clock generated on an output port would be its own related pin in the model. Without it, the forwarded
 # clock's arcs start at the master clock's pin.
 set forwarded {}
@@ -40,39 +73,52 @@ write_timing_model -library_name dbe_$corner -cell_name dbe $out/dbe_$corner.lib
 # The chained and ADC ports are timed from the mean clock arrival at the registers, which a level above
 # cannot see inside the model. So every clk arc is moved to count from that arrival, as the block's own
 # budgets do: clock-to-output and hold become shorter and setup longer by the registers' mean latency behind
-# the clk pin. The ring is timed against its clock at the pin and keeps its arcs.
+# the clk pin, taken without derates since the level above derates the model's delays itself. The ring is
+# timed against its clock at the pin and keeps its arcs. Check arcs also take their OCV cost from above.
 source /opt/signoff/sdc.tcl
 set latency [mean_clock_arrival clk]
 set shift {rising_edge -1 setup_rising 1 hold_rising -1 recovery_rising 1 removal_rising -1}
+set check_delay {setup_rising max recovery_rising max hold_rising min removal_rising min}
 set tables {cell_rise cell_fall rise_constraint fall_constraint}
 set file [open $out/dbe_$corner.lib]
 set lines [split [read $file] \n]
 close $file
 set file [open $out/dbe_$corner.lib w]
+set pin ""
 set related ""
-set sign 0
+set add 0.0
 set moved 0
+set derated_arcs 0
 foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
   regexp {related_pin : "([^"]+)"} $line -> related
   if {[regexp {timing_type : (\w+)} $line -> type]} {
-    set sign [expr {$related eq "clk" && [dict exists $shift $type] ? [dict get $shift $type] : 0}]
+    set add 0.0
+    if {$related eq "clk" && [dict exists $shift $type]} {
+      set add [expr {[dict get $shift $type] * $latency}]
+    }
+    if {[dict exists $check_delay $type] && [dict exists $ocv $pin,$related,[dict get $check_delay $type]]} {
+      set add [expr {$add + [dict get $ocv $pin,$related,[dict get $check_delay $type]]}]
+      incr derated_arcs
+    }
   }
   if {[regexp {^\s*(\w+)\(} $line -> group] && $group in $tables} {
     set table $group
   } elseif {[regexp {^\s*(\w+)\(} $line -> group] && $group ni {values index_1 index_2}} {
     set table ""
   }
-  if {$sign != 0 && $table ne "" && [regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head numbers tail]} {
-    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {$value + $sign * $latency}]}] ,]
+  if {$add != 0.0 && $table ne "" && [regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head numbers tail]} {
+    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {$value + $add}]}] ,]
     set line "$head$numbers$tail"
     incr moved
   }
   puts $file $line
 }
 close $file
-if {$moved == 0} {
-  utl::error FLW 936 "dbe_$corner.lib has no clk arc to move"
+if {$moved == 0 || $derated_arcs == 0} {
+  utl::error FLW 936 "dbe_$corner.lib has no clk arc to move or no check arc to derate"
 }
+utl::info FLW 981 "dbe_$corner.lib: $derated_arcs check arcs carry the OCV of their worst path in the block"
 
 # Forwarded clocks
 # The model gives a forwarded clock a rising-edge and a falling-edge arc, each with one true table (rise
