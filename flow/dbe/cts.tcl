@@ -132,6 +132,26 @@ proc split_groups {iterms count} {
     [split_groups [lrange $sorted $split end] [expr {$count - $first_count}]]]
 }
 
+# Splits pins in two at the widest gap along the longer side of their bounding box
+proc split_at_gap {iterms} {
+  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 0 [lmap iterm $iterms {list [lindex [pin_xy $iterm] $axis] $iterm}]]
+  set widest 0
+  set split 1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set split $index
+    }
+  }
+  set pins [lmap pair $sorted {lindex $pair 1}]
+  return [list [lrange $pins 0 [expr {$split - 1}]] [lrange $pins $split end]]
+}
+
 # Loads below net in the fewest levels that the fanout limit allows, every load at the same depth
 proc fan_out {net iterms name} {
   global fanout_limit trunk_cell leaf_cell local_span
@@ -146,13 +166,22 @@ proc fan_out {net iterms name} {
   }
   set index 0
   foreach group [split_groups $iterms [expr {int(ceil(double($count) / $capacity))}]] {
-    lassign [centroid $group] x y
-    set cell $trunk_cell
-    if {[llength $group] <= $fanout_limit && [span $group] <= $local_span} {
-      set cell $leaf_cell
+    # Equal halving can leave a few distant registers in a leaf group, whose buffer then drives a long star
+    # past the clock slew limit (207 ps at typical in r11). Such a group is split at its widest gap into two
+    # buffers of the same level.
+    set parts [list $group]
+    if {[llength $group] <= $fanout_limit && [llength $group] > 1 && [span $group] > 2 * $local_span} {
+      set parts [split_at_gap $group]
     }
-    fan_out [add_buffer ${name}_$index $cell $net $x $y] $group ${name}_$index
-    incr index
+    foreach part $parts {
+      lassign [centroid $part] x y
+      set cell $trunk_cell
+      if {[llength $part] <= $fanout_limit && [span $part] <= $local_span} {
+        set cell $leaf_cell
+      }
+      fan_out [add_buffer ${name}_$index $cell $net $x $y] $part ${name}_$index
+      incr index
+    }
   }
 }
 
