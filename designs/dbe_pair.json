@@ -69,7 +69,9 @@
       "+test=chain",
       "+test=hops",
       "+test=ring_reset",
-      "+test=clk_reset"
+      "+test=clk_reset",
+      "+test=gaps",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

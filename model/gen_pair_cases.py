@@ -9,7 +9,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dbe_model import CHAIN_DELAY, NO_FOOTPRINT, READOUT_DELAY, Dbe, calibrate
+from dbe_model import (CHAIN_DELAY, COEF_REFUSED, GROUPS, NO_FOOTPRINT, READOUT_DELAY, STROBE_IGNORED, TAPS,
+                       WRITE_DELAY, Dbe, calibrate)
 from gen_cases import CASES as BLOCK_CASES
 from gen_cases import (REFERENCE_DECIMATIONS, REFERENCE_FREQUENCIES, REFERENCE_PASSES, REFERENCE_SHIFTS, Case,
                        calibration_word, coefficient_word, control_events, hex_lines, nco_word, reference_taps,
@@ -109,10 +110,10 @@ def plan(case, hot_load=False):
         case.send(6, 4, [calibration_word(HOT_GAIN, 16 * channel) for channel in range(4)], broadcast=1, hop=5)
 
 
-def reference_setup(case, slot_bases, positions, hot_load=False):
+def reference_setup(case, slot_bases, positions, hot_load=False, taps=None):
     """Plan, coefficients, own scene terms and own control registers of both blocks."""
     plan(case, hot_load)
-    taps = reference_taps()
+    taps = taps or reference_taps()
     case.send(5, 0, [coefficient_word(taps[channel], group) for channel in range(4) for group in range(8)],
               broadcast=1)
     case.terms = [block_terms(case), block_terms(case)]
@@ -152,6 +153,33 @@ def closed_at(result, strobe):
     matches = [d for d in result.footprint_details if d["closed"] == strobe]
     assert len(matches) == 1, (strobe, len(matches))
     return matches[0]
+
+
+def wide_taps(case):
+    """Taps of alternating sign between 1537 and 2047 in magnitude, so that the top Booth digit of
+    every tap is 2 or -2."""
+    magnitudes = case.rng.integers(1537, 2048, TAPS)
+    return [int(m) if k % 2 == 0 else -int(m) for k, m in enumerate(magnitudes)]
+
+
+def adc_gaps(case, instance, start, stop, fraction=0.8, every=300):
+    """About one sample in five invalid, plus a burst of 5 to 49 invalid samples every 300 cycles."""
+    valid = (case.rng.random(stop - start) < fraction).astype(np.int64)
+    for begin in range(0, stop - start, every):
+        length = int(case.rng.integers(5, 50))
+        valid[begin + 100:begin + 100 + length] = 0
+    (case.adc_valid if instance == 0 else case.north_valid)[start:stop] = valid
+
+
+def adc_pulses(case, instance, start, stop, rate):
+    """Isolated samples of +1 or -1 on a silent ADC."""
+    hits = case.rng.random(stop - start) < rate
+    signs = case.rng.choice([-1, 1], stop - start)
+    (case.adc_data if instance == 0 else case.north_data)[start:stop] = np.where(hits, signs, 0)
+
+
+def reported(result):
+    return [d for d in result.footprint_details if d["complete"]]
 
 
 # Cases
@@ -424,12 +452,163 @@ def case_clk_reset():
     return case, expect
 
 
+def case_gaps():
+    case = PairCase("gaps", 31000, 14159, seed=2606)
+    start_of_case(case)
+    adc_signal(case, 0, 0, case.cycles, amplitude=32.0)
+    adc_signal(case, 1, 0, case.cycles, amplitude=26.0, noise=7.0)
+    taps = reference_taps()
+    taps[0] = wide_taps(case)
+    last = reference_setup(case, slot_bases=(2, 9), positions=(1, 2), taps=taps)
+    start = case.strobe(settled(case, last))
+    adc_gaps(case, 0, start - 200, case.cycles)
+    adc_gaps(case, 1, start - 200, case.cycles)
+    strobe = case.strobe(start + 900)
+    steps = {"first": strobe}
+
+    # A south write to set 2 while set 0 runs, taken in an idle entry without a flag
+    case.ring_idle_until_clk(strobe + 100)
+    ends = case.send(5, (2 << 5) | 4, [coefficient_word(wide_taps(case), 4)], hop=0)
+    strobe = case.strobe(max(strobe + 1100, settled(case, ends)))
+    steps["set_2"] = strobe
+    strobe = case.strobe(strobe + 1000)
+    steps["gaps"] = strobe
+
+    # North channel 3 with a shift of 5 on isolated one-LSB samples, so that its CIC outputs stay
+    # below saturation and the rounding bit of each output counts, with the largest gain
+    case.ring_idle_until_clk(strobe + 20)
+    ends = case.send(3, 3, [5], hop=1)
+    ends += case.send(6, 3, [calibration_word((1 << 32) - 1, 0)], hop=1)
+    adc_pulses(case, 1, strobe + 100, case.cycles, rate=0.003)
+    strobe = case.strobe(max(strobe + 1000, settled(case, ends)))
+    steps["pulses"] = strobe
+    for length in (1800, 1900, 1700):
+        strobe = case.strobe(strobe + length)
+    steps["last"] = strobe
+    check_room(case, strobe, 9)
+
+    def expect(south, north):
+        for result, instance in ((south, 0), (north, 1)):
+            delay = instance * CHAIN_DELAY
+            done = reported(result)
+            assert len(done) == 7, len(done)
+            for d in done:
+                assert d["status"] & COEF_REFUSED == 0 and all(count > 0 for count in d["detections"]), d
+                assert d["samples"] < 0.85 * (d["closed"] - d["opened"]), d
+            assert closed_at(result, steps["last"] + delay)["complete"]
+        # The shift of 5 applies from the pulses on, and keeps most channel 3 outputs unsaturated
+        d1 = closed_at(north, steps["last"] + CHAIN_DELAY)
+        assert d1["detections"][3] > 15 and d1["flags"] & (1 << 11) == 0, d1
+    return case, expect
+
+
+FULL_PASSES = {0: 0, 8: 1, 16: 2, 24: 3, 32: 0, 40: 1, 48: 2, 56: 3}
+
+
+def case_restart():
+    case = PairCase("restart", 34000, 26573, seed=2707)
+    start_of_case(case)
+    adc_signal(case, 0, 0, case.cycles, amplitude=34.0)
+    adc_signal(case, 1, 0, case.cycles, amplitude=30.0)
+    last = reference_setup(case, slot_bases=(7, 0), positions=(2, 3))
+    start = case.strobe(settled(case, last))
+    strobe = case.strobe(start + 900)
+    steps = {"first": strobe}
+
+    # Both stop at one strobe with passes pending
+    case.ring_idle_until_clk(strobe + 20)
+    last = control(case, (0, 1), run=0)
+    stop = case.strobe(max(strobe + 900, settled(case, last)))
+    steps["stop"] = stop
+
+    # Stopped: the north block gets a full table with channel 3 at R = 32, then both start again
+    # without a reset, so the combs must count as empty and not keep the first run's values
+    case.ring_idle_until_clk(stop + 300)
+    case.send(2, 3, [31], hop=1)
+    case.send(3, 3, [16], hop=1)
+    case.send(4, 0, schedule_words(FULL_PASSES), hop=1)
+    last = control(case, (0, 1), run=1)
+    restart = case.strobe(max(stop + 700, settled(case, last)))
+    steps["restart"] = restart
+
+    # Twenty invalid north samples move the outputs so that each channel 2 pass starts after the
+    # next output is ready and before it is written, and uses the one before. At every strobe that
+    # one belongs to the closing footprint and the next to the new one.
+    case.north_valid[restart + 150:restart + 170] = 0
+    strobe = case.strobe(restart + 900)
+    steps["restarted"] = strobe
+
+    # North: a write to set 3 finds no idle entry and is refused after 64 entries.
+    # South: a write to set 2 is taken in an idle entry.
+    case.ring_idle_until_clk(strobe + 60)
+    case.send(5, (3 << 5) | 9, [coefficient_word(wide_taps(case), 1)], hop=1)
+    ends = case.send(5, (2 << 5) | 17, [coefficient_word(wide_taps(case), 1)], hop=0)
+    strobe = case.strobe(max(strobe + 1000, settled(case, ends)))
+    steps["writes"] = strobe
+    strobe = case.strobe(strobe + 900)
+    steps["after_writes"] = strobe
+
+    # rst_n after the last words, with fp_in high at the second edge after the release, which is
+    # not taken, and a strobe one edge later
+    reset = strobe + 700
+    case.clk_reset(reset, 30)
+    release = reset + 30
+    case.reset_registers()
+    case.fp_in[release + 1] = 1
+    woken = case.strobe(release + 3)
+
+    # Plan and registers again, then reported footprints
+    case.ring_idle_until_clk(release + 40)
+    plan(case)
+    control(case, (0,), run=1, slot_base=7, position=2)
+    last = control(case, (1,), run=1, slot_base=0, position=3)
+    again = case.strobe(max(woken + 700, settled(case, last)))
+    strobe = case.strobe(again + 900)
+    steps["again"] = strobe
+    check_room(case, strobe, 7)
+
+    def expect(south, north):
+        for result, instance in ((south, 0), (north, 1)):
+            delay = instance * CHAIN_DELAY
+            closed = [d["closed"] - delay for d in reported(result)]
+            assert closed == [steps[name] for name in ("first", "stop", "restarted", "writes", "after_writes",
+                                                       "again")], closed
+            assert release + 1 + delay not in result.accepted_strobes
+            assert woken + delay in result.accepted_strobes
+            for name in ("restarted", "writes", "again"):
+                d = closed_at(result, steps[name] + delay)
+                assert all(count > 0 for count in d["detections"]), (instance, name, d)
+        # The refusal comes 64 entries after the north write, before the next status word
+        refused = [d["closed"] - CHAIN_DELAY for d in reported(north) if d["status"] & COEF_REFUSED]
+        assert refused == [steps["restarted"]], refused
+        assert all(d["status"] & (COEF_REFUSED | STROBE_IGNORED) == 0 for d in reported(south))
+
+        # After the gap every north channel 2 pass starts between the completion and the write of
+        # the next output, and at each later strobe that next output is the first of the new footprint
+        start = restart + CHAIN_DELAY
+        taken = np.nonzero(case.north_valid[start:] != 0)[0] + start
+        completed = taken[31::32]
+        straddled = 0
+        for channel, n, last_group, *_ in north.detections:
+            p = last_group - (GROUPS - 1)
+            if channel != 2 or p < restart + 300 or p > reset:
+                continue
+            t = int(completed[n + 1])
+            written = t + WRITE_DELAY + (2 - (t + WRITE_DELAY - start)) % 4
+            assert t + WRITE_DELAY < p < written, (n, p, t)
+            straddled += any(completed[n] < s + CHAIN_DELAY <= t for s in steps.values())
+        assert straddled >= 3, straddled
+    return case, expect
+
+
 CASES = {
     "workload": case_workload,
     "chain": case_chain,
     "hops": case_hops,
     "ring_reset": case_ring_reset,
     "clk_reset": case_clk_reset,
+    "gaps": case_gaps,
+    "restart": case_restart,
 }
 
 
@@ -569,23 +748,31 @@ def check_forwarding(case, ring):
 
 # Output files
 
+GENERATED = "// Generated by model/gen_pair_cases.py (make cases), not to be edited\n"
+
+
 def write_case(case, lines, ring, footprints, folder):
     base = os.path.join(folder, case.name)
     span_start, span_end = case.span
     parameters = [case.cycles, case.ring_offset_ps, case.ring_cycles, span_start, span_end,
                   len(footprints), len(lines), 0]
     with open(base + ".par.hex", "w") as f:
+        f.write(GENERATED)
         f.write(hex_lines(parameters, 8))
     with open(base + ".adc.hex", "w") as f:
+        f.write(GENERATED)
         f.write(hex_lines(((int(v1) << 20) | ((int(d1) & 0xFF) << 12) | (int(v0) << 8) | (int(d0) & 0xFF)
                            for v0, d0, v1, d1 in zip(case.adc_valid, case.adc_data, case.north_valid,
                                                      case.north_data)), 6))
     with open(base + ".ctl.hex", "w") as f:
+        f.write(GENERATED)
         f.write(hex_lines(control_events(case), 18))
     with open(base + ".ring.hex", "w") as f:
+        f.write(GENERATED)
         f.write(hex_lines(((int(r) << 2) | (int(fr) << 1) | int(d)
                            for r, fr, d in zip(case.ring_rst_n, case.ring_frame, case.ring_data)), 1))
     with open(base + ".exp.hex", "w") as f:
+        f.write(GENERATED)
         packed = []
         for cycle, source, footprint, slot, alt_ok, valid, strobe, data, alt in lines:
             packed.append((cycle << 104) | (source << 100) | (footprint << 84) | (slot << 76) | (alt_ok << 74)
@@ -593,9 +780,11 @@ def write_case(case, lines, ring, footprints, folder):
         packed.append((1 << 136) - 1)
         f.write(hex_lines(packed, 34))
     with open(base + ".rexp.hex", "w") as f:
+        f.write(GENERATED)
         assert len(ring) == case.ring_cycles
         f.write(hex_lines(((c << 2) | (fr << 1) | d for c, fr, d in ring), 1))
     with open(base + ".fps.hex", "w") as f:
+        f.write(GENERATED)
         f.write(hex_lines([(instance << 48) | (fp_id << 32) | samples for instance, fp_id, samples in footprints]
                           + [(1 << 52) - 1], 13))
 

@@ -102,6 +102,7 @@ module dbe_pair_tb;
   // Results
   int failures;
   int checked_lines;
+  int checked_by_source [3];
   int checked_slots;
   int checked_passes;
   int second_values;
@@ -230,6 +231,8 @@ module dbe_pair_tb;
       alternative_data = line[35:0];
       expected_index++;
       checked_lines++;
+      if (source <= 2)
+        checked_by_source[source]++;
       key = source * 65536 + footprint_id;
       if (source <= 1) begin
         if (!lines_of_footprint.exists(key))
@@ -393,6 +396,8 @@ module dbe_pair_tb;
     end
     $display("checked %0d chain lines (%0d with the second of two allowed values, %0d slots), %0d pass-through cycles and %0d ring bits over %0d cycles",
              checked_lines, second_values, checked_slots, checked_passes, checked_ring_bits, n_cycles);
+    $display("words checked: %0d of the south block, %0d of the north block, %0d from below",
+             checked_by_source[0], checked_by_source[1], checked_by_source[2]);
 
     // Each block serves its own ADC, so the figure is the rate of the slower block
     if (span_end > span_start) begin
@@ -433,6 +438,8 @@ module dbe_pair_tb;
     scan_in = '0;
     failures = 0;
     checked_lines = 0;
+    foreach (checked_by_source[i])
+      checked_by_source[i] = 0;
     checked_slots = 0;
     checked_passes = 0;
     second_values = 0;
