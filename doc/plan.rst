@@ -380,6 +380,27 @@ the abutment with nothing between them, provided that ``dbe_pair`` feeds both
 ``clk`` pins in balance. The ring is source-synchronous, timed against its
 clock at the pin: 18 ns in and 18 ns out of the 40 ns cycle.
 
+Every port has a buffer of the same strength as the driving cell that the
+constraints assume (``sg13g2_buf_4``), so that the edge at an abutted pin is
+as sharp in the assembly as in the block's own timing.
+
+Wire model and repair targets
+-----------------------------
+
+The flow's estimates use wire RC fitted to the extraction of a routed block
+(run r11): about 0.16 to 0.19 fF/µm and 0.44 Ω/µm per layer, and for the
+placement estimate 0.197 fF/µm and 1.2 Ω/µm on signal nets, with the
+routing detour over the Steiner length included. Sign-off scales extracted
+capacitance by 1.12 at the slow corner and 0.88 at the fast corner, so the
+flow does the same per corner. The kit's own values read 12 to 28% less
+capacitance on long nets, which let repaired nets end at 0.3 to 0.5 pF.
+
+Repair aims at 35% of the Liberty slew limit (0.88 ns of 2.507 ns at the
+slow corner) and 75% of the 300 fF capacitance limit, and uses no
+``sg13g2_buf_1``. A fanout tree of ``sg13g2_buf_1`` over a long net reached
+1.0 to 1.6 ns of slew per stage, and the worst setup and recovery paths of
+run r11 ran through such trees.
+
 Verification
 ------------
 
