@@ -90,9 +90,11 @@ if {!$timing_miss && $violations == 0} {
   }
 
   # Slew and capacitance first, since the long nets that miss them also carry the worst setup paths, then
-  # setup, then hold with setup guarded
+  # setup, then hold with setup guarded. The electrical repair works to the Liberty limits here: with the
+  # placement's margins it changed 5,327 nets of r14, whose incremental global route then ran for over 40
+  # minutes. The reroute keeps the route stage's ten congestion rounds.
   if {$timing_miss} {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_design
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
   }
@@ -108,7 +110,8 @@ if {!$timing_miss && $violations == 0} {
     }
   }
   utl::info FLW 962 "[llength $changed] nets routed again"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
+    -congestion_iterations 10 -allow_congestion
   eco_route
 
   # One more round for the antennas that the reroute brought. What is left after it is reported.
