@@ -106,8 +106,7 @@ if {$signoff_mode eq ""} {
   # The specification gives the scan ports no functional budget. Their paths are still bounded, to one
   # compute clock period, like the asynchronous resets.
   set_max_delay $compute_period -from [get_ports {scan_in[*]}]
-  # The last flop of each chain drives its scan output in functional mode too, bounded likewise.
-  set_max_delay $compute_period -to [get_ports {scan_out[*]}]
+  # Each scan_out is the chain's end ANDed with scan_en, so it is held low here and has no path.
 }
 
 # Asynchronous resets
