@@ -130,3 +130,51 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - 8 antenna nets
      - –
+   * - r13
+     - r11 placement with rows 1 µm short of every macro; detailed route cut off by the end of its session
+     - −0.874 (global-route parasitics)
+     - −73.6
+     - −0.125
+     - 90 after 10 iterations
+     - –
+     - –
+   * - r14
+     - wire model from extraction, repair without ``sg13g2_buf_1``; placement and clock tree
+     - −0.19 (placement estimates, sign-off scale)
+     - −0.42
+     - +0.03
+     - –
+     - –
+     - –
+   * - r14
+     - global route, then detailed route with one antenna round
+     - −0.539 (global-route parasitics); −0.500 (extracted, sign-off scale)
+     - −13.8; −3.85
+     - −0.016; −0.072
+     - 255 after 10 iterations
+     - 0 router markers (43 antenna nets left)
+     - –
+   * - r14
+     - ECO with the placement's repair margins (stopped)
+     - –
+     - –
+     - –
+     - 5,327 nets to reroute, incremental global route unfinished after 60 min
+     - –
+     - –
+   * - r14b
+     - ECO with repair to the Liberty limits (stopped)
+     - –
+     - –
+     - –
+     - 2,150 nets rerouted
+     - 596 router markers after 10 iterations, not converging
+     - –
+   * - r14c
+     - the r14 routed database to final and GDS without an ECO; whole signoff run
+     - −0.500 func (signoff)
+     - −3.85 (signoff)
+     - −0.063 in each mode (signoff)
+     - –
+     - 0 router markers, 43 antenna nets; deck DRC unfinished at landing, LVS clean
+     - 1,109,240

@@ -75,3 +75,98 @@ The r14 figures are estimates of the flow where the stage is before routing,
 and, from the routed database on, extraction with the kit's rules scaled as
 sign-off scales them. The clock balance aimed at 2.623 ns of insertion delay
 for ``clk``.
+
+ECO
+---
+
+The routed database, extracted with the sign-off scale, missed setup by
+0.500 ns (TNS −3.85 ns) and hold by 0.072 ns, with 43 antenna nets::
+
+    [INFO FLW-0960] Setup WNS -0.500 ns, TNS -3.851 ns, hold WNS -0.072 ns, TNS -0.853 ns
+    [INFO FLW-0963] 43 antenna violations on the routed database
+
+The first ECO ran ``repair_design`` with the placement's margins. Against
+0.88 ns it found 364 slew violations and resized 283 cells, so that 5,327
+nets had to be routed again, three times as many as in r11. Its incremental
+global route was still in maze routing (``FastRouteCore::mazeRouteMSMD``
+under ``GlobalRouter::endIncremental``) after 60 minutes and was stopped.
+The ECO now repairs to the Liberty limits and gives the reroute the route
+stage's ten congestion rounds (run r14b, from the same routed database).
+That changed 2,150 nets (16 buffers, 31 resized cells, 163 hold buffers,
+45 diodes), but its detailed route stalled::
+
+    Number of violations = 13195, 2603, 2052, 729, 633, 613, 602, 596, 596
+
+It was stopped after 45 minutes as not converging. Run r14c takes the r14
+routed database to the final stage and GDS without an ECO, as the ECO's own
+path does when nothing is to change, so its figures are those of the routed
+database. Why the reroute stalls was not found. Its markers were not
+written out before the run was stopped, so their place and kind are
+unknown.
+
+Sign-off of r14c
+----------------
+
+``signoff run signoff/dbe.toml -D variant=r14c -j 12 --record``, both modes.
+Against r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r11
+     - r14c
+   * - setup, slow corner, func
+     - −1.662 ns, 446 endpoints, TNS −156.9 ns
+     - −0.500 ns, 32 endpoints, TNS −3.85 ns
+   * - recovery
+     - −0.492 ns (func), −0.202 ns (shift)
+     - no miss
+   * - hold, fast corner
+     - −0.031 ns, 6 endpoints
+     - −0.063 ns, 36 endpoints (−0.032 ns at typical)
+   * - slew over 2.507 ns
+     - 32 pins
+     - none
+   * - capacitance over 300 fF (slow)
+     - 100 pins
+     - 3 pins (worst 339.8 fF)
+   * - fanout over 8
+     - none
+     - 25 clock-tree buffers (9 to 11)
+   * - port buffers
+     - 21 ports without
+     - pass
+   * - antenna
+     - 12 nets (after the ECO)
+     - 43 nets (no ECO)
+   * - clock-pin slew at typical
+     - 207.5 ps on 2 pins
+     - pass
+   * - LVS
+     - 618 faults at the macro edges
+     - clean
+   * - DRC
+     - 22 M1.b
+     - unfinished at landing
+
+The worst setup paths now lie in the lane accumulators::
+
+    fail setup/func/slow_1p08V_125C: -0.50042 ns (at least 0),
+    u_lane_array/g_lane[0].u_lane/digit_two_n[0]$_DFF_P_/Q to u_lane_array/g_lane[0].u_lane/low_q[18]$_DFF_P_/D
+
+and the worst hold paths are scan paths into the CIC flops
+(``u_lane_array/u_detector/sum_i[0]`` to
+``u_ddc2/u_cic_q/integrator2_low[17]`` SCD). Both are what the ECO is for.
+The fanout misses come from the leaf split of ``flow/dbe/cts.tcl``, which
+adds a buffer next to its group's without lowering the parent's fanout.
+
+Own checks (``make -o final own-checks DBE_VARIANT=r14c PAIR_VARIANT=r14``):
+final floorplan, scan flush of all 16 chains, four-state on the RTL and the
+final netlist, ``clk`` balance and TopMetal2 spacing pass. The clock tree
+from extraction fails (``clk`` 2.052 to 2.837 ns, skew 0.785 ns at the slow
+corner, fanout up to 11), and so does the two-instance check, at 0.300 ns
+(slow), 0.169 ns (typical) and 0.107 ns (fast), all worst on
+``u_dbe1/ring_in_frame`` setup. The pair on the r14c views passed every
+sign-off check that ran (all but drc and lvs), with setup +1.259 ns and hold
++0.040 ns.
