@@ -44,8 +44,8 @@ waits for a clean `dbe`. Every miss is listed in signoff/pending and below.
 | clock insertion delay, skew (own script, extracted) | at most 2.7 ns, 0.6 ns | `clk` 2.052 to 2.837 ns, skew 0.785 ns at the slow corner; 0.528 ns typical, 0.384 ns fast | r14c own `clock_tree` |
 | clock-pin slew at typical | at most 150 ps | no pin over | r14c signoff `clocks` |
 | routing | no overflow, clean | global route 255 overflows, detailed route 0 markers; 43 nets over the antenna ratio | r14c |
-| power at 140 MHz on the workload | – | check passes on r14c; 67.6 mW on r11 (19.9 mW clock, 7.4 mW SRAMs) | r14c, r11 signoff `power` |
-| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | check passes on r14c, 0.12% (1.4 mV) on r11 (`dbe`); 0.062% (`dbe_pair`) | r14c, r11 signoff `ir` |
+| power at 140 MHz on the workload | – | 70.4 mW (21.4 mW clock, 7.3 mW SRAMs) | r14c signoff `power` (`--only power,ir`) |
+| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.099% (1.2 mV) (`dbe`); 0.062% (`dbe_pair`) | r14c signoff `ir` (`--only power,ir`) |
 | DRC | clean | r14c: still running at landing; r11: 22 markers of M1.b beside `u_integ` | r14c, r11 signoff `drc` |
 | LVS | clean | clean (SRAMs as the kit's black boxes) | r14c signoff `lvs` |
 | two-instance model against flat timing | within 100 ps | 0.300 ns apart at the slow corner, 0.169 ns typical, 0.107 ns fast | r14c own `two_instance` |
