@@ -23,7 +23,7 @@ CHECKS_PAIR_GDS ?= $(CHECKS_PAIR_RESULTS)/6_final.gds
 CHECKS_PAIR_TOP ?= dbe_pair
 CHECKS_PAIR_SDC ?= $(DBE_ROOT)/constraints/dbe_pair_func.sdc
 
-OWN_CHECKS = check-final-floorplan check-scan-flush check-fourstate check-clock-tree pair-checks check-tm2-spacing check-two-instance
+OWN_CHECKS = check-final-floorplan check-scan-flush check-fourstate check-clock-tree pair-checks check-tm2-spacing check-pair-grid check-two-instance
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -65,6 +65,10 @@ check-clock-tree:
 
 check-tm2-spacing:
 	@$(PYTHON_EXE) $(DBE_ROOT)/scripts/tm2_spacing.py --top $(CHECKS_PAIR_TOP) $(CHECKS_PAIR_GDS)
+
+# Drawing grid of the pair outside the kit SRAMs, which the kit's deck reports inside the blocks
+check-pair-grid:
+	@$(PYTHON_EXE) $(DBE_ROOT)/scripts/offgrid.py --top $(CHECKS_PAIR_TOP) $(CHECKS_PAIR_GDS)
 
 check-two-instance:
 	@command -v sta >/dev/null || { echo "FAIL $@: sta not found"; exit 1; }
