@@ -164,13 +164,31 @@ proc fan_out {net iterms name} {
   while {$capacity * $fanout_limit < $count} {
     set capacity [expr {$capacity * $fanout_limit}]
   }
-  set index 0
-  foreach group [split_groups $iterms [expr {int(ceil(double($count) / $capacity))}]] {
-    # Equal halving can leave a few distant registers in a leaf group, whose buffer then drives a long star
-    # past the clock slew limit (207 ps at typical in r11). Such a group is split at its widest gap into two
-    # buffers of the same level.
-    set parts [list $group]
+  set groups [split_groups $iterms [expr {int(ceil(double($count) / $capacity))}]]
+
+  # Equal halving can leave a few distant registers in a leaf group, whose buffer then drives a long star
+  # past the clock slew limit (207 ps at typical in r11). Such a group is split at its widest gap into two
+  # buffers of the same level, the widest groups first, while the net stays within the fanout limit.
+  set spread {}
+  foreach group $groups {
     if {[llength $group] <= $fanout_limit && [llength $group] > 1 && [span $group] > 2 * $local_span} {
+      lappend spread [list [span $group] $group]
+    }
+  }
+  set room [expr {$fanout_limit - [llength $groups]}]
+  set split {}
+  foreach pair [lsort -real -decreasing -index 0 $spread] {
+    if {[llength $split] < $room} {
+      lappend split [lindex $pair 1]
+    } else {
+      utl::info FLW 946 "Spread group of [llength [lindex $pair 1]] loads below $name kept whole, at fanout $fanout_limit"
+    }
+  }
+
+  set index 0
+  foreach group $groups {
+    set parts [list $group]
+    if {$group in $split} {
       set parts [split_at_gap $group]
     }
     foreach part $parts {
