@@ -69,6 +69,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(DBE_FLOW_DIR)/global_route.tcl
 # cells reach pins far along the edge. The detailed router clears those, so global routing (the project's
 # own step, global_route_stage.tcl) goes on with them after ten rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Margins of the repair on the routed estimate, from the slack that r14 lost to extraction
+export DBE_ROUTE_SETUP_MARGIN = 0.05
+export DBE_ROUTE_HOLD_MARGIN = 0.08
 
 # One antenna round after detailed routing: the first clears about a thousand violations, and the ECO
 # stage repairs what is left together with timing, so that each reroute serves both.
