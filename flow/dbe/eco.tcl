@@ -46,9 +46,12 @@ proc snapshot {} {
   return $state
 }
 
-# Detailed routing of whatever has no wires, with the route stage's settings
+# Detailed routing of whatever has no wires
+# On r14b the router sat at about 600 markers from its 5th to its 10th round, at up to 6 minutes a round,
+# while the route stage of the same layout was down to 3 by its 5th. The rounds are capped at 24, so that a
+# stall ends within the session.
 proc eco_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 24 -verbose 1
 }
 
 # Nets whose pins changed, or whose cells moved, since the snapshot
