@@ -20,10 +20,12 @@ if {[file exists $out/dbe_$corner.spef]} {
 read_sdc $out/dbe.sdc
 set_propagated_clock [all_clocks]
 
-# OCV of the check arcs
+# OCV and input slew of the check arcs
 # write_timing_model leaves out set_timing_derate, which flat timing of an assembly applies to every cell and
-# wire inside the block. Each input's setup and hold arcs therefore take the slack that the derates cost its
-# worst path here, under the block's own budgets, per capturing clock.
+# wire inside the block, and it writes each check as one number for an ideal edge at the pin. A neighbour's
+# driver gives the pin an edge of 0.1 ns or more, which slows the first cells behind it by tens of ps. So
+# each input's setup and hold arcs become tables over the slew at the pin, and each entry takes the slack
+# that the derates and that slew cost its worst path here, under the block's own budgets, per capturing clock.
 proc input_slacks {} {
   set slacks {}
   foreach port [all_inputs] {
@@ -39,14 +41,23 @@ proc input_slacks {} {
   }
   return $slacks
 }
-set derated [input_slacks]
+set input_slews {0.0 0.05 0.1 0.2 0.4 0.8 1.6}
+set data_inputs [all_inputs -no_clocks]
+set derated {}
+foreach slew $input_slews {
+  set_input_transition $slew $data_inputs
+  dict for {key slack} [input_slacks] {
+    dict lappend derated $key $slack
+  }
+}
+set_input_transition 0.0 $data_inputs
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set plain [input_slacks]
 set ocv {}
-dict for {key slack} $derated {
-  if {[dict exists $plain $key]} {
-    dict set ocv $key [expr {[dict get $plain $key] - $slack}]
+dict for {key slacks} $derated {
+  if {[dict exists $plain $key] && [llength $slacks] == [llength $input_slews]} {
+    dict set ocv $key [lmap slack $slacks {expr {[dict get $plain $key] - $slack}}]
   }
 }
 if {[dict size $ocv] == 0} {
@@ -84,9 +95,12 @@ set file [open $out/dbe_$corner.lib]
 set lines [split [read $file] \n]
 close $file
 set file [open $out/dbe_$corner.lib w]
+set slew_index [join [lmap slew $input_slews {format %.5f $slew}] ", "]
 set pin ""
 set related ""
 set add 0.0
+set slew_adds {}
+set table ""
 set moved 0
 set derated_arcs 0
 foreach line $lines {
@@ -94,23 +108,35 @@ foreach line $lines {
   regexp {related_pin : "([^"]+)"} $line -> related
   if {[regexp {timing_type : (\w+)} $line -> type]} {
     set add 0.0
+    set slew_adds {}
     if {$related eq "clk" && [dict exists $shift $type]} {
       set add [expr {[dict get $shift $type] * $latency}]
     }
     if {[dict exists $check_delay $type] && [dict exists $ocv $pin,$related,[dict get $check_delay $type]]} {
-      set add [expr {$add + [dict get $ocv $pin,$related,[dict get $check_delay $type]]}]
+      set slew_adds [lmap cost [dict get $ocv $pin,$related,[dict get $check_delay $type]] {expr {$add + $cost}}]
       incr derated_arcs
     }
   }
   if {[regexp {^\s*(\w+)\(} $line -> group] && $group in $tables} {
     set table $group
+    if {[llength $slew_adds] && [regexp {^(\s*)(\w+)\(scalar\) \{$} $line -> indent]} {
+      set line "$indent$group\(input_slew\) \{\n$indent  index_1(\"$slew_index\");"
+    } elseif {[llength $slew_adds]} {
+      utl::error FLW 982 "dbe_$corner.lib: the $group table of $pin is not a scalar"
+    }
   } elseif {[regexp {^\s*(\w+)\(} $line -> group] && $group ni {values index_1 index_2}} {
     set table ""
   }
-  if {$add != 0.0 && $table ne "" && [regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head numbers tail]} {
-    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {$value + $add}]}] ,]
-    set line "$head$numbers$tail"
-    incr moved
+  if {$table ne "" && [regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head numbers tail]} {
+    if {[llength $slew_adds]} {
+      set numbers [join [lmap cost $slew_adds {format %.5f [expr {$numbers + $cost}]}] ", "]
+      set line "$head$numbers$tail"
+      incr moved
+    } elseif {$add != 0.0} {
+      set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {$value + $add}]}] ,]
+      set line "$head$numbers$tail"
+      incr moved
+    }
   }
   puts $file $line
 }
@@ -118,7 +144,8 @@ close $file
 if {$moved == 0 || $derated_arcs == 0} {
   utl::error FLW 936 "dbe_$corner.lib has no clk arc to move or no check arc to derate"
 }
-utl::info FLW 981 "dbe_$corner.lib: $derated_arcs check arcs carry the OCV of their worst path in the block"
+utl::info FLW 981 "dbe_$corner.lib: $derated_arcs check arcs carry the OCV of their worst path in the block,\
+  over input slews of $slew_index ns"
 
 # Forwarded clocks
 # The model gives a forwarded clock a rising-edge and a falling-edge arc, each with one true table (rise
@@ -161,6 +188,10 @@ foreach port $forwarded {
 set note [format "clk arcs count from the mean clock arrival at the registers, %.3f ns after the clk pin" $latency]
 if {![regsub {comment\s*: "[^"]*";} $text "comment : \"$note\";" text]} {
   regsub {(library \([^)]*\) \{\n)} $text "\\1  comment : \"$note\";\n" text
+}
+set template "  lu_table_template(input_slew) \{\n    variable_1 : constrained_pin_transition;\n    index_1(\"$slew_index\");\n  \}\n"
+if {![regsub {\n(  lu_table_template\()} $text "\n$template\\1" text]} {
+  utl::error FLW 983 "dbe_$corner.lib has no table template"
 }
 set file [open $out/dbe_$corner.lib w]
 puts -nonewline $file $text
