@@ -172,8 +172,12 @@ proc walk {net} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    incr loads
+    # Antenna diodes that the router put on a tree net are neither sinks nor fanout.
     set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    incr loads
     set kind [cell_kind [[$inst getMaster] getName]]
     set onward ""
     set driven ""

@@ -189,7 +189,12 @@ if {![info exists ::env(PDK_ROOT)]} {
 }
 set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+# The cells' Liberty is the flow's copy, which the models and sign-off read too. The kit's reference copy
+# is a later revision with pin capacitance ranges, about 20 ps apart on the clock tree.
+if {![info exists ::env(FLOW_HOME)]} {
+  give_up "FLOW_HOME is not set"
+}
+set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
 if {![file exists $cells]} {
   give_up "$cells is missing"
 }
@@ -223,8 +228,8 @@ foreach instance {u_dbe0 u_dbe1} {
   }
 }
 
-set ::clock_tree_built 1
-read_sdc $sdc
+# Parasitics come before the constraints, whose port budgets count from the mean clock arrival at the
+# registers and so need the annotated clock tree.
 if {$pair_spef ne ""} {
   read_spef $pair_spef
   if {$view eq "flat"} {
@@ -237,6 +242,8 @@ if {$pair_spef ne ""} {
   puts "$tag: no parasitics, stand-in inputs only"
   set parasitics none
 }
+set ::clock_tree_built 1
+read_sdc $sdc
 
 # Worst path to a model pin or port, and through the block's port in the flat view
 proc worst {pin delay} {
