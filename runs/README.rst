@@ -176,5 +176,5 @@ means the run did not reach that figure. Each run has a record of its own.
      - −3.85 (signoff)
      - −0.063 in each mode (signoff)
      - –
-     - 0 router markers, 43 antenna nets; deck DRC unfinished at landing, LVS clean
+     - 0 router markers, 43 antenna nets; 0 deck markers (862 rules, extra rules included), LVS clean
      - 1,109,240
