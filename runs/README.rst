@@ -178,3 +178,35 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - 0 router markers, 43 antenna nets; 0 deck markers (862 rules, extra rules included), LVS clean
      - 1,109,240
+   * - r14c and pair r14
+     - whole sign-off runs of both levels (runs/r14c-whole-signoff.rst)
+     - −0.500 func (signoff); pair +1.259
+     - −3.85
+     - −0.063; pair +0.040
+     - –
+     - ``dbe`` 0 deck markers; pair 5,632 off-grid pins inside the kit's SRAMs, deck extra0 without a result
+     - 1,109,240
+   * - r15
+     - r14 placement, clock tree with fanout at most 8
+     - −0.29 (placement estimates, sign-off scale)
+     - −0.62
+     - +0.03
+     - –
+     - –
+     - –
+   * - r15
+     - global route with repair on its estimate, then detailed route with one antenna round
+     - −0.881 (global-route parasitics, after the reroute); −1.136 (extracted)
+     - −4.78; −5.54
+     - +0.071; +0.027
+     - 233 after 10 iterations
+     - 0 router markers (51 antenna nets left)
+     - –
+   * - r15
+     - ECO with the incremental reroute (stopped)
+     - −0.249 (ECO's estimate after resizing)
+     - –
+     - –
+     - 689 nets rerouted
+     - 538 router markers from round 10 to 14, not converging
+     - –

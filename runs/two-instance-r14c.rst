@@ -1,5 +1,5 @@
 Two-instance check on r14c: slew-dependent check arcs
-====================================================
+=====================================================
 
 On the r14c views the two-instance check failed at every corner: model
 slack was up to 0.300 ns above flat slack at the slow corner (69 endpoints

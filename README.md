@@ -18,14 +18,19 @@ wires. The routing layers of the same layout are in runs/route-r14.png.
 
 ## Status
 
-Not signed off. The RTL is frozen (see below). The latest layout of `dbe` is
-run r14c: the flow with the wire model fitted to extraction and repair
-without `sg13g2_buf_1`, taken from routing to GDS without an ECO, because
-both ECO attempts on it were stopped (runs/r14-calibrated-repair.rst). It
-went through a whole `signoff` run in both modes. `dbe_pair` was built to
-GDS on the r14c views and went through every check but drc and lvs: its DRC
-with the kit's extra rules runs for over four hours on the pair, and its LVS
-waits for a clean `dbe`. Every miss is listed in signoff/pending and below.
+Not signed off. The RTL is frozen (see below). The latest complete layout of
+`dbe` is run r14c: the flow with the wire model fitted to extraction and
+repair without `sg13g2_buf_1`, taken from routing to GDS without an ECO,
+because both ECO attempts on it were stopped (runs/r14-calibrated-repair.rst).
+Its whole `signoff` run in both modes is open on three checks (antenna,
+electrical and slack) and passes every other, DRC and LVS included.
+`dbe_pair` was built to GDS on the r14c views, and its whole run passed 27
+checks. Its LVS passed in a run of its own once a decks run of r14c existed.
+Its DRC has no result from one of the kit's nine decks (extra0), which the
+out-of-memory killer stopped, and the others found only off-grid pin shapes
+inside the kit's SRAM layouts. Run r15 (below) takes the clock-tree and
+global-route changes of this landing through routing. Every miss is listed in
+signoff/pending and below.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,22 +46,23 @@ waits for a clean `dbe`. Every miss is listed in signoff/pending and below.
 | outline | 3:2 | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm | r14c |
 | starting utilization | 53% | 52.95% | r14c |
 | cells (planned 62,000, bound 1.5 times) | at most 93,000 synthesized | 64,885 | r14c signoff `size` |
-| clock insertion delay, skew (own script, extracted) | at most 2.7 ns, 0.6 ns | `clk` 2.052 to 2.837 ns, skew 0.785 ns at the slow corner; 0.528 ns typical, 0.384 ns fast | r14c own `clock_tree` |
+| clock insertion delay, skew (own script, extracted) | at most 2.7 ns, 0.6 ns | `clk` 2.052 to 2.837 ns, skew 0.785 ns at the slow corner; 0.528 ns typical, 0.384 ns fast; `ring_in_clk` skew 0.197 ns | r14c own `clock_tree` |
 | clock-pin slew at typical | at most 150 ps | no pin over | r14c signoff `clocks` |
 | routing | no overflow, clean | global route 255 overflows, detailed route 0 markers; 43 nets over the antenna ratio | r14c |
-| power at 140 MHz on the workload | – | 70.4 mW (21.4 mW clock, 7.3 mW SRAMs) | r14c signoff `power` (`--only power,ir`) |
-| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.099% (1.2 mV) (`dbe`); 0.062% (`dbe_pair`) | r14c signoff `ir` (`--only power,ir`) |
-| DRC | clean | r14c: still running at landing; r11: 22 markers of M1.b beside `u_integ` | r14c, r11 signoff `drc` |
-| LVS | clean | clean (SRAMs as the kit's black boxes) | r14c signoff `lvs` |
-| two-instance model against flat timing | within 100 ps | 0.300 ns apart at the slow corner, 0.169 ns typical, 0.107 ns fast | r14c own `two_instance` |
-| `dbe_pair` timing on the models | no violation | setup +1.259 ns, hold +0.040 ns (fast, shift) | r14c views, pair signoff `slack` |
+| power at 140 MHz on the workload | – | 70.4 mW (21.4 mW clock, 7.3 mW SRAMs) | r14c signoff `power` |
+| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.099% (1.2 mV) (`dbe`); 0.062% (`dbe_pair`) | r14c, r14 pair signoff `ir` |
+| DRC | clean | `dbe`: clean (862 rules, the extra rules included); `dbe_pair`: 5,632 `metal1_pin_Offgrid` inside the kit's SRAMs, deck extra0 without a result | r14c, r14 pair signoff `drc` |
+| LVS | clean | clean at both levels (the kit's SRAMs as black boxes; `dbe` as a black box in the pair, after its own decks passed) | r14c signoff `lvs`, r14 pair `--only lvs` |
+| two-instance model against flat timing | within 100 ps | 0.097 ns at the slow corner, 0.056 ns typical, 0.030 ns fast | r14c views with the models of commit 9690137, own `two_instance` |
+| `dbe_pair` timing on the models | no violation | setup +1.259 ns, hold +0.040 ns (fast, shift) | r14 pair signoff `slack` |
 
 The RTL is the frozen one of commit 1ff5725. The layout of r14c comes from
 the flow of commit fd5f197, and the pair's bench cases from commit c76e77d.
-The sign-off figures were judged with the constraints and the configuration
-of commit 83c26a9, whose constraints differ from those of fd5f197 only in
-sign-off's functional mode. The run records in runs/ give the
-commands and report lines behind each figure.
+The sign-off figures of r14c and of the pair r14 were judged with the
+configuration of commit 6842a33, in the whole runs of this landing. The
+two-instance figures come from the r14c layout with its views written again
+by the model script of commit 9690137, and the check of commit 28ddaf6. The
+run records in runs/ give the commands and report lines behind each figure.
 
 ## RTL freeze
 
@@ -80,62 +86,68 @@ Closed:
   a core edge, power grid, scan replacement and stitching with buffered
   `scan_in` ports and `scan_out` held low outside shift, placement with
   timing repair on a wire model fitted to extraction, own clock trees with
-  balancing and repair.
+  balancing and repair, repair on the global-route estimate before detailed
+  routing.
 - `dbe` through routing, antenna repair, final reports and GDS (r14c), and
   its hand-off views: abstract LEF with antenna areas on every signal pin,
-  Liberty at slow, typical and fast, each written in its own session and
-  carrying the OCV of its check arcs, netlist, SDC, SPEF and GDS.
+  Liberty at slow, typical and fast, each written in its own session, with
+  setup and hold arcs as tables over the input slew that carry the OCV of
+  the block's own paths, netlist, SDC, SPEF and GDS.
 - The whole `signoff` run of `dbe` in both modes (r14c). These checks pass:
   lock, design, size, structure, crossings, placement, grid, equiv, rtl,
   bench, coverage, mutants, gatesim, power, ir, routing, macros,
-  parasitics, corners, clocks, sdc, constrained, exceptions, lvs and goals.
-  Its DRC was still running when these figures were taken.
-- `dbe_pair` built to GDS on the r14c views, and every check of its
-  sign-off but drc and lvs passes: lock, design, size, structure,
-  crossings, placement, grid, equiv, rtl, bench, coverage, mutants,
-  gatesim, power, ir, routing, antenna, electrical, parasitics, slack,
-  corners, macros, clocks, constrained, exceptions, sdc and goals.
-- The own checks in `make signoff` on the r14c data pass for the final
-  floorplan (outline, utilization, macros, pins, scan chains, no Metal1
-  rail on a macro), the scan flush through all 16 chains of the final
-  netlist, four-state on the RTL and on the final netlist, the `clk` feed
-  balance of `dbe_pair` (0.4 ps) and TopMetal2 spacing on its GDS.
+  parasitics, corners, clocks, sdc, constrained, exceptions, lvs, drc (no
+  marker from 862 rules, the extra rules included) and goals. Its record is
+  in runs/signoff.csv.
+- The whole `signoff` run of `dbe_pair` on the r14c views. These checks
+  pass: lock, design, size, structure, crossings, placement, grid, equiv,
+  rtl, bench, coverage, mutants, gatesim, power, ir, routing, antenna,
+  electrical, parasitics, slack, corners, macros, clocks, constrained,
+  exceptions, sdc and goals, and lvs in a run of its own after the decks
+  run of r14c.
+- The own checks in `make signoff`: on the r14c data they pass for the
+  final floorplan (outline, utilization, macros, pins, scan chains, no
+  Metal1 rail on a macro), the scan flush through all 16 chains of the
+  final netlist, four-state on the RTL and on the final netlist, the `clk`
+  feed balance of `dbe_pair` (0.4 ps), TopMetal2 spacing and the drawing
+  grid outside the kit's SRAMs on its GDS, and the two-instance check with
+  the new models (runs/two-instance-r14c.rst).
 
 Open, each listed in signoff/pending where signoff judges it:
-- Timing of `dbe`: setup −0.500 ns on 32 endpoints in the lane
+- Timing of `dbe` r14c: setup −0.500 ns on 32 endpoints in the lane
   accumulators, hold −0.063 ns on 36 endpoints (scan inputs from the
-  detector into the CIC flops), both from r14c, which has no ECO. The ECO
-  stage was stopped twice on r14: with the placement's repair margins it
-  changed 5,327 nets and its incremental global route did not finish in an
-  hour, and with repair to the Liberty limits its detailed route stalled at
-  596 markers. Both figures are those of the routed database, which the
-  ECO's own extraction read as −0.500 ns and −0.072 ns.
-- 43 nets over the antenna ratio, left for the ECO.
-- Electrical: 3 pins over 300 fF, and 25 clock-tree buffers that drive 9 to
-  11 loads, because the clock tree now splits a spread leaf group into two
-  buffers of the same level without lowering the parent's fanout.
-- Clock tree from the extracted layout: insertion 2.052 to 2.837 ns and
-  skew 0.785 ns at the slow corner (`ring_in_clk` skew 0.922 ns), and the
-  same fanout over 8, against the 2.7 ns, 0.6 ns and 8 of the own check.
-- The two-instance check: the models now carry the OCV that flat timing
-  applies inside each copy, and the port buffers are `sg13g2_buf_4`, which
-  brought the largest difference from 0.654 ns (r11) to 0.300 ns at the
-  slow corner, 0.169 ns typical and 0.107 ns fast, all on
-  `u_dbe1/ring_in_frame` setup. The ring paths and the rest of the
-  difference are open.
-- DRC of r14c, whose whole run was still in the kit's decks at landing. On
-  r11 it found 22 M1.b markers where row rails touched `u_integ`. The rows
-  now stop 1 µm short of every macro, and LVS, which found 618 faults at
-  the macro edges on r11, is clean on r14c.
-- `dbe_pair`: DRC was not run on the r14c views. On the r11 views the
-  kit's decks ran for 4.4 hours and were stopped with two decks unfinished.
-  Besides the 44 M1.b markers of the two r11 blocks they found 5,632
-  `metal1_pin_Offgrid` markers at the pair's north and east edges, where
-  its own cells sit off the 5 nm grid. Its lvs and `levels` wait for `dbe`.
+  detector into the CIC flops). r14c has no ECO.
+- 43 nets of r14c over the antenna ratio, left for the ECO.
+- Electrical on r14c: 3 pins over 300 fF, and 25 clock-tree buffers that
+  drive 9 to 11 loads. The clock tree now splits a spread leaf group only
+  while its parent stays at 8 loads, which r15 shows.
+- Clock tree of r14c from the extracted layout: `clk` insertion 2.052 to
+  2.837 ns and skew 0.785 ns at the slow corner, 0.213 ns slew at typical
+  on a detoured net, and the fanout over 8, against the 2.7 ns, 0.6 ns,
+  150 ps and 8 of the own check. The cause is 26 upper clock nets that the
+  global router lays at 1.3 to 2.7 times their length beside the centre
+  channel (runs/cts-study-r14.rst). The ring skew is 0.197 ns, not the
+  0.922 ns reported before: the clock script counted an antenna diode as a
+  register.
+- The ECO stage: its incremental detailed route stalls at about 540 to 600
+  markers, seen on r14b and again on r15, so no ECO has yet been taken to
+  the final stage.
+- `dbe_pair` DRC: the kit's deck extra0 was stopped by the out-of-memory
+  killer while the decks of the `dbe` run and the detailed router shared
+  the machine, and needs a run alone of about 4.4 hours. The other eight decks
+  found no marker but 5,632 `metal1_pin_Offgrid`, all inside the kit's SRAM
+  layouts nested in `dbe`. The kit's own SRAM GDS has Metal1 pin shapes off
+  the 5 nm grid (for example at 349.911 µm), which the `dbe` run keeps as
+  black boxes and the pair run checks inside. Our `scripts/offgrid.py`
+  stands in for the grid of everything else in the pair and passes.
+- `dbe_pair` `levels` waits for a `dbe` run that says PASS.
+- The two-instance check passes at the slow corner with 3 ps to spare, on
+  the ring input of `u_dbe1`, where hold delay cells sit on both sides of
+  the abutment instead of behind the port buffers.
 - Two mutants of `dbe` and six of `dbe_pair` survive that no legal stimulus
   reaches (tests/cases/README.rst).
-- CI now takes over an hour, because the placement's electrical repair
-  takes 50 minutes against the tighter targets (90 seconds before).
+- CI takes over an hour, because the placement's electrical repair takes
+  50 minutes against the tighter targets.
 
 ## Using the repository
 
