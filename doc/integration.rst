@@ -56,6 +56,14 @@ path from its pin in the block's own analysis, and the mean insertion delay
 in the shift is taken without derates. The level above still derates the
 models' delay arcs itself, as it does any cell.
 
+The setup and hold arcs are tables over the slew at the input pin (0 to
+1.6 ns), because the first cells behind a pin slow down with the edge that
+the neighbour's driver gives it. Each entry is the block's own worst slack
+at that slew, so the tables hold for any driver. With a constant check
+value, the models of r14c were 0.15 ns optimistic on the chained inputs
+(edges of 0.09 to 0.15 ns) and 0.30 ns on a ring input driven through a
+delay cell (0.94 ns).
+
 The forwarded ring clock ``ring_out_clk`` is modelled as one positive-unate
 arc from ``ring_in_clk``, so that a level above carries the ring clock on to
 the next copy.

@@ -401,6 +401,13 @@ slow corner) and 75% of the 300 fF capacitance limit, and uses no
 1.0 to 1.6 ns of slew per stage, and the worst setup and recovery paths of
 run r11 ran through such trees.
 
+After global routing the design is repaired once more on the global-route
+estimate, before any detailed wire exists: setup with a margin of 0.05 ns
+and hold with 0.08 ns. Run r14 lost 0.056 ns of worst hold slack from that
+estimate to extraction, and its ECO then had 163 hold buffers to place
+among routed wires. With the margin, the routed r15 met hold after
+extraction (+0.027 ns) and its ECO placed one hold buffer.
+
 Verification
 ------------
 

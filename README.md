@@ -28,8 +28,12 @@ electrical and slack) and passes every other, DRC and LVS included.
 checks. Its LVS passed in a run of its own once a decks run of r14c existed.
 Its DRC has no result from one of the kit's nine decks (extra0), which the
 out-of-memory killer stopped, and the others found only off-grid pin shapes
-inside the kit's SRAM layouts. Run r15 (below) takes the clock-tree and
-global-route changes of this landing through routing. Every miss is listed in
+inside the kit's SRAM layouts. Run r15 takes the clock-tree and global-route
+changes of this landing through routing (runs/r15-route-repair.rst): no
+clock net drives more than 8 loads and hold is met before the ECO (+0.027 ns
+extracted), but setup is −1.136 ns after the reroute detoured the lane-0
+accumulate loop, and its ECO's incremental detailed route stalled at 538
+markers, so r15 has no final database. Every miss is listed in
 signoff/pending and below.
 
 | target | specification | measured | run |
