@@ -210,3 +210,11 @@ means the run did not reach that figure. Each run has a record of its own.
      - 689 nets rerouted
      - 538 router markers from round 10 to 14, not converging
      - –
+   * - r15f
+     - the r15 ECO with every signal net rerouted (trial script, stopped)
+     - −0.249 (ECO's estimate after resizing)
+     - –
+     - –
+     - –
+     - 468 router markers after 9 rounds, falling by 6 to 20 a round
+     - –

@@ -148,7 +148,7 @@ Against r11:
      - clean
    * - DRC
      - 22 M1.b
-     - unfinished at landing
+     - clean (the later whole run, runs/r14c-whole-signoff.rst)
 
 The worst setup paths now lie in the lane accumulators::
 

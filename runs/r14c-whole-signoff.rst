@@ -69,3 +69,9 @@ Both runs wrote their figures to runs/signoff.csv.
 
 Not done: the deck extra0 on the pair needs a run alone, which took 4.4
 hours on the r11 pair.
+
+The routing layers of the pair r14 are in runs/pair-r14.png, drawn from its
+GDS by ``scripts/gds_picture.py build/flow_pair/results/ihp-sg13g2/dbe_pair/r14/6_final.gds
+runs/pair-r14.png --width 900``: the two r14c blocks abutted south to north,
+with the pair's TopMetal2 mesh over both and the strips of port buffers and
+the clock feed on the west edge.

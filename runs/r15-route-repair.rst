@@ -67,3 +67,25 @@ as on r14b::
 
 It was stopped after 14 rounds, at about 5 minutes a round. The markers
 were not written, since the router writes them at its end.
+
+Trial r15f: the same ECO with a full reroute
+--------------------------------------------
+
+To tell a fault of the incremental route from one of the ECO's changes, a
+copy of the ECO script (not part of the flow) ran on the same r15 routed
+database with the same repairs, and then took the wires off every signal
+net, so that the detailed router routed the whole block again from the
+global route::
+
+    34630. 11709. 11055. 856. 569. 513. 494. 474. 468.
+
+The full route of the route stage went 30116, 10062, 9016, 133, 6, 3 on
+r14 and reached 0. The full reroute after the ECO's changes was at 468
+markers after 9 rounds, falling by 6 to 20 a round, and was stopped. It
+levels off much like the incremental one, so the stall comes from what
+the ECO changes before routing (53 diodes, 18 repair buffers, 38 resized
+cells, one hold buffer and the legalization after them, which moved cells by
+up to 35.5 µm), not from routing only the changed nets. The ECO script does
+not write the router's markers until its end, so the next run sets
+``-drc_report_iter_step`` as the route stage does, to read them while it
+runs.

@@ -29,7 +29,7 @@ checks. Its LVS passed in a run of its own once a decks run of r14c existed.
 Its DRC has no result from one of the kit's nine decks (extra0), which the
 out-of-memory killer stopped, and the others found only off-grid pin shapes
 inside the kit's SRAM layouts. Run r15 takes the clock-tree and global-route
-changes of this landing through routing (runs/r15-route-repair.rst): no
+changes of commits 4dc2d49 and 2328c25 through routing (runs/r15-route-repair.rst): no
 clock net drives more than 8 loads and hold is met before the ECO (+0.027 ns
 extracted), but setup is −1.136 ns after the reroute detoured the lane-0
 accumulate loop, and its ECO's incremental detailed route stalled at 538
@@ -63,7 +63,8 @@ signoff/pending and below.
 The RTL is the frozen one of commit 1ff5725. The layout of r14c comes from
 the flow of commit fd5f197, and the pair's bench cases from commit c76e77d.
 The sign-off figures of r14c and of the pair r14 were judged with the
-configuration of commit 6842a33, in the whole runs of this landing. The
+configuration of commit 6842a33, in the whole runs of
+runs/r14c-whole-signoff.rst. The
 two-instance figures come from the r14c layout with its views written again
 by the model script of commit 9690137, and the check of commit 28ddaf6. The
 run records in runs/ give the commands and report lines behind each figure.
@@ -135,7 +136,10 @@ Open, each listed in signoff/pending where signoff judges it:
   register.
 - The ECO stage: its incremental detailed route stalls at about 540 to 600
   markers, seen on r14b and again on r15, so no ECO has yet been taken to
-  the final stage.
+  the final stage. A full reroute after the same changes (trial r15f) was
+  still at 468 markers after 9 rounds, where the route stage reaches
+  single figures by its 5th, so the cause lies in what the ECO changes
+  before routing (runs/r15-route-repair.rst).
 - `dbe_pair` DRC: the kit's deck extra0 was stopped by the out-of-memory
   killer while the decks of the `dbe` run and the detailed router shared
   the machine, and needs a run alone of about 4.4 hours. The other eight decks
