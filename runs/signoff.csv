@@ -27,7 +27,7 @@ dbe_pair,exceptions,10
 dbe_pair,hold_slack_ns,0.039733
 dbe_pair,max_delays_ns,7.142
 dbe_pair,period_ns,7.142
-dbe_pair,power_mw,0.174888
+dbe_pair,power_mw,141.035
 dbe_pair,setup_slack_ns,1.25882
 dbe_pair,synth_cells,0
 dbe_pair,timed_endpoints,412
