@@ -49,9 +49,76 @@ proc snapshot {} {
 # Detailed routing of whatever has no wires
 # On r14b the router sat at about 600 markers from its 5th to its 10th round, at up to 6 minutes a round,
 # while the route stage of the same layout was down to 3 by its 5th. The rounds are capped at 24, so that a
-# stall ends within the session.
+# stall ends within the session, and the markers are written every 5 rounds, so that a stall can be read
+# while it runs.
 proc eco_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 24 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 24 -drc_report_iter_step 5 \
+    -verbose 1
+}
+
+# Legalization that moves only what the repair added or resized
+# On r15 a legalization of every cell moved 406 cells, up to 35.5 um: the tie cells in front of u_bank0
+# and the lane-0 cells around the 38 resized ones, in the crowded corner of lane 0 beside that SRAM. 804 of
+# the 1,038 router markers after the 2nd round lay in that corner, against the supply straps and the SRAM's
+# pins. Every cell that the repair left as it was is held in place here, so that the new and resized cells
+# move into the free sites near them, and is released again afterwards.
+proc legalize_changed {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set key inst:[$inst getName]
+    if {[dict exists $before $key] && [lindex [dict get $before $key] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  utl::info FLW 965 "[llength $held] cells held in place for the legalization"
+  set failed [catch {detailed_placement} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error "legalization of the changed cells failed: $message"
+  }
+}
+
+# Resized cells keep their new size only where the free sites beside them hold it
+# On r15 the cells resized in the lane-0 corner, whose rows are 90 to 100% full, had to move by up to 87.5 um
+# to fit, and setup went from -1.136 to -2.462 ns through the longer wires. A resized cell that would
+# overlap a neighbour or leave its row goes back to its size before the repair.
+proc keep_sizes_that_fit {before} {
+  set block [ord::get_db_block]
+  set row_end [[$block getCoreArea] xMax]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set kept 0
+  set returned 0
+  foreach inst [$block getInsts] {
+    set key inst:[$inst getName]
+    if {![dict exists $before $key]} continue
+    set old [lindex [dict get $before $key] 0]
+    if {$old eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    set fits [expr {[$box xMax] <= $row_end}]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry left right other
+      if {$other ne $inst && $left < [$box xMax] && $right > [$box xMin]} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      incr kept
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      incr returned
+    }
+  }
+  utl::info FLW 966 "Resized cells: $kept kept, $returned returned to their size for lack of room"
 }
 
 # Nets whose pins changed, or whose cells moved, since the snapshot
@@ -99,9 +166,11 @@ if {!$timing_miss && $violations == 0} {
   if {$timing_miss} {
     repair_design
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+    keep_sizes_that_fit $before
+    misses
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
   }
-  detailed_placement
+  legalize_changed $before
   check_placement -verbose
 
   # Every changed net loses its wires and is routed again
@@ -118,10 +187,18 @@ if {!$timing_miss && $violations == 0} {
   eco_route
 
   # One more round for the antennas that the reroute brought. What is left after it is reported.
+  # The diodes go in between incremental global-route calls, as in the first round. Without them the
+  # router refused the guides of r15 as congested (DRT-0352).
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_reroute.log]
   utl::info FLW 964 "$violations antenna violations after the ECO's reroute"
-  if {$violations > 0 && [repair_antennas]} {
-    eco_route
+  if {$violations > 0} {
+    global_route -start_incremental
+    set inserted [repair_antennas]
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_antennas.rpt \
+      -congestion_iterations 10 -allow_congestion
+    if {$inserted} {
+      eco_route
+    }
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
