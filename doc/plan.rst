@@ -408,6 +408,14 @@ estimate to extraction, and its ECO then had 163 hold buffers to place
 among routed wires. With the margin, the routed r15 met hold after
 extraction (+0.027 ns) and its ECO placed one hold buffer.
 
+The ECO on the routed database adds diodes, buffers for the electrical
+limits and hold cells, and resizes for setup. It keeps every other cell
+where it is, and a resized cell keeps its new size only where the free
+sites beside it hold it, because the rows next to the centre channel and
+in the lane-0 corner are full after the placement's repair. A legalization
+of every cell moved 406 cells in that corner on r15, and its reroute did not
+converge (run record r15 ECO).
+
 Verification
 ------------
 
