@@ -218,3 +218,59 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - 468 router markers after 9 rounds, falling by 6 to 20 a round
      - –
+   * - pair r14
+     - DRC with ``dbe`` as a checked block, then a second whole run (runs/pair-r14-rerun.rst)
+     - +1.259 (models)
+     - –
+     - +0.040
+     - –
+     - 0 deck markers on the pair's own shapes; SIGNOFF OPEN on levels only
+     - –
+   * - r15m
+     - the r15 ECO with markers every round (trial script, stopped after 4 rounds)
+     - –
+     - –
+     - –
+     - 689 nets rerouted
+     - 1,038 router markers after round 2, 804 of them in the lane-0 corner
+     - –
+   * - r15g
+     - global route of r15's clock-tree database with ``-critical_nets_percentage 10`` (trial)
+     - −0.723 before repair, −0.881 after (global-route parasitics), as r15
+     - –
+     - +0.025; +0.071
+     - 232 after 10 iterations
+     - –
+     - –
+   * - r15
+     - ECO holding every unchanged cell in place (runs/r15-eco.rst)
+     - −2.462 (extracted)
+     - –
+     - +0.035
+     - 145 nets rerouted
+     - 0 router markers after 5 rounds, 8 antenna nets left
+     - –
+   * - r15
+     - ECO keeping only the resizes that fit (the flow's ECO), then final and views
+     - −1.182 (extracted)
+     - −5.72
+     - +0.036
+     - 87 nets rerouted
+     - 0 router markers after 5 rounds, 3 antenna nets left
+     - –
+   * - cts_t0 to cts_t3
+     - shorter clock trees on r15's placement, global route only (runs/cts-study-r15.rst)
+     - −0.723 to −0.440 before repair
+     - –
+     - +0.025 to −0.093 before repair
+     - 195 to 276
+     - –
+     - –
+   * - p16a
+     - placement with one site of padding in global placement, clock tree, global route with repair (runs/p16a-placement-padding.rst)
+     - −0.064 (placement); −0.523 before repair, −0.559 after (global-route parasitics)
+     - −2.88 after repair
+     - −0.055 before repair, +0.076 after
+     - 87 after 10 iterations
+     - –
+     - –

@@ -83,7 +83,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Placement
 # Scan chains on this kit are known to work without timing-driven global placement.
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.60
+# One site of padding on each side in global placement only, so that the cells of the setup repair find
+# room next to the paths that it repairs. Without it the rows beside the centre channel and in the lane-0
+# corner were 90 to 100% full after the repair (r15), and the ECO could not resize there. The target
+# density makes room for the padding.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PLACE_DENSITY = 0.70
 # Port buffers drive like the neighbour that the constraints assume (sg13g2_buf_4), so that a chained port's
 # slew at the abutment is as sharp as in the block's own timing and its Liberty model.
 export BUFFER_PORTS_ARGS = -inputs -outputs -buffer_cell sg13g2_buf_4
