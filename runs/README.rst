@@ -258,6 +258,14 @@ means the run did not reach that figure. Each run has a record of its own.
      - 87 nets rerouted
      - 0 router markers after 5 rounds, 3 antenna nets left
      - –
+   * - r15 and pair r15
+     - final, views and whole sign-off runs of both levels (runs/r15-eco.rst)
+     - −1.182 func (signoff); pair +0.377
+     - −5.72 (signoff)
+     - +0.034 (signoff); pair +0.129
+     - 233 after 10 iterations
+     - 0 deck markers at both levels, LVS clean; 3 antenna nets
+     - 1,110,309
    * - cts_t0 to cts_t3
      - shorter clock trees on r15's placement, global route only (runs/cts-study-r15.rst)
      - −0.723 to −0.440 before repair

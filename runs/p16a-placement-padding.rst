@@ -52,3 +52,8 @@ setup after the reroute is 0.32 ns better. The setting went into the flow
 (``flow/dbe/config.mk``). p16a was not detail-routed in this run, so its
 extracted timing, its ECO and its clock tree after routing are not known.
 The electrical repair of the placement took 55 minutes, as before.
+
+The placement is drawn in runs/place-p16a.png by ``scripts/layout_picture.py``
+from a DEF of 3_place.odb. The lane array and the down-converters now
+spread into the empty north-west and south-west corners of r15's placement
+(runs/final-r15.png).

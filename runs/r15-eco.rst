@@ -103,3 +103,40 @@ its own repair in those tiles.
 A global route of r15's clock-tree database with
 ``-critical_nets_percentage 10`` gave the same slack as without it before
 and after the repair (−0.723 and −0.881 ns), so it was not kept.
+
+Whole sign-off runs of r15 and of the pair on its views
+-------------------------------------------------------
+
+After the final stage and the views, both levels went through a whole run::
+
+    signoff run signoff/dbe.toml -D variant=r15 -j 6 --record
+    signoff run signoff/dbe_pair.toml -D variant=r15 -D views=build/views/dbe/r15 -j 4 --record
+
+``dbe`` took 84 minutes (DRC 5,009 s)::
+
+    OPEN  antenna      fail nets: 3 nets break an antenna rule: u_ddc3/take_stage[2] on Metal2 ... (ratio 214.57), u_lane_array/u_detector/operand[13] on Metal2 ... (ratio 250.31), ro_in_data[22] on Metal4 at hold11049/A (ratio 557.90, at most 200.00)
+    OPEN  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank3/u_macro/B_DOUT[23] 65.89 fF (at most 64)
+    OPEN  slack        fail setup/func/slow_1p08V_125C: -1.1824 ns (at least 0), u_lane_array/g_lane[0].u_lane/digit_two_n[0]$_DFF_P_/Q to u_lane_array/g_lane[0].u_lane/low_q[19]$_DFF_P_/D; 10 of 13672 endpoints miss, by 5.72 ns in all
+    PASS  drc          3 of 3 items passed, 5009 s
+    SIGNOFF OPEN dbe (not signed off): 26 passed; open: antenna, slack, electrical
+
+Hold is met in both modes (+0.034 ns at the fast corner), and no clock-tree
+buffer drives more than 8 loads, where r14c had 36 hold misses and 25 such
+buffers. The pair took 20 minutes and is open only on ``levels``, with
+setup +0.377 ns (``rst_n`` into ``u_dbe1``) and hold +0.129 ns on the r15
+models::
+
+    OPEN  levels       fail dbe: build/signoff/dbe/report.json says OPEN
+    SIGNOFF OPEN dbe_pair (not signed off): 29 passed; open: levels
+
+The own checks on r15 (``make own-checks DBE_VARIANT=r15 PAIR_VARIANT=r15``)
+fail on the clock tree and, by 3 ps, on the two-instance check::
+
+    clock_report slow func clk: insertion 2.008 to 2.756 ns, skew 0.748 ns ... FAIL (insertion over 2.7, skew over 0.6)
+    clock_report typ func ring_in_clk: ... slew 0.273 ns (ring_clk_registers_0_out_repeater_125_1/A ...): FAIL (slew over 0.150)
+    FAIL two_instance slow u_dbe1/ring_in_data: setup slack model 33.376 ns, flat 33.479 ns, 0.103 ns apart
+
+Every other own check passes. The hold repair has put delay cells on the
+input port nets, ahead of the port buffers (``hold11252`` on
+``ring_in_data``, ``hold11049`` on ``ro_in_data[22]``), which is where the
+model and the flat timing part and where the Metal4 antenna sits.

@@ -2,33 +2,33 @@ name,figure,value
 dbe,bench_sample_rate_msps,140.02
 dbe,bench_workload_end_ns,256491
 dbe,bench_workload_start_ns,109008
-dbe,cell_area_um2,1.10924e+06
+dbe,cell_area_um2,1.11031e+06
 dbe,core_area_um2,2.8309e+06
 dbe,die_area_um2,2.98185e+06
-dbe,excepted_endpoints,7998
+dbe,excepted_endpoints,8001
 dbe,exceptions,17
-dbe,hold_slack_ns,-0.062535
+dbe,hold_slack_ns,0.033619
 dbe,max_delays_ns,7.142
 dbe,period_ns,7.142
-dbe,power_mw,70.4301
-dbe,setup_slack_ns,-0.500423
+dbe,power_mw,69.7005
+dbe,setup_slack_ns,-1.18238
 dbe,synth_cells,64878
-dbe,timed_endpoints,34994
-dbe,wire_length_um,5.76972e+06
+dbe,timed_endpoints,34996
+dbe,wire_length_um,5.82236e+06
 dbe_pair,bench_pair_sample_rate_msps,280.03
 dbe_pair,bench_sample_rate_msps,140.02
 dbe_pair,bench_workload_end_ns,270453
 dbe_pair,bench_workload_start_ns,122971
-dbe_pair,cell_area_um2,3937.25
+dbe_pair,cell_area_um2,3048.19
 dbe_pair,core_area_um2,6.35417e+06
 dbe_pair,die_area_um2,6.39302e+06
 dbe_pair,excepted_endpoints,80
 dbe_pair,exceptions,10
-dbe_pair,hold_slack_ns,0.039733
+dbe_pair,hold_slack_ns,0.128683
 dbe_pair,max_delays_ns,7.142
 dbe_pair,period_ns,7.142
-dbe_pair,power_mw,141.035
-dbe_pair,setup_slack_ns,1.25882
+dbe_pair,power_mw,139.541
+dbe_pair,setup_slack_ns,0.376714
 dbe_pair,synth_cells,0
 dbe_pair,timed_endpoints,412
-dbe_pair,wire_length_um,18671.3
+dbe_pair,wire_length_um,18528.9
