@@ -27,8 +27,8 @@ both modes is open on three checks and passes 26, DRC and LVS included:
 setup −1.182 ns on 10 endpoints of lane 0's accumulate loop, 3 nets over
 the antenna ratio and one SRAM output pin 1.9 fF over its Liberty limit.
 Hold is met. `dbe_pair` on the r15 views is built to GDS, and its whole run
-passes 29 checks and is open only on `levels`, which waits for a `dbe` run that says PASS. Two
-own checks fail on r15: the clock tree (insertion, skew and slew) and the
+passes 29 checks and is open only on `levels`, which waits for a `dbe` run
+that says PASS. Two own checks fail on r15: the clock tree (insertion, skew and slew) and the
 two-instance check (0.103 ns at the slow corner against 0.100).
 
 The rows beside the centre channel and in the lane-0 corner are full after
