@@ -19,6 +19,13 @@ create_generated_clock -name ring_out_clk -source [get_ports ring_in_clk] -divid
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock tree slew
+# The SRAM clock pins are characterized up to 0.38 ns of slew at the fast corner, and each 0.1 ns more at the
+# slow corner raises an SRAM address hold by about 0.09 ns, so the compute tree is held to 0.35 ns. The ring
+# clocks reach flops only, at 40 ns.
+set_max_transition -clock_path 0.35 [get_clocks clk]
+set_max_transition -clock_path 0.50 [get_clocks {ring_in_clk ring_out_clk}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

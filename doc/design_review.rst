@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it, a second time later on
-the same terms, and a third time when the floorplan changed (rows F1 and
-F2). Every case below held for the plan as it then stood. The
+the same terms, a third time when the floorplan changed (rows F1 and
+F2), and a fourth time when the centre channel was opened, the die fixed and
+the port and capture cells tied to their pins (rows F3 to F8). Every case below held for the plan as it then stood. The
 plan and the interface document now carry each fix. The last column names the
 testbench run (``+test=NAME``) or flow run that covers the case, and its state
 is in the README.
@@ -189,3 +190,53 @@ is in the README.
        exists, and the grid script stops if a band is missed.
      - run r09 (global-route overflow 27,923 at 33.6 µm, 6,315 at 75.6 µm
        with the coefficient memory mid-east)
+   * - F3
+     - With the port nets untouchable and the channel open, nothing holds a
+       port buffer at its pin: both of its nets are as long wherever it
+       sits on the line to the logic. A drift like that of r15's capture
+       flops (320 µm) leaves a 343 µm Metal4 port net of about 65 fF that no
+       repair may buffer or give a diode.
+     - serious
+     - Right after global placement every port buffer goes into the first
+       row at its pin, with the register that it feeds or that drives it
+       beside it, and the detailed placer legalizes them.
+     - run r16c (port nets after placement and routing), antenna check of
+       sign-off
+   * - F4
+     - The forwarded ring clock crosses the block's height from
+       ``ring_in_clk`` to ``ring_out_clk`` (about 1,365 µm) and the plan named
+       no builder or slew target for it. One stage would reach about 0.19 ns
+       of slew from the wire alone.
+     - serious
+     - The clock-tree script builds the forward chain with repeaters along
+       it, and the constraints limit the ring clocks' slew to 0.50 ns and
+       ``clk``'s to 0.35 ns, apart from the data target.
+     - ``check-clock-tree`` (slew at every tree pin, ``ring_out_clk``
+       included, every corner and mode)
+   * - F5
+     - The plan gave no clock-tree structure, no early SRAM tap and no
+       measurement. An SRAM clock 0.6 ns late against its capture flops
+       leaves the read path about 0.06 ns.
+     - lesser
+     - The plan describes the tree, the SRAM lead and the limits.
+     - ``check-clock-tree``
+   * - F6
+     - ``u_calib`` has 64 capture flops of 16.8 µm on a 784.5 µm pin edge, so
+       they need two rows that global placement has already filled.
+     - lesser
+     - The detailed placer spreads them over the nearest free rows. Their
+       distance to the pins is measured on the placed design.
+     - run r16c (capture flop distance, SRAM output load in sign-off)
+   * - F7
+     - The plan's strap rule named only VDD, and it gave neither strap widths
+       nor the split of the IR drop.
+     - lesser
+     - The plan states the rule per net (the script already checked VSS),
+       the widths and the split of 2.5% and 0.5%.
+     - ``signoff`` IR drop at both levels
+   * - F8
+     - The plan's reason for the ECO's limited resizing describes the full
+       rows beside the reserved channel, which no longer exists.
+     - lesser
+     - The reason is measured again on the open-channel placement.
+     - run r16c tile utilization

@@ -71,6 +71,39 @@ clears. Both resets reach the ring domain, so both need 4 × 40 ns = 160 ns.
 That covers the two-flop release of each synchronizer and the longest
 handshake phase (two ring cycles to see an acknowledge).
 
+Clock tree slew
+~~~~~~~~~~~~~~~
+
+Both SDCs limit the slew on the clock paths to 0.35 ns on ``clk`` and to
+0.50 ns on ``ring_in_clk`` and ``ring_out_clk``. The tree is built to meet
+them at the slow corner, where the edges are slowest, and the own clock-tree
+check judges every pin of every tree against them at each corner and mode.
+
+The kit's Liberty at the slow corner shows what a slower clock edge costs.
+The address hold of every SRAM (``hold_rising`` on A_ADDR and B_ADDR,
+``rise_constraint``, fastest data edge) grows by about 0.09 ns per 0.1 ns of
+clock slew: 1.017 ns at 0.192 ns, 1.157 ns at 0.350 ns and 1.380 ns at
+0.595 ns. The data hold grows by about 0.03 ns per 0.1 ns and is the larger
+one at sharp edges (A_DIN of RM_IHPSG13_1P_256x48_c2_bm_bist: 1.134, 1.177
+and 1.246 ns at the same slews). The read (``rising_edge`` arc of A_DOUT,
+``cell_rise`` at 10 fF) of RM_IHPSG13_2P_256x32_c2_bm_bist takes 5.345,
+5.389 and 5.457 ns, about 0.03 ns more per 0.1 ns. The scan flop's clock to
+output (sg13g2_sdfrbpq_1, ``rising_edge`` arc of Q, ``cell_rise`` at
+23.4 fF) grows by about 0.035 ns per 0.1 ns: 0.469 ns at 0.174 ns, 0.522 ns
+at 0.329 ns and 0.596 ns at 0.641 ns.
+
+On ``clk`` the SRAMs set the limit. The limit applies at every corner, and
+the SRAM clock pins are characterized up to 0.595 ns at the slow corner,
+0.476 ns at the typical one and only 0.38 ns at the fast one
+(``max_transition`` of A_CLK and B_CLK), so 0.35 ns keeps every SRAM timing
+inside its tables. At that slew the worst SRAM input hold is 1.18 ns at the
+slow corner, and the read and the flops' clock to output each lose about
+0.05 ns against a 0.19 ns edge. The ring clocks reach only flops, whose
+clock pins allow 2.507 ns, and the forwarded port. At 0.50 ns the flops'
+clock to output is about 0.04 ns later than at 0.35 ns, which is nothing
+against the 18 ns ring budgets, so the looser limit saves repeaters on the
+long ring nets without any cost in timing.
+
 Data flow
 ---------
 
@@ -290,13 +323,14 @@ memory, a fifth bank and a third bank row.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, sized for 53% starting utilization (cells
-and macros over the core), with a 20 µm margin from die to core. The
-floorplan script computes it from the scan netlist: with the first full
-synthesis the cells take about 0.95 mm² and the macros 0.557 mm², which
-gives a core of about 2,080 × 1,368 µm and a die of about 2,121 × 1,414 µm.
-The core edges sit on the site and row grid, so the margins round up to
-20.16 µm and 22.68 µm.
+The outline is a 3:2 rectangle of 2,114.88 × 1,409.94 µm, fixed at RTL
+freeze. It was sized then for 53% starting utilization (cells and macros
+over the core) with the scan netlist, whose cells take 0.942 mm² and whose
+macros take 0.557 mm², and a 20 µm margin from die to core. The floorplan
+script takes the die as given and no longer derives it, so that no later
+change moves the outline. The core edges sit on the site and row grid, so
+the margins round up to 20.16 µm and 22.68 µm and the core is
+2,074.56 × 1,364.58 µm (52.95%).
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +353,8 @@ The core edges sit on the site and row grid, so the margins round up to
        the sequencer, the lanes next to their banks, and the integrator,
        calibrator and readout merge under the north strip
    * - centre channel
-     - free of macros from the south edge to the north edge, for the readout
-       chain, the strobe and the ring, with at most a third of its area open
-       to other logic
+     - free of macros from the south edge to the north edge, for the chained
+       pins and the wires of the readout chain, the strobe and the ring
 
 The SRAMs block Metal1 to Metal4. Of the signal layers, Metal2 and Metal4 run
 north to south and Metal3 and Metal5 east to west, so no vertical wire can
@@ -338,7 +371,13 @@ down-converters spread round it and global routing still overflowed by
 about 6,000 there, which the corner position removed (run record r09).
 
 Keep-outs are hard placement blockages of 10 µm round each macro and one row
-height (3.78 µm) on its pin edge, where the capture and launch flops sit.
+height (3.78 µm) on its pin edge. Right after global placement every flop
+whose D input is an SRAM output's only load (288 of them) is moved next to
+that pin, just outside the keep-out, and the detailed placer legalizes it
+there. Left to the placer, the capture flops follow the logic that they
+feed: in r15 those of lane 3 sat up to 320 µm from ``u_bank3``'s pins, each
+behind a repair buffer, and B_DOUT[23] drove 65.89 fF against the SRAM's
+limit of 64 fF.
 The rows themselves stop 1 µm short of every macro, since a Metal1 rail that
 reaches a macro's edge touches the macro's own Metal1 (LVS, run record r11).
 
@@ -348,9 +387,27 @@ west edge on Metal3, in the spans below and above ``u_bank2``: the ADC bus and
 then the clock, resets and test pins below it, and each scan chain's ports at
 the height of its share of the core, or at the nearest end of a free span.
 The stage from the south port registers to the merge register crosses about
-1,200 µm of the macro's height. It gets buffers in the centre channel and no
-other logic, and it cannot be pipelined away, because the three-cycle
-pass-through is fixed.
+1,200 µm of the macro's height, and it cannot be pipelined away, because the
+three-cycle pass-through is fixed. It needs no reserved area, though. It is
+about 40 nets of one register stage each, which take a few buffers apiece
+and at most 40 of the 312 Metal4 tracks across the channel's 150 µm,
+and the 7.142 ns cycle holds a buffered wire of that length with several
+nanoseconds to spare. Earlier floorplans kept the channel at a partial
+placement blockage of 33% over its whole height, from the south bank row to
+the north strip. The placer honoured it as a full one: the p16a placement
+had no cell at all in its 0.169 mm², and the rows on both its edges were 84
+to 100% full after the setup repair, against 50 to 70% elsewhere. The
+channel is therefore open to every cell.
+
+Each signal port's net runs from the port to its port buffer and nothing
+else. The repair steps take those nets as untouchable, so hold delay cells
+go behind the port buffer. Since nothing could then shorten a port net,
+every port buffer is moved into the first row at its pin right after global
+placement, together with the port register that it feeds or that drives it
+(scan and clock ports aside), and the detailed placer legalizes them there. In r15 they sat between ``ring_in_data`` and its
+buffer, where they moved the port's model timing 0.103 ns from flat timing,
+and on ``ro_in_data[22]``, whose Metal4 net to the delay cell then broke the
+antenna rule.
 
 Power grid and layers
 ---------------------
@@ -361,11 +418,18 @@ supply pins (VDD and VSS, with VDDARRAY! on VDD). The SRAMs' supply pins run
 along their height on Metal4. On the macros that lie flat, Metal5 straps
 cross them and join the TopMetal1 straps. On the upright ones they run east
 to west, so the TopMetal1 straps cross them directly through stacked vias.
-The floorplan chooses the straps' offset so that a VDD strap lies wholly
-inside every supply band of every upright SRAM (the shortest, 38.8 µm of
-VDD! on the coefficient memory), moving the coefficient memory west from
+The floorplan chooses the straps' offset so that on every upright SRAM a
+VDD strap lies wholly inside each VDD! and VDDARRAY! band and a VSS strap
+inside each VSS! band (the shortest band is 38.8 µm of VDD! on the
+coefficient memory), moving the coefficient memory west from
 the corner by whole sites until one offset serves. In run r10 that took
 7.2 µm.
+
+The TopMetal1 straps are 2.2 µm wide, the Metal1 rails 0.44 µm and the
+Metal5 straps over the flat SRAMs 1.8 µm at a 14 µm pitch. The static drop
+of 3% per rail is shared out as 2.5% inside ``dbe`` and 0.5% in the grid of
+``dbe_pair``, a TopMetal2 mesh over both copies, because the two drops add
+at a copy's cells.
 
 Port timing
 -----------

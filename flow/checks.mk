@@ -52,13 +52,16 @@ check-fourstate:
 	@test -f $(CHECKS_DBE_NETLIST) || { echo "FAIL $@: missing $(CHECKS_DBE_NETLIST)"; exit 1; }
 	@bash $(DBE_ROOT)/scripts/fourstate.sh --build $(CHECKS_BUILD)/fourstate/netlist $(CHECKS_DBE_NETLIST)
 
+# Clock trees at every corner and mode on the final layout and the views' SPEF
+# The flow's settings are written into the check's own folder, so that no run's objects change. Only a
+# test case sets DBE_CLOCK_EXTRA_SDC, to read constraints of its own after the mode's SDC.
 check-clock-tree:
 	@mkdir -p $(CHECKS_BUILD)/clock
-	@$(DBE_ORFS) vars >/dev/null
-	@bash -c '. $(DBE_WORK)/objects/ihp-sg13g2/dbe/$(DBE_VARIANT)/vars.sh || exit 1; \
-	  export DBE_CLOCK_ODB=$(CHECKS_DBE_ODB) DBE_CLOCK_SPEF=$(CHECKS_VIEW_SPEF) NUM_CORES=3; \
-	  unset DBE_CLOCK_ESTIMATE DBE_CLOCK_CORNER DBE_CLOCK_MODE; \
-	  openroad -no_init -no_splash -threads 3 -exit $(DBE_ROOT)/scripts/clock_report.tcl' \
+	@$(DBE_ORFS) OBJECTS_DIR=$(abspath $(CHECKS_BUILD))/clock vars >/dev/null
+	@bash -c '. $(CHECKS_BUILD)/clock/vars.sh || exit 1; \
+	  export DBE_CLOCK_ODB=$(CHECKS_DBE_ODB) DBE_CLOCK_SPEF=$(CHECKS_VIEW_SPEF); \
+	  unset DBE_CLOCK_CORNER DBE_CLOCK_MODE; \
+	  openroad -no_init -no_splash -threads 1 -exit $(DBE_ROOT)/scripts/clock_report.tcl' \
 	  > $(CHECKS_BUILD)/clock/clock_report.log 2>&1; \
 	  status=$$?; grep "^clock_report" $(CHECKS_BUILD)/clock/clock_report.log; \
 	  test $$status -eq 0 || { echo "FAIL $@: see $(CHECKS_BUILD)/clock/clock_report.log"; exit 1; }
@@ -70,6 +73,8 @@ check-tm2-spacing:
 check-pair-grid:
 	@$(PYTHON_EXE) $(DBE_ROOT)/scripts/offgrid.py --top $(CHECKS_PAIR_TOP) $(CHECKS_PAIR_GDS)
 
+# Model against flat timing of the pair, on the hand-off models from the clock pins and not on the abutment
+# models that the pair is signed off with
 check-two-instance:
 	@command -v sta >/dev/null || { echo "FAIL $@: sta not found"; exit 1; }
 	@TWO_INSTANCE_PAIR_NETLIST=$(CHECKS_PAIR_NETLIST) TWO_INSTANCE_PAIR_SPEF=$(CHECKS_PAIR_SPEF) \

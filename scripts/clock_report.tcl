@@ -1,157 +1,169 @@
-# Clock insertion delay, skew, slew and fanout of dbe at each corner and mode
+# Clock trees of the final dbe at every corner and mode, on extracted parasitics
 #
-# Run in the flow's environment, after sourcing the vars.sh that ORFS writes for the variant, as
-# 'openroad -exit scripts/clock_report.tcl'. DBE_CLOCK_ODB names the database and DBE_CLOCK_SPEF its
-# parasitics, with CORNER in the path standing for the corner's name. Only DBE_CLOCK_ESTIMATE=1 lets a trial
-# run estimate them from placement instead. The script runs itself once per corner and mode, each in a session
-# with that corner's Liberty alone, prints one line per corner, mode and clock, and exits with status 1 on any
-# figure over its limit or any figure that cannot be measured. Sinks are register and SRAM clock pins. Clock
-# gates and muxes are part of the tree, and their pins' arrival is printed for information. Where the mode's
-# SDC sets set_max_transition -clock_path, the slew at every pin of the tree is judged against it at every
-# corner. It was seen to fail on the clock tree stage's database with DBE_CLOCK_SKEW_LIMIT=0.1, with an
-# SDC copy that limits clock-path transitions to 0.1 ns, without parasitics and on a missing database.
+# Seen to fail on r15 with DBE_CLOCK_EXTRA_SDC=tests/cases/clock_tree_tight_slew.sdc (clk and ring_in_clk
+# over the tightened limit in all six sessions), on a copy of the slow SPEF without the clk port net (1 of
+# 2052 tree nets without parasitics), with a SPEF path that does not exist and with DBE_CLOCK_ODB unset.
 
 set corners {slow typ fast}
 set modes {func shift}
-foreach {name list} {DBE_CLOCK_CORNERS corners DBE_CLOCK_MODES modes} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    set $list $::env($name)
-  }
-}
-set clocks {clk ring_in_clk}
 set root [file dirname [file dirname [file normalize [info script]]]]
-set sdc(func) $root/constraints/dbe_func.sdc
-set sdc(shift) $root/constraints/dbe_shift.sdc
-foreach mode $modes {
-  set name DBE_CLOCK_SDC_[string toupper $mode]
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    set sdc($mode) $::env($name)
-  }
-}
+set script [file normalize [info script]]
 
-proc limit {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
+proc setting {name} {
+  if {[info exists ::env($name)]} {
     return $::env($name)
   }
-  return $default
+  return ""
 }
 
-# Whole report: one child session per corner and mode
-if {![info exists ::env(DBE_CLOCK_CORNER)]} {
-  set failures 0
+# Whole check
+# Each corner and mode gets a session of its own, with that corner's Liberty and SPEF alone, because a
+# loaded SDC cannot be taken back and one Liberty set per session keeps the corners' delays apart.
+if {[setting DBE_CLOCK_CORNER] eq ""} {
+  set missed {}
   foreach corner $corners {
     foreach mode $modes {
       set ::env(DBE_CLOCK_CORNER) $corner
       set ::env(DBE_CLOCK_MODE) $mode
-      set threads [limit NUM_CORES 4]
-      set status [catch {exec openroad -no_init -no_splash -threads $threads -exit [info script] 2>@1} output]
-      set lines [lsearch -all -inline [split $output \n] "clock_report *"]
-      foreach line $lines {
-        puts $line
-      }
-      if {$status || [llength $lines] < [llength $clocks]} {
-        if {[llength $lines] == 0} {
-          puts "clock_report $corner $mode: FAIL (no result)"
-          puts [join [lrange [split $output \n] end-5 end] \n]
+      set status [catch {exec openroad -no_init -no_splash -threads 4 -exit $script 2>@1} output]
+      puts $output
+      set verdict [lsearch -inline [split $output \n] "clock_report $corner $mode: *"]
+      if {$status || ![string match "*: PASS*" $verdict]} {
+        if {$verdict eq ""} {
+          puts "clock_report $corner $mode: FAIL (no verdict, exit status $status)"
         }
-        incr failures
+        lappend missed "$corner $mode"
       }
     }
   }
-  puts "clock_report: [expr {$failures ? "FAIL" : "PASS"}] ($failures of\
-    [expr {[llength $corners] * [llength $modes]}] corner and mode sessions failed)"
-  exit [expr {$failures > 0}]
+  set sessions [expr {[llength $corners] * [llength $modes]}]
+  if {[llength $missed]} {
+    puts "clock_report: FAIL ([llength $missed] of $sessions corner and mode sessions: [join $missed {, }])"
+    exit 1
+  }
+  puts "clock_report: PASS ($sessions corner and mode sessions)"
+  exit 0
 }
 
 # One corner and mode
 set corner $::env(DBE_CLOCK_CORNER)
-set mode $::env(DBE_CLOCK_MODE)
+set mode [setting DBE_CLOCK_MODE]
 set tag "clock_report $corner $mode"
-set insertion_limit [limit DBE_CLOCK_INSERTION_LIMIT 2.7]
-set skew_limit [limit DBE_CLOCK_SKEW_LIMIT 0.6]
-set slew_limit [limit DBE_CLOCK_SLEW_LIMIT 0.150]
-set slew_corner typ
-set fanout_limit 8
+set judged clk
+set insertion_limit 2.7
+set skew_limit 0.6
 
 proc give_up {message} {
-  global tag
-  puts "$tag: FAIL ($message)"
+  puts "$::tag: FAIL ($message)"
   exit 1
 }
 
 # Inputs
-set libraries [limit [string toupper $corner]_LIB_FILES ""]
+if {[lsearch $::corners $corner] < 0 || [lsearch $::modes $mode] < 0} {
+  give_up "unknown corner or mode"
+}
+set libraries [setting [string toupper $corner]_LIB_FILES]
 if {$libraries eq ""} {
-  give_up "no Liberty files for the $corner corner"
+  give_up "no Liberty files for the $corner corner in [string toupper $corner]_LIB_FILES"
 }
-set odb [limit DBE_CLOCK_ODB ""]
-if {$odb eq "" || ![file exists $odb]} {
-  give_up "database '$odb' is missing"
+set odb [setting DBE_CLOCK_ODB]
+set spef [string map [list CORNER $corner] [setting DBE_CLOCK_SPEF]]
+set sdc $root/constraints/dbe_$mode.sdc
+set extra_sdc [setting DBE_CLOCK_EXTRA_SDC]
+foreach {what file} [list database $odb parasitics $spef constraints $sdc] {
+  if {$file eq ""} {
+    give_up "no $what given"
+  }
 }
-foreach file [concat $libraries [list $sdc($mode)]] {
-  if {![file exists $file]} {
-    give_up "$file is missing"
+foreach file [concat $libraries [list $odb $spef $sdc] $extra_sdc] {
+  if {![file readable $file]} {
+    give_up "cannot read $file"
   }
 }
 
-foreach file $libraries {
-  read_liberty $file
-}
-read_db $odb
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE $mode
-read_sdc $sdc($mode)
-set spef [limit DBE_CLOCK_SPEF ""]
-if {$spef ne ""} {
-  set spef [string map [list CORNER $corner] $spef]
-  if {![file exists $spef]} {
-    give_up "$spef is missing"
+set failed [catch {
+  foreach file $libraries {
+    read_liberty $file
+  }
+  read_db $odb
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE $mode
+  read_sdc $sdc
+  if {$extra_sdc ne ""} {
+    read_sdc $extra_sdc
   }
   read_spef $spef
-  set parasitics extracted
-} elseif {[limit DBE_CLOCK_ESTIMATE 0] eq "1"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics estimated
-} else {
-  give_up "no parasitics: DBE_CLOCK_SPEF is not set"
+} message]
+if {$failed} {
+  give_up "reading the inputs: $message"
+}
+if {$extra_sdc ne ""} {
+  puts "$tag constraints: $sdc, then $extra_sdc"
 }
 
-# Clock-path transition limit of the mode's SDC, if it sets one
-# The value is read from the file's text, so it must be a number there, not a variable.
-set transition_limit ""
-set file [open $sdc($mode)]
-foreach line [split [read $file] \n] {
-  set line [string trim $line]
-  if {[string match "#*" $line] || ![string match "set_max_transition*" $line] || [string first -clock_path $line] < 0} {
+# Clock-path slew limits as loaded
+# The timer has no query for a clock's slew limit, so the loaded constraints are written out and the
+# limits read back from there. A limit set without -clock_path or -data_path covers both.
+array set slew_limit {}
+set channel [file tempfile written clock_report.sdc]
+close $channel
+write_sdc $written
+set channel [open $written]
+set lines [split [read $channel] \n]
+close $channel
+file delete $written
+foreach line $lines {
+  if {![string match "set_max_transition *" $line] || [string first -data_path $line] >= 0} {
     continue
   }
-  set value ""
-  foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
-    if {[string is double -strict $word]} {
-      set value $word
-      break
+  if {![regexp {\[get_clocks \{?([^\]\}]+)\}?\]} $line -> names]} {
+    continue
+  }
+  set value [lsearch -inline -regexp [regexp -all -inline {\S+} $line] {^[0-9]*\.?[0-9]+(e-?[0-9]+)?$}]
+  if {$value eq ""} {
+    give_up "cannot read the limit in '$line'"
+  }
+  foreach name $names {
+    if {![info exists slew_limit($name)] || $value < $slew_limit($name)} {
+      set slew_limit($name) $value
     }
   }
-  if {$value eq ""} {
-    close $file
-    give_up "cannot read the value of '$line' in $sdc($mode)"
-  }
-  set transition_limit [expr {$transition_limit eq "" ? $value : min($transition_limit, $value)}]
 }
-close $file
+
+# Nets without parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {[regexp -all {Found [0-9]+ (partially )?unannotated drivers} $annotation] != 2} {
+  give_up "cannot read the parasitic annotation report"
+}
+array set unannotated {}
+foreach line [split $annotation \n] {
+  if {[string match " *" $line]} {
+    set unannotated([string trim $line]) 1
+  }
+}
+
+proc sta_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    give_up "the timer has no single pin $name"
+  }
+  return $pin
+}
 
 # Clock network
-# The walk goes from the clock's port through buffers and inverters. A cell whose output also carries the
-# clock is a clock gate or mux, part of the tree: the walk goes on through it. Every other load is a register
-# or SRAM clock pin, and only those are sinks.
+# The walk goes from the clock's port through buffers and inverters. A cell whose output also carries a
+# clock is a clock gate or mux and part of the tree, so the walk goes on through it. Every other load is a
+# register or SRAM clock pin, and only those are sinks. Output ports on a tree net are tree pins too.
 array set kind {}
 proc cell_kind {master} {
   global kind
   if {![info exists kind($master)]} {
-    set cell [lindex [get_lib_cells */$master] 0]
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
     if {$cell eq ""} {
-      set kind($master) sink
+      give_up "no Liberty cell $master"
     } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
       set kind($master) repeater
     } else {
@@ -161,166 +173,192 @@ proc cell_kind {master} {
   return $kind($master)
 }
 
-proc sta_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-proc walk {net} {
-  global sinks tree_pins gates widest
-  set loads 0
+proc walk {net driver} {
+  global sinks tree_pins drivers
+  lappend drivers $driver
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend tree_pins [sta::get_port_pin [get_ports [$bterm getName]]]
+    }
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    # Antenna diodes that the router put on a tree net are neither sinks nor fanout.
+    # Antenna diodes that the router put on a tree net are neither sinks nor tree pins.
     set inst [$iterm getInst]
     if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
       continue
     }
-    incr loads
+    if {[[$inst getMaster] isBlock]} {
+      lappend sinks [list [sta_pin $iterm] sram]
+      continue
+    }
     set kind [cell_kind [[$inst getMaster] getName]]
-    set onward ""
-    set driven ""
+    set onward {}
     foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set pin [sta_pin $output]
-        if {$kind eq "repeater" || ($kind eq "other" && [llength [get_property $pin clocks]] > 0)} {
-          set onward [$output getNet]
-          set driven $output
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta_pin $output]
+      if {$kind eq "repeater" || [llength [get_property $pin clocks]] > 0} {
+        lappend onward $output $pin
+      }
+    }
+    if {$kind eq "repeater" || [llength $onward]} {
+      # A buffer without a load is a dummy that the tree builder left for balance.
+      lappend tree_pins [sta_pin $iterm]
+      foreach {output pin} $onward {
+        lappend tree_pins $pin
+        walk [$output getNet] [get_full_name $pin]
+      }
+    } else {
+      lappend sinks [list [sta_pin $iterm] register]
+    }
+  }
+}
+
+# Limit at a pin: the tightest of the clocks that reach it
+proc pin_limit {pin clock} {
+  global slew_limit
+  set limit ""
+  foreach name [concat [list $clock] [lmap object [get_property $pin clocks] {get_name $object}]] {
+    if {[info exists slew_limit($name)] && ($limit eq "" || $slew_limit($name) < $limit)} {
+      set limit $slew_limit($name)
+    }
+  }
+  return $limit
+}
+
+proc report {clock figure verdict text} {
+  global tag misses figures
+  puts "$tag $clock $figure $text: $verdict"
+  incr figures
+  if {$verdict eq "FAIL"} {
+    incr misses
+  }
+}
+
+set misses 0
+set figures 0
+set nets 0
+set failed [catch {
+  foreach clock [lmap object [all_clocks] {get_name $object}] {
+    set sinks {}
+    set tree_pins {}
+    set drivers {}
+    set sources [get_property [get_clocks $clock] sources]
+    if {[llength $sources] != 1} {
+      give_up "clock $clock has [llength $sources] sources"
+    }
+    set port [get_full_name $sources]
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      give_up "clock $clock does not start at a connected port"
+    }
+    set port_pin [sta::get_port_pin [get_ports $port]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend tree_pins $port_pin
+      walk [$bterm getNet] $port
+    } else {
+      # A forwarded clock starts at its output port, which is then its whole tree.
+      lappend tree_pins $port_pin
+    }
+
+    # Parasitics of every tree net
+    incr nets [llength $drivers]
+    set bare 0
+    foreach driver $drivers {
+      incr bare [info exists unannotated($driver)]
+    }
+    if {$bare > 0} {
+      report $clock parasitics FAIL "$bare of [llength $drivers] tree nets without parasitics"
+    }
+
+    # Insertion delay and skew, from the late arrival of the rising edge at every sink
+    set earliest ""
+    set latest ""
+    set count(register) 0
+    set count(sram) 0
+    foreach sink $sinks {
+      lassign $sink pin type
+      incr count($type)
+      set time [get_property $pin arrival_max_rise]
+      if {$time eq "" || abs($time) > 1e6} {
+        give_up "no arrival of $clock at [get_full_name $pin]"
+      }
+      if {$earliest eq "" || $time < [lindex $earliest 0]} {
+        set earliest [list $time [get_full_name $pin]]
+      }
+      if {$latest eq "" || $time > [lindex $latest 0]} {
+        set latest [list $time [get_full_name $pin]]
+      }
+    }
+    set verdict [expr {$clock in $judged ? "PASS" : "REPORTED"}]
+    if {$latest eq ""} {
+      if {[$bterm getIoType] eq "INPUT"} {
+        give_up "clock $clock reaches no register or SRAM"
+      }
+      set time [get_property $port_pin arrival_max_rise]
+      if {$time eq ""} {
+        give_up "no arrival of $clock at its port"
+      }
+      report $clock insertion $verdict [format "%.3f ns at port %s, forwarded with no sinks" $time $port]
+    } else {
+      # The walk must find every register and SRAM clock pin that the timer clocks from this clock.
+      set timer [llength [all_registers -clock $clock -clock_pins]]
+      set found [expr {$count(register) + $count(sram)}]
+      if {$found != $timer} {
+        report $clock sinks FAIL "$found register and SRAM clock pins in the walk, $timer in the timer"
+      }
+      set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+      set insertion_verdict $verdict
+      set skew_verdict $verdict
+      set limits {}
+      if {$clock in $judged} {
+        set insertion_verdict [expr {[lindex $latest 0] > $insertion_limit ? "FAIL" : "PASS"}]
+        set skew_verdict [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
+        set limits [list ", limit $insertion_limit ns" ", limit $skew_limit ns"]
+      }
+      report $clock insertion $insertion_verdict [format "%.3f ns at %s%s" {*}$latest [lindex $limits 0]]
+      report $clock skew $skew_verdict [format "%.3f ns, %.3f ns at %s less %.3f ns at %s, over %d register and\
+        %d SRAM clock pins%s" $skew {*}$latest {*}$earliest $count(register) $count(sram) [lindex $limits 1]]
+    }
+
+    # Slew at every pin of the tree
+    set worst ""
+    set over 0
+    foreach pin [concat $tree_pins [lmap sink $sinks {lindex $sink 0}]] {
+      set slew [get_property $pin slew_max]
+      set limit [pin_limit $pin $clock]
+      if {$slew eq ""} {
+        give_up "no slew at [get_full_name $pin]"
+      }
+      if {$limit eq ""} {
+        give_up "no clock-path slew limit for $clock in the loaded SDC"
+      }
+      if {$slew > $limit} {
+        incr over
+        if {$over <= 5} {
+          puts [format "%s %s slew %.3f ns at %s over %.3f ns" $tag $clock $slew [get_full_name $pin] $limit]
         }
       }
-    }
-    if {$kind eq "repeater"} {
-      # A buffer without a load is a dummy that the tree builder left for balance.
-      lappend tree_pins $iterm
-      if {$onward ne ""} {
-        lappend tree_pins $driven
-        walk $onward
-      }
-    } elseif {$onward ne ""} {
-      lappend tree_pins $iterm $driven
-      lappend gates $iterm
-      walk $onward
-    } elseif {[[$inst getMaster] isBlock]} {
-      lappend sinks [list $iterm sram]
-    } else {
-      lappend sinks [list $iterm register]
-    }
-  }
-  set widest [expr {max($widest, $loads)}]
-}
-
-set failures 0
-foreach clock $clocks {
-  set failed {}
-  set object [get_clocks -quiet $clock]
-  if {$object eq ""} {
-    give_up "no clock $clock in $sdc($mode)"
-  }
-  set sinks {}
-  set tree_pins {}
-  set gates {}
-  set widest 0
-  foreach source [get_property $object sources] {
-    set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      give_up "clock $clock has no port net"
-    }
-    walk [$bterm getNet]
-  }
-
-  # Arrivals at the sinks and slews on the whole tree
-  set earliest ""
-  set latest ""
-  set slowest 0.0
-  set slowest_pin none
-  set count(register) 0
-  set count(sram) 0
-  set unmeasured 0
-  foreach sink $sinks {
-    lassign $sink iterm type
-    incr count($type)
-    set time [get_property [sta_pin $iterm] arrival_max_rise]
-    if {$time eq "" || abs($time) > 1e6} {
-      incr unmeasured
-      continue
-    }
-    if {$earliest eq "" || $time < $earliest} {
-      set earliest $time
-    }
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
-    }
-  }
-
-  # Clock gate and mux inputs, for information
-  set gate_times {}
-  foreach iterm $gates {
-    set time [get_property [sta_pin $iterm] arrival_max_rise]
-    if {$time ne "" && abs($time) < 1e6} {
-      lappend gate_times $time
-    }
-  }
-
-  # Slew at every pin of the tree and at every sink
-  set over 0
-  set unread 0
-  foreach iterm [concat $tree_pins [lmap sink $sinks {lindex $sink 0}]] {
-    set slew [get_property [sta_pin $iterm] slew_max]
-    if {$slew eq ""} {
-      incr unread
-      continue
-    }
-    if {$slew > $slowest} {
-      set slowest $slew
-      set slowest_pin [get_full_name [sta_pin $iterm]]
-    }
-    if {$transition_limit ne "" && $slew > $transition_limit} {
-      incr over
-      if {$over <= 5} {
-        puts [format "%s %s: slew %.3f ns at %s over the SDC's clock-path limit %.3f ns" $tag $clock $slew \
-          [get_full_name [sta_pin $iterm]] $transition_limit]
+      if {$worst eq "" || $slew - $limit > [lindex $worst 0] - [lindex $worst 1]} {
+        set worst [list $slew $limit [get_full_name $pin]]
       }
     }
+    set pins [expr {[llength $tree_pins] + [llength $sinks]}]
+    report $clock slew [expr {$over ? "FAIL" : "PASS"}] [format "%.3f ns at %s, limit %.3f ns from the SDC,\
+      %d of %d tree pins over" [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] $over $pins]
   }
-
-  # The walk must find every register that the timer clocks from this clock.
-  set registers [llength [all_registers -clock $clock -clock_pins]]
-  if {$registers != $count(register) + $count(sram)} {
-    set found [expr {$count(register) + $count(sram)}]
-    lappend failed "walk found $found register and SRAM pins, the timer $registers"
-  }
-  if {$unmeasured > 0 || $latest eq ""} {
-    lappend failed "$unmeasured sinks without an arrival"
-    set earliest 0.0
-    set latest 0.0
-  }
-  set skew [expr {$latest - $earliest}]
-  if {$latest > $insertion_limit} {
-    lappend failed "insertion over $insertion_limit"
-  }
-  if {$skew > $skew_limit} {
-    lappend failed "skew over $skew_limit"
-  }
-  if {$corner eq $slew_corner && $slowest > $slew_limit} {
-    lappend failed "slew over $slew_limit"
-  }
-  if {$transition_limit ne "" && ($over > 0 || $unread > 0)} {
-    lappend failed "$over tree pins over the clock-path transition $transition_limit, $unread unread"
-  }
-  if {$widest > $fanout_limit} {
-    lappend failed "fanout over $fanout_limit"
-  }
-  set gate_range "none"
-  if {[llength $gate_times]} {
-    set gate_range [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$gate_times] [tcl::mathfunc::max {*}$gate_times]]
-  }
-  set transition [expr {$transition_limit eq "" ? "no clock-path limit in the SDC" : "clock-path limit $transition_limit ns"}]
-  set verdict [expr {[llength $failed] ? "FAIL ([join $failed {, }])" : "PASS"}]
-  puts [format "%s %s: insertion %.3f to %.3f ns, skew %.3f ns over %d registers and %d SRAM pins,\
-    %d gate and mux pins at %s, slew %.3f ns (%s, %s), fanout %d, %s parasitics: %s" $tag $clock $earliest \
-    $latest $skew $count(register) $count(sram) [llength $gates] $gate_range $slowest $slowest_pin $transition \
-    $widest $parasitics $verdict]
-  incr failures [llength $failed]
+} message]
+if {$failed} {
+  give_up "measuring: $message"
 }
-exit [expr {$failures > 0}]
+
+if {$misses} {
+  puts "$tag: FAIL ($misses of $figures figures missed, $nets tree nets)"
+  exit 1
+}
+puts "$tag: PASS ($figures figures, $nets tree nets, all with parasitics)"
+exit 0

@@ -76,3 +76,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_sample_rate_msps"
 min = 140.0
+
+# Outline, fixed at RTL freeze: 3:2 and 53% starting utilization give a die of 2114.88 x 1409.94 um
+[[goal]]
+figure = "die_area_um2"
+min = 2981800.0
+max = 2981900.0

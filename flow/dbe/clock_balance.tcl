@@ -12,7 +12,9 @@ global pad_cell gate_cell pad_count early margin ease
 set pad_cell sg13g2_buf_4
 set gate_cell sg13g2_slgcp_1
 set pad_delay 0.16
-set sram_lead 0.25
+# A pad goes in only once a branch is early by 0.7 of a pad, so the SRAM pins land up to 0.12 ns before
+# their aim, which adds to this lead.
+set sram_lead 0.15
 set minimum_pad 0.05
 
 # A pad also slows the edge into the cell after it, so the first rounds count each pad for more than its own

@@ -42,8 +42,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export NUM_CORES = 8
 
 # Floorplan
-# The first outline only carries the netlist into the floorplan hook, which sizes the real one after scan
-# replacement.
+# The first outline only carries the netlist into the floorplan hook, which draws the fixed die.
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.667
 export CORE_MARGIN = 20
@@ -54,6 +53,8 @@ export MACRO_PLACEMENT_TCL = $(DBE_FLOW_DIR)/macros_fixed.tcl
 export TAPCELL_TCL = $(DBE_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(DBE_FLOW_DIR)/pdn.tcl
 export DBE_TARGET_UTILIZATION = 0.53
+# Die fixed at RTL freeze: 53% of the core and 3:2 for the scan netlist of that freeze
+export DBE_DIE_AREA = 2114.88 1409.94
 
 # Parasitic estimates
 # Wire RC fitted to extraction of the routed block, per timing corner
@@ -81,8 +82,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Placement
-# Scan chains on this kit are known to work without timing-driven global placement.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement: on the open-channel floorplan 15 endpoints missed setup before the
+# placement's repair (worst -1.27 ns) instead of 210 (-2.07 ns), and the repair then left 1.5% less cell area
+# (r16b against r16a). It costs about 4 more minutes of global placement.
+export GPL_TIMING_DRIVEN = 1
 # One site of padding on each side in global placement only, so that the cells of the setup repair find
 # room next to the paths that it repairs. Without it the rows beside the centre channel and in the lane-0
 # corner were 90 to 100% full after the repair (r15), and the ECO could not resize there. The target
@@ -92,7 +95,7 @@ export PLACE_DENSITY = 0.70
 # Port buffers drive like the neighbour that the constraints assume (sg13g2_buf_4), so that a chained port's
 # slew at the abutment is as sharp as in the block's own timing and its Liberty model.
 export BUFFER_PORTS_ARGS = -inputs -outputs -buffer_cell sg13g2_buf_4
-export POST_GLOBAL_PLACE_TCL = $(DBE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DBE_FLOW_DIR)/global_place_post.tcl
 # Slew and capacitance repair aims at 35% of the Liberty slew limit (0.88 ns at the slow corner) and 75% of
 # the capacitance limit. At the full limits the repair left nets that reached 3.1 ns and 487 fF once
 # extracted (r11), and the setup and recovery paths ran through them.

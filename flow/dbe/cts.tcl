@@ -19,10 +19,11 @@ set trunk_cell sg13g2_buf_16
 set leaf_cell sg13g2_buf_8
 set gate_cell sg13g2_slgcp_1
 set fanout_limit 8
-set repeater_spacing [expr {600 * $dbu}]
+set repeater_spacing [expr {1000 * $dbu}]
+set ring_spacing [expr {400 * $dbu}]
 set local_span [expr {80 * $dbu}]
 set wide_span [expr {400 * $dbu}]
-set wire_budget [expr {1000 * $dbu}]
+set wire_budget [expr {2500 * $dbu}]
 
 proc macro_boxes {pattern} {
   set boxes {}
@@ -393,7 +394,7 @@ foreach gate $ring_gates {
 # drives the root alone.
 set forward_pin [$forward findITerm A]
 lassign [pin_xy $forward_pin] forward_x forward_y
-set hops [expr {int(ceil(double(abs($forward_x - $ring_x) + abs($forward_y - $ring_y)) / $repeater_spacing))}]
+set hops [expr {int(ceil(double(abs($forward_x - $ring_x) + abs($forward_y - $ring_y)) / $ring_spacing))}]
 set parent $ring_root
 for {set hop 1} {$hop < $hops} {incr hop} {
   set x [expr {$ring_x + $hop * ($forward_x - $ring_x) / $hops}]
@@ -408,11 +409,30 @@ utl::info FLW 943 "Clock ring_in_clk: [llength $ring_registers] registers, [llen
 # repeaters of its own. A net of the upper levels whose loads together lie more than wire_budget away also
 # gets one repeater halfway to each of its farthest loads until it is within the budget, because a buf_16
 # with that much wire slows the clock edge past the slew limit.
+proc nets_below {net} {
+  set found [list $net]
+  foreach iterm [clock_loads $net] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend found {*}[nets_below [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# The ring's wires run along the crowded centre channel, where the router takes them round at up to twice
+# their length, so its repeaters are closer.
+set ring_nets [nets_below $ring_net]
 set long_loads 0
 set built [list [[ord::get_db] findMaster $trunk_cell] [[ord::get_db] findMaster $leaf_cell]]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] > 0} {
     continue
+  }
+  set spacing $repeater_spacing
+  if {$net in $ring_nets} {
+    set spacing $ring_spacing
   }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [lsearch -exact $built [[$driver getInst] getMaster]] < 0} {
@@ -430,7 +450,7 @@ foreach net [$block getNets] {
   }
   foreach item [lsort -real -decreasing -index 0 $reach] {
     lassign $item distance iterm x y
-    set hops [expr {int(ceil(double($distance) / $repeater_spacing))}]
+    set hops [expr {int(ceil(double($distance) / $spacing))}]
     if {$hops < 2 && $total > $wire_budget && $distance > $local_span && [tree_cell [$iterm getInst]]} {
       set hops 2
     }

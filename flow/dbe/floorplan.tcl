@@ -29,23 +29,20 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is sized here, at floorplan time, from the scan netlist: standard cells and macros over the core
-# make the target utilization. The core edge sits on the site grid, so each margin is rounded up from 20 um
-# to whole sites (x) and rows (y), and the die keeps 3:2.
-set utilization $::env(DBE_TARGET_UTILIZATION)
+# The die was fixed at RTL freeze, from the scan netlist at the target utilization and 3:2, so that no later
+# change moves it. Each margin is rounded up from 20 um to whole sites (x) and rows (y), so the core edge
+# sits on the site grid.
+lassign $::env(DBE_DIE_AREA) die_width_um die_height_um
+set die_width [expr {round($die_width_um * $dbu)}]
+set die_height [expr {round($die_height_um * $dbu)}]
 set margin [expr {round($::env(DBE_DIE_MARGIN) * $dbu)}]
 set margin_x [expr {int(ceil(double($margin) / $site_width)) * $site_width}]
 set margin_y [expr {int(ceil(double($margin) / $row_height)) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# (3/2 H - 2 mx)(H - 2 my) = core area, solved for the die height H
-set b [expr {-(3.0 * $margin_y + 2.0 * $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 6.0 * $c)) / 3.0}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {round((1.5 * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set core_width [expr {(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+if {$core_width + 2 * $margin_x != $die_width || $core_height + 2 * $margin_y != $die_height} {
+  utl::error FLW 919 "The die of $die_width_um x $die_height_um um is not whole sites and rows inside its margins"
+}
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 [microns $die_width] [microns $die_height]] \
@@ -193,13 +190,6 @@ foreach inst [$block getInsts] {
   keep_out $left [$box yMin] [$box xMin] [$box yMax]
   keep_out [$box xMax] [$box yMin] $right [$box yMax]
 }
-
-# The centre channel between the banks is kept for the readout chain's buffers: other logic may take at most
-# a third of it.
-set channel_blockage [odb::dbBlockage_create $block \
-  [expr {[[[lindex $banks 0] getBBox] xMax] + $halo}] [[[lindex $banks 0] getBBox] yMin] \
-  [expr {[[[lindex $banks 1] getBBox] xMin] - $halo}] [[$integ getBBox] yMin]]
-$channel_blockage setMaxDensity 33
 
 # Pins
 # Each chained input on the south edge has its output at the same x on the north edge. They sit in the
