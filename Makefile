@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all ci model-test cases cases-check bench verify early signoff clean
+.PHONY: all ci model-test cases cases-check bench integrator-test verify early signoff clean
 all: place
 
 include flow/dbe.mk
@@ -19,28 +19,50 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 	$(PYTHON) model/gen_pair_cases.py --out tests/cases
+	$(PYTHON) model/gen_integrator_cases.py --out tests/cases
 
 # The committed cases must be what the model and generator give now.
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --out build/cases-check
 	$(PYTHON) model/gen_pair_cases.py --out build/cases-check
-	diff -r -x README.rst -x '*.tcl' -x '*.py' build/cases-check tests/cases
+	$(PYTHON) model/gen_integrator_cases.py --out build/cases-check
+	diff -r -x README.rst -x '*.tcl' -x '*.py' -x '*.sdc' build/cases-check tests/cases
 
 # Bench, coverage and mutants on the RTL
 bench:
 	$(SIGNOFF) run signoff/dbe.toml --only lock,design,bench --out build/signoff/dbe-bench
 
+# Integrator sums near 2^48 - 1, preloaded into the memory model, which no bench run of the block reaches
+INTEGRATOR_BUILD ?= build/integrator-test
+KIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+integrator-test:
+	@test -n "$(PDK_ROOT)" || { echo "FAIL integrator-test: PDK_ROOT is not set"; exit 1; }
+	mkdir -p $(INTEGRATOR_BUILD)
+	iverilog -g2012 -DFUNCTIONAL -s integrator_tb -o $(INTEGRATOR_BUILD)/integrator_tb.vvp \
+	  tb/integrator_tb.sv rtl/clock_gate.sv rtl/sram_1p_64x64.sv rtl/integrator.sv \
+	  $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(KIT_CELL_MODELS)/sg13g2_udp.v > $(INTEGRATOR_BUILD)/compile.log 2>&1 \
+	  || { grep -v sorry $(INTEGRATOR_BUILD)/compile.log; exit 1; }
+	vvp -n $(INTEGRATOR_BUILD)/integrator_tb.vvp > $(INTEGRATOR_BUILD)/run.log
+	@grep -v WARNING $(INTEGRATOR_BUILD)/run.log
+	@test "$$(tail -n 1 $(INTEGRATOR_BUILD)/run.log)" = "BENCH PASS"
+
 verify:
 	$(SIGNOFF) run signoff/dbe.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/dbe-verify
 	$(SIGNOFF) run signoff/dbe_pair.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff/pair-verify
 
-# Constraints and taps of the placed design
-early: place
-	$(SIGNOFF) run signoff/dbe.toml --early $(DBE_RESULTS)/3_place.odb --out build/signoff/dbe-early
+# Constraints and taps of dbe after global placement, constraints of dbe_pair on its synthesized netlist
+early: place-global pair-synth-early
+	status=0; \
+	$(SIGNOFF) run signoff/dbe.toml --early $(DBE_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/dbe-early || status=1; \
+	$(SIGNOFF) run signoff/dbe_pair.toml --early $(PAIR_EARLY_NETLIST) -j $(JOBS) --out build/signoff/pair-early || status=1; \
+	exit $$status
 
 # Every landing
-ci: model-test cases-check verify flow-ci early
+ci: model-test cases-check integrator-test verify flow-ci early
 
 # Whole sign-off: both levels to GDS, the command on each, then the project's own checks
 signoff: final views pair-final

@@ -71,7 +71,9 @@
       "+test=ring_reset",
       "+test=clk_reset",
       "+test=gaps",
-      "+test=restart"
+      "+test=restart",
+      "+test=resets",
+      "+test=crossing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,8 +21,10 @@ DBE_ESTIMATES = $(DBE_HOOKS)/wire_rc.tcl $(DBE_HOOKS)/repair_cells.tcl
 DBE_SYNTH_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RTL)
 DBE_FLOORPLAN_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/1_synth.odb $(DBE_RESULTS)/1_synth.sdc \
   $(addprefix $(DBE_HOOKS)/,tracks.tcl routing_layers.tcl scan_replace.tcl supply_bands.tcl floorplan.tcl macros_fixed.tcl rows.tcl pdn.tcl)
-DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb $(DBE_HOOKS)/scan_stitch.tcl \
-  $(addprefix $(DBE_HOOKS)/,supplies.tcl place_repair.tcl)
+DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb \
+  $(addprefix $(DBE_HOOKS)/,global_place_post.tcl port_cells.tcl capture_flops.tcl scan_stitch.tcl supplies.tcl place_repair.tcl)
+DBE_PLACE_GLOBAL_INPUTS = $(DBE_CONFIG) $(DBE_HOOKS)/wire_rc.tcl $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb \
+  $(addprefix $(DBE_HOOKS)/,global_place_post.tcl port_cells.tcl capture_flops.tcl scan_stitch.tcl)
 DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb \
   $(addprefix $(DBE_HOOKS)/,cts.tcl clock_balance.tcl cts_repair.tcl)
 DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl \
@@ -51,6 +53,11 @@ endef
 
 $(eval $(call dbe_stage,synth,,$(DBE_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(DBE_RESULTS)/1_synth.odb))
 $(eval $(call dbe_stage,floorplan,synth,$(DBE_FLOORPLAN_INPUTS),do-floorplan,$(DBE_RESULTS)/2_floorplan.odb))
+# Global placement alone, with the capture flops and scan chains of its hook, for the checks of every landing.
+# The whole placement stage does not start from it but runs these steps again, so that each stage keeps its
+# own inputs.
+$(eval $(call dbe_stage,place-global,floorplan,$(DBE_PLACE_GLOBAL_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop \
+  do-3_3_place_gp,$(DBE_RESULTS)/3_3_place_gp.odb))
 $(eval $(call dbe_stage,place,floorplan,$(DBE_PLACE_INPUTS),do-place,$(DBE_RESULTS)/3_place.odb))
 $(eval $(call dbe_stage,cts,place,$(DBE_CTS_INPUTS),do-cts,$(DBE_RESULTS)/4_cts.odb))
 # Global routing runs as the project's own step (global_route_stage.tcl), detailed routing and fill as the
@@ -64,19 +71,24 @@ $(eval $(call dbe_stage,eco,route,$(DBE_ECO_INPUTS),NUM_CORES=12 run RUN_SCRIPT=
 $(eval $(call dbe_stage,final,eco,$(DBE_FINAL_INPUTS),do-6_final.sdc do-6_report do-gds,$(DBE_RESULTS)/6_final.gds))
 
 # Checks for every landing
-# Synthesis through placement, then the placed design's constraints, macros and supplies, then the
+# Synthesis through global placement, then the placed design's constraints, macros and supplies, then the
 # floorplan and scan targets. Both checks run inside the flow's environment, so they read its own settings.
+# With DBE_CHECK_ODB set they judge that database as it is and run no stage, and the floorplan check then
+# takes it as legalized.
+DBE_CHECK_TARGET = $(or $(DBE_CHECK_ODB),$(DBE_RESULTS)/3_3_place_gp.odb)
+
 .PHONY: flow-ci check-placed check-floorplan
 flow-ci: check-placed check-floorplan
 
-check-placed: place
+check-placed: $(if $(DBE_CHECK_ODB),,place-global)
 	@rm -f $(DBE_RESULTS)/ci_checks.status
-	@$(DBE_ORFS) run RUN_SCRIPT=$(DBE_HOOKS)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	@DBE_CHECK_ODB=$(DBE_CHECK_TARGET) $(DBE_ORFS) run RUN_SCRIPT=$(DBE_HOOKS)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 	@test "$$(cat $(DBE_RESULTS)/ci_checks.status 2>/dev/null)" = pass || { echo "dbe: placed-design checks failed"; exit 1; }
 
-check-floorplan: place
+check-floorplan: $(if $(DBE_CHECK_ODB),,place-global)
 	@$(DBE_ORFS) vars >/dev/null
-	@bash -c '. $(DBE_WORK)/objects/ihp-sg13g2/dbe/$(DBE_VARIANT)/vars.sh 2>/dev/null; \
+	@DBE_CHECK_ODB=$(DBE_CHECK_TARGET) DBE_CHECK_GLOBAL_PLACEMENT=$(if $(DBE_CHECK_ODB),0,1) \
+	  bash -c '. $(DBE_WORK)/objects/ihp-sg13g2/dbe/$(DBE_VARIANT)/vars.sh 2>/dev/null; \
 	  openroad -no_init -no_splash -threads 8 -exit $(DBE_ROOT)/scripts/check_floorplan.tcl' > $(DBE_LOGS)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL) |check_floorplan" $(DBE_LOGS)/check_floorplan.log; \
 	  test $$status -eq 0 || { echo "dbe: floorplan checks failed, see $(DBE_LOGS)/check_floorplan.log"; exit 1; }

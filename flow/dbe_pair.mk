@@ -68,3 +68,35 @@ pair-checks: pair-final
 	  grep -q "^PASS " $(PAIR_LOGS)/$$check.log || status=1; \
 	done; \
 	exit $$status
+
+# Synthesized netlist for the early run of every landing, made without the views of dbe
+# The flow's synthesis reads dbe's RTL as a black box in place of its Liberty view, with dbe's SRAMs as
+# Liberty cells so that the RTL elaborates. The black box carries dbe's default LANES onto both instances,
+# which the timer's netlist reader does not take. It is removed again, since dbe_pair overrides no parameter.
+PAIR_EARLY_RESULTS = $(PAIR_WORK)/results/ihp-sg13g2/dbe_pair/early
+PAIR_EARLY_NETLIST = $(PAIR_EARLY_RESULTS)/synth.v
+PAIR_EARLY_RTL = $(PAIR_ROOT)/designs/dbe_pair.json $(addprefix $(PAIR_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PAIR_ROOT)/designs/dbe_pair.json 2>/dev/null))
+PAIR_EARLY_SRAMS = $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+PAIR_EARLY_INPUTS = $(PAIR_CONFIG) $(PAIR_SDC) $(PAIR_EARLY_RTL) $(PAIR_EARLY_SRAMS)
+
+.PHONY: pair-synth-early
+pair-synth-early:
+	@mkdir -p $(PAIR_EARLY_RESULTS)
+	@exec 9>$(PAIR_EARLY_RESULTS)/.lock; flock -n 9 || { echo "dbe_pair: another run holds $(PAIR_EARLY_RESULTS)"; exit 1; }; \
+	cat $(PAIR_EARLY_INPUTS) >/dev/null || { echo "dbe_pair: pair-synth-early: missing input"; exit 1; }; \
+	hash=$$(cat $(PAIR_EARLY_INPUTS) | sha256sum | cut -c1-64); \
+	stamp=$(PAIR_EARLY_RESULTS)/.pair-synth-early.hash; \
+	if [ -f $(PAIR_EARLY_NETLIST) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "dbe_pair: pair-synth-early is up to date"; \
+	else \
+	  rm -f $$stamp $(PAIR_EARLY_NETLIST) $(PAIR_EARLY_RESULTS)/1_2_yosys.v; \
+	  $(PAIR_ORFS) FLOW_VARIANT=early VERILOG_FILES="$(filter %.sv,$(PAIR_EARLY_RTL))" SYNTH_BLACKBOXES=dbe \
+	    ADDITIONAL_LIBS="$(PAIR_EARLY_SRAMS)" ADDITIONAL_TYP_LIBS="$(PAIR_EARLY_SRAMS)" ADDITIONAL_LEFS= \
+	    do-yosys-canonicalize do-yosys \
+	  && yosys -q -p "read_verilog $(PAIR_EARLY_RESULTS)/1_2_yosys.v; setparam -unset LANES t:dbe; \
+	    write_verilog -noattr $(PAIR_EARLY_NETLIST)" \
+	  && grep -q "^ *dbe u_dbe1 " $(PAIR_EARLY_NETLIST) && echo $$hash > $$stamp \
+	  || { echo "dbe_pair: pair-synth-early failed"; exit 1; }; \
+	fi

@@ -13,6 +13,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 PERIOD_PS = 7142
 RING_PERIOD_PS = 40000
 SETTLE_PS = 1_150_000
+
+# Shortest reset: 160 ns, four ring cycles
+RESET_RING_CYCLES = 4
 WORD_WIDTH = {0: 8, 1: 24, 2: 8, 3: 8, 4: 8, 5: 48, 6: 64}
 
 # Control register addresses
@@ -44,11 +47,19 @@ class Case:
         self.ro_in_valid = np.zeros(cycles, dtype=np.int64)
         self.ro_in_data = np.zeros(cycles, dtype=np.int64)
         self.ring_rst_n = np.ones(self.ring_cycles, dtype=np.int64)
+        self.ring_holds_rst_n = np.zeros(self.ring_cycles, dtype=np.int64)
         self.ring_frame = np.zeros(self.ring_cycles, dtype=np.int64)
         self.ring_data = np.zeros(self.ring_cycles, dtype=np.int64)
         self.ring_cursor = 0
+        self.history_clk = 0
+        self.history_ring = 0
         self.strobes = []
         self.span = (0, 0)
+        self.checks = []
+
+    def expect(self, check):
+        """A check of the model's result that the case shows the effect it was built for."""
+        self.checks.append(check)
 
     def trial(self, key, edge, first_cycle, last_cycle, free=False):
         """A ring word whose outcome the clock phase decides; its effect shows between the two cycles.
@@ -84,6 +95,33 @@ class Case:
 
     def ring_reset(self, start, length):
         self.ring_rst_n[start:start + length] = 0
+
+    def ring_timed(self, i):
+        """Whether rst_n may change at the input time of ring cycle i. The bench judges the outputs of
+        clk edge k three quarters into the period before it, so a change must come after the edge
+        before and before that point, with some room on both sides."""
+        fraction = (self.ring_ps(i) - RING_PERIOD_PS // 2) % PERIOD_PS / PERIOD_PS
+        return 0.05 <= fraction <= 0.70
+
+    def exact_slot(self, i, length=RESET_RING_CYCLES):
+        """First ring cycle at or after i from which rst_n can be held low for exactly length ring cycles."""
+        while not (self.ring_timed(i) and self.ring_timed(i + length)):
+            i += 1
+        return i
+
+    def clk_reset_exact(self, start, length=RESET_RING_CYCLES):
+        """rst_n held low on the ring timeline, from the input time of ring cycle start for exactly
+        length ring periods (160 ns at the shortest)."""
+        assert self.ring_timed(start) and self.ring_timed(start + length), (self.name, start)
+        self.ring_holds_rst_n[start:start + length] = 1
+
+    def both_resets_exact(self, start, length=RESET_RING_CYCLES):
+        self.clk_reset_exact(start, length)
+        self.ring_reset(start, length)
+
+    def release_edge(self, ring_index):
+        """First clk edge that samples rst_n high after a reset on the ring timeline ends at ring_index."""
+        return self.clk_after_ps(self.ring_ps(ring_index) - RING_PERIOD_PS // 2)
 
     # Footprint strobes and the chain from below
     def strobe(self, k, width=1):
@@ -210,6 +248,29 @@ class Case:
             self.adc_valid[start:stop] = valid
 
 
+def rst_n_at_edges(case):
+    """rst_n as each clk edge samples it, from the clk events and the ring timeline together."""
+    times = (np.arange(case.cycles, dtype=np.int64) + 1) * PERIOD_PS
+    ring = (times - case.ring_offset_ps - RING_PERIOD_PS // 2) // RING_PERIOD_PS
+    inside = (ring >= 0) & (ring < case.ring_cycles)
+    held = np.zeros(case.cycles, dtype=bool)
+    held[inside] = case.ring_holds_rst_n[ring[inside]] != 0
+    return np.where(held, 0, case.rst_n)
+
+
+def model_stimulus(case):
+    """The ports that the model sees. A random history before the first reset is replaced by quiet
+    inputs, because after the reset the block must behave the same whatever came before."""
+    quiet_clk = np.arange(case.cycles) < case.history_clk
+    quiet_ring = np.arange(case.ring_cycles) < case.history_ring
+    return {"rst_n": rst_n_at_edges(case), "adc_valid": np.where(quiet_clk, 0, case.adc_valid),
+            "adc_data": np.where(quiet_clk, 0, case.adc_data), "fp_in": np.where(quiet_clk, 0, case.fp_in),
+            "ro_in_valid": np.where(quiet_clk, 0, case.ro_in_valid),
+            "ro_in_data": np.where(quiet_clk, 0, case.ro_in_data), "ring_rst_n": case.ring_rst_n,
+            "ring_in_frame": np.where(quiet_ring, 0, case.ring_frame),
+            "ring_in_data": np.where(quiet_ring, 0, case.ring_data), "ring_offset_ps": case.ring_offset_ps}
+
+
 def coefficient_word(taps, group):
     word = 0
     for i in range(4):
@@ -267,12 +328,11 @@ def reference_signal(case, start, stop, amplitude=30.0, noise=6.0, valid=None, f
     case.tones(start, stop, components, noise=noise, valid=valid)
 
 
-def start_of_case(case, clk_cycles=30, ring_cycles=6):
+def start_of_case(case, clk_cycles=30, ring_cycles=6, ring_start=2):
     """Both resets high until every synchronizer holds ones, then asserted once, then frame low.
     In a simulation from a random state, a synchronizer that starts at 0 gives no falling reset edge,
     and a register behind a closed clock gate keeps its random value. rst_n also has a synchronizer
     on the ring clock, so it stays high past the second ring edge."""
-    ring_start = 2
     clk_start = max(4, case.clk_after_ps(case.ring_ps(ring_start - 1)) + 1)
     case.clk_reset(clk_start, clk_cycles)
     case.ring_reset(ring_start, ring_cycles)
@@ -487,8 +547,167 @@ def restore_channel0(case, run=1, slot_base=0, position=0, view=0):
     return case.control(run=run, coef_set=0, view=view, slot_base=slot_base, position=position)
 
 
+# Resets of exactly the shortest length
+
+def random_history(case, rng, broadcast=0):
+    """A random setup and run from the start of the case, with random samples, strobes and chain
+    words, ending in random ring bits. Returns the ring cycle from which a reset of exactly 160 ns
+    ends it, while the calibrator reads or the words of the closed footprint leave. The model sees
+    quiet inputs before that reset."""
+    case.ring_cursor = 2
+    case.send(2, 0, [int(v) - 1 for v in rng.integers(32, 97, 4)], broadcast=broadcast)
+    case.send(3, 0, [int(v) for v in rng.integers(10, 22, 4)], broadcast=broadcast)
+    case.send(1, 0, [int(v) for v in rng.integers(0, 1 << 24, 4)], broadcast=broadcast)
+    channels = [int(v) for v in rng.integers(0, 4, 2)]
+    table = [0x20 | (channels[entry // 8] << 3) | (entry % 8) for entry in range(16)]
+    case.send(4, 0, table, broadcast=broadcast)
+    taps = [int(v) for v in rng.integers(-2048, 2048, 32)]
+    case.send(5, channels[0] << 3, [coefficient_word(taps, group) for group in range(8)], broadcast=broadcast)
+    last = case.send(0, RUN, [1, 0, int(rng.integers(0, 3)), int(rng.integers(0, 60)), int(rng.integers(0, 4))],
+                     broadcast=broadcast)
+    strobe = case.strobe(case.settled_clk(last[-1]))
+    for _ in range(2):
+        case.fp_in[strobe + int(rng.integers(50, 600))] = 1
+        strobe = case.strobe(strobe + int(rng.integers(641, 900)))
+    start = case.exact_slot(case.ring_at_clk(strobe + int(rng.integers(300, 650))))
+    case.history_ring = start
+    case.history_clk = case.release_edge(start)
+    end = case.history_clk
+
+    # Samples, chain words and ring bits at random
+    case.adc_data[:end] = rng.integers(-128, 128, end)
+    case.adc_valid[:end] = rng.random(end) < 0.85
+    for k in np.nonzero(rng.random(end) < 0.02)[0]:
+        if k > 0:
+            case.word_from_below(int(k), int(rng.integers(0, 1 << 36)))
+    case.idle_data(1, end, 7)
+    first = max(case.ring_cursor, start - 40)
+    runs = np.repeat(rng.integers(0, 2, (start + 2 - first + 4) // 5), 5)
+    case.ring_frame[first:start + 2] = runs[:start + 2 - first]
+    case.ring_frame[start + 2:start + RESET_RING_CYCLES + 2] = 0
+    case.ring_data[first:start + 2] = rng.integers(0, 2, start + 2 - first)
+    case.control_shadow = None
+    return start
+
+
+def first_cycle_accesses(case, release, data=0x2_0000_0000):
+    """Chain words from the last edge that samples rst_n low to the first edge that takes inputs,
+    and a strobe at that edge."""
+    for k in range(release - 1, release + 3):
+        case.word_from_below(k, data | k)
+    return case.strobe(release + 2)
+
+
+def crossing_sweep(case, kind, gains, offsets=range(8), broadcast=0):
+    """One calibration word per offset, each to its own {view, channel}, and a reset of exactly the
+    shortest length asserted that many ring cycles after the word's last bit, so that the resets meet
+    every ring cycle of the word's four-phase handshake. kind is "clk" (rst_n), "ring" (ring_rst_n)
+    or "both". Returns (offset, view, last bit) per word."""
+    points = []
+    for n, offset in enumerate(offsets):
+        view, channel = divmod(n, 4)
+        value = int(case.rng.integers(-(1 << 24), 1 << 24))
+        choice = case.perturb.get(("sweep", kind, offset))
+        bits = 24 + 64
+        cursor = case.ring_cursor
+        if kind != "ring":
+            cursor = case.exact_slot(cursor + bits - 1 + offset) - bits + 1 - offset
+        case.ring_idle_until(cursor)
+        word = calibration_word(gains[(view, channel)], value)
+        last = case.send(6, (view << 2) | channel, [word], broadcast=broadcast)[-1]
+
+        # Variants move the reset before the last bit or past the end of the handshake, and leave
+        # every frame where it was
+        if choice == "early":
+            start = last - 3
+            while kind != "ring" and not (case.ring_timed(start) and case.ring_timed(start + RESET_RING_CYCLES)):
+                start -= 1
+        elif choice == "late":
+            start = case.exact_slot(last + 9) if kind != "ring" else last + 9
+        else:
+            start = last + offset
+        if kind == "clk":
+            case.clk_reset_exact(start)
+        elif kind == "ring":
+            case.ring_reset(start, RESET_RING_CYCLES)
+        else:
+            case.both_resets_exact(start)
+        case.ring_idle_until(last + 24)
+        points.append((offset, view, last))
+
+    # A word written just before rst_n must not be written again after it: a position word with
+    # the reset in the third ring cycle after its last bit, while its request is still high (in
+    # the pair, the second for the north block). The readout leaves the position at its reset value.
+    if kind != "ring":
+        cursor = case.exact_slot(case.ring_cursor + 31 + 3) - 31 - 3
+        case.ring_idle_until(cursor)
+        last = case.send(0, POSITION, [3], broadcast=broadcast)[-1]
+        if kind == "clk":
+            case.clk_reset_exact(last + 3)
+        else:
+            case.both_resets_exact(last + 3)
+        case.ring_idle_until(last + 24)
+    case.expect(lambda result: check_sweep(case.name, kind, points, result))
+    return points
+
+
+def check_sweep(name, kind, points, result, delay=0):
+    """A reset at the word's last bit drops it, one from the second ring cycle on leaves it written.
+    delay is the ring cycles by which the block sees the word after the case's input."""
+    written = {word.ring_edge for word in result.ring_words if getattr(word, "written_at", None) is not None}
+    for offset, _, last in points:
+        if offset != 1 + delay:
+            assert (last + delay in written) == (offset > 1 + delay), (name, kind, offset, delay)
+
+
+def taken_between(result, first, last):
+    """Ring words that the model took with their last bit between these ring edges."""
+    return [word for word in result.ring_words if first <= word.ring_edge <= last]
+
+
+def reported_from(result, first, last):
+    """Reported footprints opened between these cycles."""
+    return [d for d in result.footprint_details if d["complete"] and first <= d["opened"] <= last]
+
+
+def not_taken(case, label, last, idle, strobe):
+    """A check that the frame ending at ring edge last is not taken, that the strobe at idle is
+    accepted and that no footprint opened up to strobe is reported."""
+    def check(result):
+        assert not taken_between(result, last - 70, last), (case.name, label, "frame taken")
+        assert idle in result.accepted_strobes, (case.name, label, "strobe not accepted")
+        assert not reported_from(result, idle - 100, strobe), (case.name, label, "footprint reported")
+    return check
+
+
+def sweep_readout(case, kind, points, slot_base, position=None):
+    """Footprints in views 0 and 1, whose values show which sweep words were written. After rst_n
+    the position is not written again, so it must read 0."""
+    if kind == "ring":
+        last = case.control(run=1, view=0, slot_base=slot_base, position=position)
+    else:
+        case.control_shadow = None
+        last = case.control(run=1, view=0, slot_base=slot_base)
+    first = case.strobe(case.settled_clk(last[-1]))
+    case.ring_idle_until_clk(first + 10)
+    last = case.control(view=1)
+    second = case.strobe(max(first + 640, case.settled_clk(last[-1])))
+    third = case.strobe(second + 640)
+    for offset, view, edge in points:
+        case.trial(("sweep", kind, offset), edge, first, third + 700)
+    if kind != "ring":
+        case.expect(lambda result: check_position(case.name, result, first, third))
+    return third
+
+
+def check_position(name, result, first, last):
+    """The footprints closed from first to last are reported with position 0."""
+    closed = [d for d in result.footprint_details if first < d["closed"] <= last]
+    assert len(closed) == 2 and all(d["complete"] and d["position"] == 0 for d in closed), (name, "position")
+
+
 def case_ring_reset(perturb=None):
-    case = Case("ring_reset", 22500, 31337, seed=606, perturb=perturb)
+    case = Case("ring_reset", 30500, 31337, seed=606, perturb=perturb)
     start_of_case(case)
     terms = scene_terms(case, views=(0, 1, 2))
     case.calibration(terms)
@@ -544,12 +763,17 @@ def case_ring_reset(perturb=None):
     case.send(0, VIEW, [0x11, 0xC1], broadcast=1, hop=2)
     strobe = case.strobe(max(strobe + 700, case.settled_clk(case.last_word_end)))
     strobe = case.strobe(strobe + 700)
+
+    # ring_rst_n of exactly four ring cycles in each ring cycle of a word's crossing, while running
+    case.ring_idle_until_clk(strobe + 700)
+    points = crossing_sweep(case, "ring", {key: gain for key, (gain, _) in terms.items()})
+    strobe = sweep_readout(case, "ring", points, slot_base=7, position=0)
     check_room(case, strobe, 7)
     return case
 
 
 def case_clk_reset(perturb=None):
-    case = Case("clk_reset", 45100, 7919, seed=707, perturb=perturb)
+    case = Case("clk_reset", 53500, 7919, seed=707, perturb=perturb)
     start_of_case(case)
     terms = scene_terms(case, views=(0, 1))
     case.calibration(terms)
@@ -601,18 +825,35 @@ def case_clk_reset(perturb=None):
         for shift, view, edge in edges:
             closing = second if view == 0 else strobe
             case.trial(("crossing", shift), edge, closing, closing + 700)
+
+    # rst_n of exactly 160 ns in each ring cycle of a word's crossing
+    case.ring_idle_until_clk(strobe + 700)
+    points = crossing_sweep(case, "clk", {key: gain for key, (gain, _) in terms.items()})
+    strobe = sweep_readout(case, "clk", points, slot_base=3)
     check_room(case, strobe, 3)
     return case
 
 
 def case_both_resets(perturb=None):
-    case = Case("both_resets", 19400, 2713, seed=808, perturb=perturb)
-    # Both resets at the shortest length: 23 clk cycles and 4 ring cycles
-    start_of_case(case, clk_cycles=23, ring_cycles=4)
+    case = Case("both_resets", 46000, 2713, seed=808, perturb=perturb)
+
+    # A random run, ended by both resets together for exactly 160 ns, with accesses right after
+    # them. A frame in the first ring cycle that takes inputs is not taken, so no run starts.
+    start = random_history(case, np.random.default_rng(8081))
+    case.both_resets_exact(start)
+    idle = first_cycle_accesses(case, case.release_edge(start + RESET_RING_CYCLES))
+    case.ring_cursor = start + RESET_RING_CYCLES + 2
+    last = case.control(run=1, slot_base=9, position=2)
+    strobe = case.strobe(max(idle + 640, case.settled_clk(last[-1])))
+    strobe = case.strobe(strobe + 640)
+    case.expect(not_taken(case, "history", last[-1], idle, strobe))
+
+    # Both resets at the shortest length on the clk grid: 23 clk cycles and 4 ring cycles
+    start_of_case(case, clk_cycles=23, ring_cycles=4, ring_start=case.ring_at_clk(strobe + 700))
     case.coefficients(0, {0: lowpass_taps(0.28)})
     case.calibration(scene_terms(case))
     last = restore_channel0(case, slot_base=30, position=3)
-    reference_signal(case, 0, case.cycles, amplitude=60.0)
+    reference_signal(case, case.history_clk, case.cycles, amplitude=60.0)
     strobe = case.strobe(case.settled_clk(last[-1]))
     strobe = case.strobe(strobe + 700)
 
@@ -663,6 +904,57 @@ def case_both_resets(perturb=None):
     last = restore_channel0(case, slot_base=12, position=1)
     strobe = case.strobe(max(reset + 700, case.settled_clk(last[-1])))
     strobe = case.strobe(strobe + 700)
+
+    # rst_n alone for exactly 160 ns while running and in a frame, with accesses right after it.
+    # A frame in the first ring cycle in which the receiver takes inputs is not taken.
+    start = case.exact_slot(max(case.ring_cursor, case.ring_at_clk(strobe + 650)) + 16)
+    case.ring_idle_until(start - 15)
+    case.send(0, POSITION, [2, 0], cut=17)
+    case.clk_reset_exact(start)
+    idle = first_cycle_accesses(case, case.release_edge(start + RESET_RING_CYCLES), 0x2_1000_0000)
+    case.ring_cursor = start + RESET_RING_CYCLES + 2
+    case.control_shadow = None
+    last = case.control(run=1, slot_base=20, position=0)
+    strobe = case.strobe(max(idle + 640, case.settled_clk(last[-1])))
+    strobe = case.strobe(strobe + 640)
+    case.expect(not_taken(case, "rst_n", last[-1], idle, strobe))
+
+    # Again, with a frame in the second ring cycle, which is taken
+    start = case.exact_slot(case.ring_at_clk(strobe + 700))
+    case.clk_reset_exact(start)
+    idle = first_cycle_accesses(case, case.release_edge(start + RESET_RING_CYCLES), 0x2_2000_0000)
+    case.ring_cursor = start + RESET_RING_CYCLES + 3
+    last = restore_channel0(case, slot_base=20, position=0)
+    begin = case.strobe(max(idle + 640, case.settled_clk(last[-1])))
+    strobe = case.strobe(begin + 700)
+
+    def taken(result, first=start + RESET_RING_CYCLES + 3, begin=begin):
+        assert any(word.ring_edge == first + 31 for word in result.ring_words), (case.name, "second cycle")
+        assert [d["slot_base"] for d in reported_from(result, begin, begin)] == [20], (case.name, "second cycle")
+    case.expect(taken)
+
+    # ring_rst_n alone for four ring cycles at the end of a footprint, with a strobe, samples and
+    # chain words in the first clk cycle after it
+    start = case.ring_at_clk(strobe + 650)
+    case.ring_reset(start, RESET_RING_CYCLES)
+    release = case.release_edge(start + RESET_RING_CYCLES)
+    for k in range(release - 1, release + 3):
+        case.word_from_below(k, 0x2_3000_0000 | k)
+    closing = case.strobe(release)
+    strobe = case.strobe(closing + 700)
+
+    def across(result, closing=closing):
+        footprints = [d for d in result.footprint_details if closing in (d["opened"], d["closed"])]
+        assert len(footprints) == 2 and all(d["complete"] and d["detections"][0] for d in footprints), \
+            (case.name, "ring_rst_n alone")
+    case.expect(across)
+
+    # Both resets of exactly 160 ns in each ring cycle of a word's crossing
+    case.ring_idle_until_clk(strobe + 700)
+    terms = scene_terms(case, views=(0, 1))
+    case.calibration({key: value for key, value in terms.items() if key[0] == 1})
+    points = crossing_sweep(case, "both", {key: gain for key, (gain, _) in terms.items()})
+    strobe = sweep_readout(case, "both", points, slot_base=30)
     check_room(case, strobe, 30)
     return case
 
@@ -916,8 +1208,9 @@ def write_case(case, expected, folder):
     with open(base + ".ctl.hex", "w") as f:
         f.write(hex_lines(control_events(case), 18))
     with open(base + ".ring.hex", "w") as f:
-        f.write(hex_lines(((int(r) << 2) | (int(fr) << 1) | int(d)
-                           for r, fr, d in zip(case.ring_rst_n, case.ring_frame, case.ring_data)), 1))
+        f.write(hex_lines(((int(h) << 3) | (int(r) << 2) | (int(fr) << 1) | int(d)
+                           for h, r, fr, d in zip(case.ring_holds_rst_n, case.ring_rst_n, case.ring_frame,
+                                                  case.ring_data)), 1))
     with open(base + ".exp.hex", "w") as f:
         packed = []
         for cycle, fp_id, alt_ok, valid, strobe, data, alt in lines:
@@ -952,7 +1245,7 @@ def build(name, model):
     """Run the model on a case, and again on each variant of a trial that the model warns about."""
     builder = CASES[name]
     case = builder()
-    result = model(lanes=4).run(case)
+    result = model(lanes=4).run(model_stimulus(case))
     expected = result.expected()
     by_edge = {trial["edge"]: key for key, trial in case.trials.items()}
     open_warnings = []
@@ -964,10 +1257,12 @@ def build(name, model):
             open_warnings.append(warning)
         elif key not in warned:
             warned.append(key)
+    for check in case.checks:
+        check(result)
     warned += [key for key, trial in case.trials.items() if trial["free"] and key not in warned]
     for key in warned:
         for variant in ("early", "late"):
-            other = model(lanes=4).run(builder({key: variant}))
+            other = model(lanes=4).run(model_stimulus(builder({key: variant})))
             merge_alternative(name, key, expected, other.expected(), case.trials[key]["window"])
     return case, expected, warned, open_warnings
 

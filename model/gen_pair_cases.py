@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 import numpy as np
@@ -12,9 +13,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from dbe_model import (CHAIN_DELAY, COEF_REFUSED, GROUPS, NO_FOOTPRINT, READOUT_DELAY, STROBE_IGNORED, TAPS,
                        WRITE_DELAY, Dbe, calibrate)
 from gen_cases import CASES as BLOCK_CASES
-from gen_cases import (REFERENCE_DECIMATIONS, REFERENCE_FREQUENCIES, REFERENCE_PASSES, REFERENCE_SHIFTS, Case,
-                       calibration_word, coefficient_word, control_events, hex_lines, nco_word, reference_taps,
-                       start_of_case)
+from gen_cases import (REFERENCE_DECIMATIONS, REFERENCE_FREQUENCIES, REFERENCE_PASSES, REFERENCE_SHIFTS,
+                       RESET_RING_CYCLES, Case, calibration_word, check_position, check_sweep, coefficient_word,
+                       control_events, crossing_sweep, first_cycle_accesses, hex_lines, lowpass_taps,
+                       model_stimulus, nco_word, random_history, reference_taps, reported_from, rst_n_at_edges,
+                       start_of_case, taken_between)
 
 # Control register addresses
 ADDRESSES = {"run": 0, "coef_set": 1, "view": 2, "slot_base": 3, "position": 4}
@@ -42,8 +45,8 @@ HOT_GAIN = 1 << 25
 class PairCase(Case):
     """Port stimulus of one run of the pair, with a second ADC and the slots of the words from below."""
 
-    def __init__(self, name, cycles, ring_offset_ps, seed):
-        super().__init__("pair_" + name, cycles, ring_offset_ps, seed)
+    def __init__(self, name, cycles, ring_offset_ps, seed, perturb=None):
+        super().__init__("pair_" + name, cycles, ring_offset_ps, seed, perturb)
         self.north_valid = np.ones(cycles, dtype=np.int64)
         self.north_data = np.zeros(cycles, dtype=np.int64)
         self.below = {}
@@ -601,6 +604,155 @@ def case_restart():
     return case, expect
 
 
+def one_channel_plan(case, taps=None, terms=True):
+    """Channel 0 at R = 32 in both blocks, at entries 0 and 32, by broadcast."""
+    case.send(3, 0, [16], broadcast=1)
+    case.send(1, 0, [nco_word(REFERENCE_FREQUENCIES[0])], broadcast=1)
+    case.send(4, 0, [0x20 | group for group in range(8)], broadcast=1)
+    case.send(4, 32, [0x20 | group for group in range(8)], broadcast=1)
+    if taps is not None:
+        case.send(5, 0, [coefficient_word(taps, group) for group in range(8)], broadcast=1)
+    if terms:
+        case.terms = [block_terms(case)] * 2
+        case.send(6, 0, case.terms[0], broadcast=1)
+
+
+def case_resets(perturb=None):
+    case = PairCase("resets", 31000, 21701, seed=2808, perturb=perturb)
+
+    # A random run of both blocks, ended by both resets together for exactly 160 ns, with accesses
+    # right after them. A frame in the first ring cycle that takes inputs reaches neither block.
+    history = np.random.default_rng(28081)
+    start = random_history(case, history, broadcast=1)
+    end = case.history_clk
+    case.north_data[:end] = history.integers(-128, 128, end)
+    case.north_valid[:end] = history.random(end) < 0.85
+    case.both_resets_exact(start)
+    case.reset_registers()
+    idle = first_cycle_accesses(case, case.release_edge(start + RESET_RING_CYCLES))
+    case.ring_cursor = start + RESET_RING_CYCLES + 2
+    unseen = control(case, (0, 1), run=1, slot_base=9, position=2)
+    case.reset_registers()
+    strobe = case.strobe(max(idle + 640, settled(case, unseen)))
+    quiet = case.strobe(strobe + 640)
+
+    # One channel in both blocks, reported
+    adc_signal(case, 0, end, case.cycles, amplitude=40.0)
+    adc_signal(case, 1, end, case.cycles, amplitude=30.0)
+    case.ring_idle_until_clk(quiet + 10)
+    one_channel_plan(case, taps=lowpass_taps(0.3))
+    control(case, (0,), run=1, slot_base=2, position=1)
+    last = control(case, (1,), run=1, slot_base=8, position=2)
+    strobe = case.strobe(max(quiet + 700, settled(case, last)))
+    running = case.strobe(strobe + 700)
+
+    # rst_n alone for exactly 160 ns while running and in the header of a frame, with accesses right
+    # after it. A frame in the first ring cycle in which the receivers take inputs is not taken by
+    # the south block, whose forwarding goes on, and reaches the north block one ring cycle later,
+    # which takes it.
+    start = case.exact_slot(max(case.ring_cursor, case.ring_at_clk(running + 650)) + 16)
+    case.ring_idle_until(start - 15)
+    case.send(0, POSITION, [1], broadcast=1, cut=17)
+    case.clk_reset_exact(start)
+    case.reset_registers()
+    released = first_cycle_accesses(case, case.release_edge(start + RESET_RING_CYCLES), 0x2_1000_0000)
+    case.ring_cursor = start + RESET_RING_CYCLES + 2
+    north_only = case.send(0, SLOT_BASE, [40, 3], broadcast=1)
+    case.registers[1][SLOT_BASE] = 40
+    case.registers[1][POSITION] = 3
+
+    # Both run again, with the north block's slot base and position from that frame
+    case.ring_idle_until(north_only[-1] + 4)
+    one_channel_plan(case, terms=False)
+    last = control(case, (0, 1), run=1)
+    strobe = case.strobe(max(released + 640, settled(case, last)))
+    after = case.strobe(strobe + 700)
+
+    # ring_rst_n alone for four ring cycles at the end of a footprint, with a strobe, samples and
+    # chain words in the first clk cycle after it
+    ring_start = case.ring_at_clk(after + 650)
+    case.ring_reset(ring_start, RESET_RING_CYCLES)
+    release = case.release_edge(ring_start + RESET_RING_CYCLES)
+    for k in range(release - 1, release + 3):
+        case.word_from_below(k, 0x2_3000_0000 | k)
+    closing = case.strobe(release)
+    strobe = case.strobe(closing + 700)
+    check_room(case, strobe, 8)
+
+    def expect(south, north):
+        for result, instance in ((south, 0), (north, 1)):
+            delay = instance * CHAIN_DELAY
+            assert not taken_between(result, unseen[-1] - 70, unseen[-1] + instance), (instance, "first cycle")
+            assert idle + delay in result.accepted_strobes and released + delay in result.accepted_strobes
+            assert not reported_from(result, idle, quiet + delay)
+            d = closed_at(result, running + delay)
+            assert d["complete"] and d["detections"][0] > 0
+            assert not any(d["complete"] for d in result.footprint_details if d["closed"] == start)
+            for s in (closing, strobe):
+                d = closed_at(result, s + delay)
+                assert d["complete"] and d["detections"][0] > 0, (instance, s)
+        assert not taken_between(south, north_only[-1] - 60, north_only[-1])
+        assert len(taken_between(north, north_only[-1] - 60, north_only[-1] + 1)) == 2
+        assert (closed_at(south, after)["slot_base"], closed_at(north, after + CHAIN_DELAY)["slot_base"]) == (0, 40)
+    return case, expect
+
+
+def pair_sweep_readout(case, kind, points, slot_bases=(0, 5), positions=(0, 1)):
+    """Footprints of both blocks in the sweep's two views, whose values show which words were written."""
+    if kind == "ring":
+        control(case, (0,), run=1, view=0, slot_base=slot_bases[0], position=positions[0])
+        last = control(case, (1,), run=1, view=0, slot_base=slot_bases[1], position=positions[1])
+    else:
+        case.reset_registers()
+        control(case, (0,), run=1, view=0, slot_base=slot_bases[0])
+        last = control(case, (1,), run=1, view=0, slot_base=slot_bases[1])
+    first = case.strobe(settled(case, last))
+    case.ring_idle_until_clk(first + 10)
+    last = control(case, (0, 1), view=1)
+    second = case.strobe(max(first + 640, settled(case, last)))
+    third = case.strobe(second + 640)
+    for offset, view, edge in points:
+        case.trial(("sweep", kind, offset), edge, first, third + 700)
+    case.readouts.append((kind, first, third))
+    return third
+
+
+def case_crossing(perturb=None):
+    case = PairCase("crossing", 30000, 9241, seed=2909, perturb=perturb)
+    start_of_case(case)
+    adc_signal(case, 0, 0, case.cycles)
+    adc_signal(case, 1, 0, case.cycles)
+    gains = {(view, channel): int(case.rng.integers(1 << 24, 1 << 26)) for view in (0, 1) for channel in range(4)}
+    case.send(6, 0, [calibration_word(gains[(address >> 2, address & 3)], 1000 * address) for address in range(8)],
+              broadcast=1)
+
+    # Broadcast words that cross into both blocks, the north block one ring cycle after the south
+    # block, with rst_n, ring_rst_n and both of exactly the shortest length in each ring cycle
+    sweeps = []
+    case.readouts = []
+    strobe = None
+    for kind in ("clk", "ring", "both"):
+        if strobe is not None:
+            # Terms that the last sweep may or may not have written are set again
+            case.ring_idle_until_clk(strobe + 700)
+            case.send(6, 1, [calibration_word(gains[(0, channel)], 1000 * channel) for channel in (1, 2)],
+                      broadcast=1)
+        points = crossing_sweep(case, kind, gains, broadcast=1)
+        strobe = pair_sweep_readout(case, kind, points)
+        sweeps.append((kind, points))
+    check_room(case, strobe, 5)
+
+    def expect(south, north):
+        for kind, points in sweeps:
+            check_sweep(case.name, kind, points, south)
+            check_sweep(case.name, kind, points, north, delay=1)
+        for kind, first, third in case.readouts:
+            if kind != "ring":
+                check_position(case.name, south, first, third)
+                check_position(case.name, north, first + CHAIN_DELAY, third + CHAIN_DELAY)
+    return case, expect
+
+
 CASES = {
     "workload": case_workload,
     "chain": case_chain,
@@ -609,19 +761,22 @@ CASES = {
     "clk_reset": case_clk_reset,
     "gaps": case_gaps,
     "restart": case_restart,
+    "resets": case_resets,
+    "crossing": case_crossing,
 }
 
 
 # Chained model
 
 def run_pair(case):
-    """The south block on the pair's inputs, the north block on what the south block drives."""
-    south = Dbe(lanes=4).run({
-        "rst_n": case.rst_n, "adc_valid": case.adc_valid, "adc_data": case.adc_data, "fp_in": case.fp_in,
-        "ro_in_valid": case.ro_in_valid, "ro_in_data": case.ro_in_data, "ring_rst_n": case.ring_rst_n,
-        "ring_in_frame": case.ring_frame, "ring_in_data": case.ring_data, "ring_offset_ps": case.ring_offset_ps})
+    """The south block on the pair's inputs, the north block on what the south block drives.
+    A random history before the first reset is quiet for the model, as for the single block."""
+    stimulus = model_stimulus(case)
+    south = Dbe(lanes=4).run(stimulus)
+    quiet = np.arange(case.cycles) < case.history_clk
     north = Dbe(lanes=4).run({
-        "rst_n": case.rst_n, "adc_valid": case.north_valid, "adc_data": case.north_data, "fp_in": south.fp_out,
+        "rst_n": stimulus["rst_n"], "adc_valid": np.where(quiet, 0, case.north_valid),
+        "adc_data": np.where(quiet, 0, case.north_data), "fp_in": south.fp_out,
         "ro_in_valid": south.ro_out_valid, "ro_in_data": south.ro_out_data, "ring_rst_n": case.ring_rst_n,
         "ring_in_frame": south.ring_out_frame, "ring_in_data": south.ring_out_data,
         "ring_offset_ps": case.ring_offset_ps})
@@ -667,13 +822,14 @@ def ring_expected(south, north):
 def reset_edges(case):
     """Per clk edge: in reset for the chain outputs, and whether the input six edges back was taken."""
     n = case.cycles
+    rst_n = rst_n_at_edges(case)
     in_reset = np.zeros(n, dtype=bool)
     taken_back = np.zeros(n, dtype=bool)
     asserted = released = -1
     previous = 1
     started = False
     for k in range(n):
-        level = int(case.rst_n[k])
+        level = int(rst_n[k])
         if not level:
             started = True
         if not level and previous:
@@ -769,8 +925,9 @@ def write_case(case, lines, ring, footprints, folder):
         f.write(hex_lines(control_events(case), 18))
     with open(base + ".ring.hex", "w") as f:
         f.write(GENERATED)
-        f.write(hex_lines(((int(r) << 2) | (int(fr) << 1) | int(d)
-                           for r, fr, d in zip(case.ring_rst_n, case.ring_frame, case.ring_data)), 1))
+        f.write(hex_lines(((int(h) << 3) | (int(r) << 2) | (int(fr) << 1) | int(d)
+                           for h, r, fr, d in zip(case.ring_holds_rst_n, case.ring_rst_n, case.ring_frame,
+                                                  case.ring_data)), 1))
     with open(base + ".exp.hex", "w") as f:
         f.write(GENERATED)
         packed = []
@@ -789,12 +946,48 @@ def write_case(case, lines, ring, footprints, folder):
                           + [(1 << 52) - 1], 13))
 
 
+def merge_alternative(case, key, lines, other):
+    """Let the lines that a variant of a trial changes take either value, inside the trial's window."""
+    window = case.trials[key]["window"]
+    by_cycle = {line[0]: list(line) for line in lines}
+    for k, source, footprint, slot, alt_ok, valid, strobe, data, alt in other:
+        line = by_cycle.get(k)
+        assert line is not None and line[5:7] == [valid, strobe], (case.name, key, k, "variant moves a word")
+        if data == line[7] or (line[4] and data == line[8]):
+            continue
+        assert window[0] <= k <= window[1], (case.name, key, k, window, "variant changes a word elsewhere")
+        assert not line[4], (case.name, key, k, "more than two outcomes")
+        line[4] = 1
+        line[8] = data
+    assert len(by_cycle) == len(other), (case.name, key, "variant adds a word")
+    return [tuple(line) for _, line in sorted(by_cycle.items())]
+
+
 def build(name):
     case, expect = CASES[name]()
     south, north = run_pair(case)
-    warnings = [f"south: {w}" for w in south.warnings] + [f"north: {w}" for w in north.warnings]
     lines = pair_lines(case, south, north)
     ring = ring_expected(south, north)
+
+    # A warning on a trial's word, at the south block or one ring cycle later at the north block,
+    # gives the lines that the trial's variants change two outcomes
+    keys = {}
+    for key, trial in case.trials.items():
+        keys[trial["edge"]] = keys[trial["edge"] + 1] = key
+    warnings = []
+    warned = []
+    for side, result in (("south", south), ("north", north)):
+        for warning in result.warnings:
+            match = re.search(r"ring edge (\d+)", warning)
+            key = keys.get(int(match.group(1))) if match else None
+            if key is None:
+                warnings.append(f"{side}: {warning}")
+            elif key not in warned:
+                warned.append(key)
+    for key in warned:
+        for variant in ("early", "late"):
+            other, _ = CASES[name]({key: variant})
+            lines = merge_alternative(case, key, lines, pair_lines(other, *run_pair(other)))
     footprints = [(0, fp_id, samples) for fp_id, samples in south.footprints]
     footprints += [(1, fp_id, samples) for fp_id, samples in north.footprints]
     check_rules(case, south, north, lines)
@@ -819,7 +1012,7 @@ def main():
         print(f"{case.name}: {case.cycles} cycles, {len(lines)} expected lines ({counts[0]} south, {counts[1]} north, "
               f"{counts[2]} from below, {sum(line[4] for line in lines)} with two outcomes), "
               f"{frames[0]} frames in, {frames[1]} out")
-        # Every outcome of a pair case is fixed, so a model warning is a slip of the case
+        # Outcomes that the clock phase decides are declared as trials, so any other warning is a slip
         for warning in warnings:
             print(f"{case.name}: model warning: {warning}")
             failed = True

@@ -1,9 +1,10 @@
 # Floorplan and scan targets of dbe, held against the placed design and the flow's settings
 #
-# Run through the flow's 'run' target (make -f flow/dbe.mk check-floorplan), which puts the flow's settings in
-# the environment. DBE_CHECK_ODB names another placed database. Every check prints one line, and any miss,
-# a missing file or setting included, ends with exit status 1. It was seen to fail on a placed dbe with one
-# SRAM moved 50 um east by tests/cases/floorplan_macro_moved.tcl (four checks failed).
+# Run with the flow's settings in the environment (make -f flow/dbe.mk check-floorplan), on the placed database
+# that DBE_CHECK_ODB names. Every check prints one line, and any miss, a missing file or setting included, ends
+# with exit status 1. It was seen to fail on a placed dbe with one SRAM moved 50 um east by
+# tests/cases/floorplan_macro_moved.tcl (four checks failed), and on a global placement with 300 cells moved
+# into the ring of bank2 (keepouts, 88% covered).
 
 set failures 0
 
@@ -31,7 +32,7 @@ proc setting {name} {
 
 # Inputs
 set results [setting RESULTS_DIR]
-set placed [expr {[info exists ::env(DBE_CHECK_ODB)] ? $::env(DBE_CHECK_ODB) : "$results/3_place.odb"}]
+set placed [setting DBE_CHECK_ODB]
 set floorplan "$results/2_floorplan.odb"
 foreach file [list $placed $floorplan] {
   if {![file exists $file]} {
@@ -238,23 +239,52 @@ foreach {name master facing} $expected {
     }
   }
 }
+# Global placement spills cells over the edges of the keep-outs, and the detailed placer moves them out. So on
+# a global placement (DBE_CHECK_GLOBAL_PLACEMENT=1) cells may cover at most half the target density of any
+# keep-out, where a placer that ignored the keep-outs would fill them to about that density. On every other
+# database no cell may lie inside.
+set global_placement [expr {[info exists ::env(DBE_CHECK_GLOBAL_PLACEMENT)] && $::env(DBE_CHECK_GLOBAL_PLACEMENT) eq "1"}]
+set covered [lrepeat [llength $blockages] 0.0]
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
+  lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x0 y0 x1 y1
+  set inside 0
+  set index 0
   foreach keepout $blockages {
     lassign $keepout bx0 by0 bx1 by1
-    if {[um [$box xMin]] < $bx1 && [um [$box xMax]] > $bx0 && [um [$box yMin]] < $by1 && [um [$box yMax]] > $by0} {
-      incr intruders
-      break
+    set width [expr {min($x1, $bx1) - max($x0, $bx0)}]
+    set height [expr {min($y1, $by1) - max($y0, $by0)}]
+    if {$width > 0 && $height > 0} {
+      lset covered $index [expr {[lindex $covered $index] + $width * $height}]
+      set inside 1
+    }
+    incr index
+  }
+  incr intruders $inside
+}
+if {$global_placement} {
+  set limit [expr {[setting PLACE_DENSITY] / 2}]
+  set fullest 0.0
+  foreach keepout $blockages area $covered {
+    lassign $keepout bx0 by0 bx1 by1
+    set fraction [expr {($bx1 - $bx0) * ($by1 - $by0) > 0 ? $area / (($bx1 - $bx0) * ($by1 - $by0)) : 0.0}]
+    set fullest [expr {max($fullest, $fraction)}]
+    if {$fraction > $limit} {
+      lappend problems [format "keep-out at (%.2f, %.2f) %.0f%% covered" $bx0 $by0 [expr {100 * $fraction}]]
     }
   }
-}
-if {$intruders} {
-  lappend problems "$intruders cells inside keep-outs"
+  set clean [format "every macro ringed, %d cells of the global placement across their edges, at most %.0f%% of a keep-out covered (limit %.0f%%)" \
+    $intruders [expr {100 * $fullest}] [expr {100 * $limit}]]
+} else {
+  if {$intruders} {
+    lappend problems "$intruders cells inside keep-outs"
+  }
+  set clean "every macro ringed, no cell inside"
 }
 verdict keepouts [expr {[llength $problems] == 0 && [dict size $boxes] == 7}] \
-  [expr {[llength $problems] ? [join $problems "; "] : "every macro ringed, no cell inside"}]
+  [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : $clean}]
 
 # Pins
 proc pin_shape {name} {
@@ -382,20 +412,31 @@ proc passes_through {inst} {
 }
 
 # The port that a net comes from, through buffers, inverters and clock gates
+# Each net's answer is kept: before repair a port buffer drives thousands of scan enables on one net, and
+# finding its driver again for each of them took minutes.
+set source_ports [dict create]
 proc source_port {net} {
+  global source_ports
+  if {[dict exists $source_ports $net]} {
+    return [dict get $source_ports $net]
+  }
+  set start $net
+  set port ""
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
+      set port [[lindex [$net getBTerms] 0] getName]
+      break
     }
     set driver [driver_of $net]
     if {$driver eq "" || ![passes_through [$driver getInst]]} {
-      return ""
+      break
     }
     set inst [$driver getInst]
     set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
     set net [$input getNet]
   }
-  return ""
+  dict set source_ports $start $port
+  return $port
 }
 
 # The scan inputs and scan outputs that a net reaches, through buffers

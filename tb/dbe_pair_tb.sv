@@ -18,6 +18,8 @@ module dbe_pair_tb;
   // Ports
   logic clk;
   logic rst_n;
+  logic clk_rst_n;
+  logic ring_holds_rst_n;
   logic ring_rst_n;
   logic [7:0] adc0_data;
   logic adc0_valid;
@@ -39,6 +41,9 @@ module dbe_pair_tb;
   logic ring_out_clk;
   logic ring_out_data;
   logic ring_out_frame;
+
+  // rst_n from the clk events, or held low on the ring timeline for an exact length
+  assign rst_n = clk_rst_n & !ring_holds_rst_n;
 
   dbe_pair dut (
     .clk(clk),
@@ -301,7 +306,7 @@ module dbe_pair_tb;
       clk = 1'b0;
       while (control_events[event_index][71:40] == k) begin
         control = control_events[event_index];
-        rst_n = control[38];
+        clk_rst_n = control[38];
         fp_in = control[37];
         ro_in_valid = control[36];
         ro_in_data = control[35:0];
@@ -316,6 +321,10 @@ module dbe_pair_tb;
       adc1_valid = adc_stream[k][20];
       adc1_data = adc_stream[k][19:12];
 
+      // What a block above the pair samples at edge k. Outputs are judged from the edge after the
+      // first reset edge, because a register that starts in reset sees no reset event before it.
+      // A reset on the ring timeline never changes between this point and the edge.
+      wait_until((k + 0.75) * period_ns);
       if (!rst_n && first_reset_edge < 0)
         first_reset_edge = k;
       if (!rst_n && rst_n_previous)
@@ -323,10 +332,6 @@ module dbe_pair_tb;
       if (rst_n && !rst_n_previous)
         reset_release_edge = k;
       rst_n_previous = rst_n;
-
-      // What a block above the pair samples at edge k. Outputs are judged from the edge after the
-      // first reset edge, because a register that starts in reset sees no reset event before it.
-      wait_until((k + 0.75) * period_ns);
       if (first_reset_edge >= 0 && k > first_reset_edge)
         check_chain(k);
 
@@ -356,6 +361,7 @@ module dbe_pair_tb;
       edge_time = ring_offset_ns + 40.0 * (i + 1);
       wait_until(edge_time - 20.0);
       ring_in_clk = 1'b0;
+      ring_holds_rst_n = ring_stream[i][3];
       ring_rst_n = ring_stream[i][2];
       ring_in_frame = ring_stream[i][1];
       ring_in_data = ring_stream[i][0];
@@ -421,7 +427,8 @@ module dbe_pair_tb;
   // Start from a known high level so that the first reset is an edge
   initial begin
     clk = 1'b0;
-    rst_n = 1'b1;
+    clk_rst_n = 1'b1;
+    ring_holds_rst_n = 1'b0;
     ring_rst_n = 1'b1;
     adc0_data = '0;
     adc0_valid = 1'b0;

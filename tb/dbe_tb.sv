@@ -14,6 +14,8 @@ module dbe_tb;
   // Ports
   logic clk;
   logic rst_n;
+  logic clk_rst_n;
+  logic ring_holds_rst_n;
   logic ring_rst_n;
   logic [7:0] adc_data;
   logic adc_valid;
@@ -33,6 +35,9 @@ module dbe_tb;
   logic test_mode;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
+
+  // rst_n from the clk events, or held low on the ring timeline for an exact length
+  assign rst_n = clk_rst_n & !ring_holds_rst_n;
 
   dbe dut (
     .clk(clk),
@@ -247,7 +252,7 @@ module dbe_tb;
       clk = 1'b0;
       while (control_events[event_index][71:40] == k) begin
         control = control_events[event_index];
-        rst_n = control[38];
+        clk_rst_n = control[38];
         fp_in = control[37];
         ro_in_valid = control[36];
         ro_in_data = control[35:0];
@@ -260,6 +265,9 @@ module dbe_tb;
       adc_valid = adc_stream[k][8];
       adc_data = adc_stream[k][7:0];
 
+      // What the neighbour samples at edge k, after an asynchronous reset has acted. A reset on the
+      // ring timeline never changes between this point and the edge.
+      wait_until((k + 0.75) * period_ns);
       if (!rst_n && first_reset_edge < 0)
         first_reset_edge = k;
       if (!rst_n && rst_n_previous)
@@ -267,9 +275,6 @@ module dbe_tb;
       if (rst_n && !rst_n_previous)
         reset_release_edge = k;
       rst_n_previous = rst_n;
-
-      // What the neighbour samples at edge k, after an asynchronous reset has acted
-      wait_until((k + 0.75) * period_ns);
       if (first_reset_edge >= 0)
         check_chain(k);
 
@@ -296,6 +301,7 @@ module dbe_tb;
       edge_time = ring_offset_ns + 40.0 * (i + 1);
       wait_until(edge_time - 20.0);
       ring_in_clk = 1'b0;
+      ring_holds_rst_n = ring_stream[i][3];
       ring_rst_n = ring_stream[i][2];
       ring_in_frame = ring_stream[i][1];
       ring_in_data = ring_stream[i][0];
@@ -349,7 +355,8 @@ module dbe_tb;
   // Start from a known high level so that the first reset is an edge
   initial begin
     clk = 1'b0;
-    rst_n = 1'b1;
+    clk_rst_n = 1'b1;
+    ring_holds_rst_n = 1'b0;
     ring_rst_n = 1'b1;
     adc_data = '0;
     adc_valid = 1'b0;

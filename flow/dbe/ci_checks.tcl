@@ -1,6 +1,8 @@
-# Placed-design checks for every landing
+# Placed-design checks for every landing, on the global placement that DBE_CHECK_ODB names
 # Run through the flow's 'run' target, so that the flow's own settings and libraries are in the environment.
-# The verdict goes to ci_checks.status, which holds "pass" only when every check passed.
+# The verdict goes to ci_checks.status, which holds "pass" only when every check passed. It was seen to fail
+# on global placements with one cell unplaced and no global connection for VDD (cell_placement, supply_pins),
+# and with the VDD vias from Metal5 to TopMetal1 removed (power_grid_VDD).
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set status_file $::env(RESULTS_DIR)/ci_checks.status
@@ -16,7 +18,7 @@ proc verdict {name ok detail} {
 }
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(DBE_CHECK_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
@@ -87,10 +89,37 @@ foreach inst $macros {
 verdict macro_placement [expr {[llength $macros] > 0 && [llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros fixed, inside the core, on grid"}]
 
-set legal [expr {![catch {check_placement -verbose} message]}]
-verdict cell_placement $legal [expr {$legal ? "legal" : $message}]
+# Standard cells
+# Global placement leaves cells off the rows and across the edges of macros and keep-outs, and the detailed
+# placer legalizes them later, so here every cell need only be placed inside the core. Row, site and overlap
+# legality are judged by the whole sign-off run, since CI stops before detailed placement.
+set outside {}
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  incr cells
+  set box [$inst getBBox]
+  if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax]
+      || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+}
+verdict cell_placement [expr {$cells > 0 && [llength $outside] == 0}] \
+  [expr {[llength $outside] ? "[llength $outside] unplaced or outside the core, first [lindex $outside 0]" : "$cells cells placed inside the core, legalized only later"}]
 
 # Supply pins
+# The port and scan buffers that global placement adds get their supply pins from the flow's global connections
+# only after detailed placement (supplies.tcl), so the same rules are applied here first. A pin that no rule
+# reaches stays open and fails.
+set added 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr added
+    }
+  }
+}
+global_connect
 set open_supplies {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -100,11 +129,14 @@ foreach inst [$block getInsts] {
   }
 }
 verdict supply_pins [expr {[llength $open_supplies] == 0}] \
-  [expr {[llength $open_supplies] ? "[llength $open_supplies] open, first [lindex $open_supplies 0]" : "all connected"}]
+  [expr {[llength $open_supplies] ? "[llength $open_supplies] open, first [lindex $open_supplies 0]" : "all connected, $added of them by the global connections"}]
 
+# Supply grid
+# Standard cells reach the rails only once they sit in rows, so the grid is checked as at the floorplan: its
+# shapes connected, and every macro and fixed cell on it.
 foreach net {VDD VSS} {
-  set ok [expr {![catch {check_power_grid -net $net} message]}]
-  verdict power_grid_$net $ok [expr {$ok ? "every instance reaches the grid" : $message}]
+  set ok [expr {![catch {check_power_grid -net $net -floorplanning} message]}]
+  verdict power_grid_$net $ok [expr {$ok ? "grid connected, every macro and fixed cell on it" : $message}]
 }
 
 if {$failures == 0} {

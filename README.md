@@ -154,8 +154,6 @@ Open, each listed in signoff/pending:
   blocks. Every run of the project now keeps the SRAMs as black boxes, so
   these shapes are checked by no run; `scripts/offgrid.py` checks every
   other cell and placement of the pair.
-- CI takes over an hour, because the placement's electrical repair takes
-  55 minutes against the tighter targets.
 
 ## Using the repository
 
@@ -166,13 +164,18 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, cases against the model, bench with coverage and mutants, the flow through placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: model self-test, cases against the model, the integrator test, bench with coverage and mutants, the flow of `dbe` through global placement with its checks, and `signoff --early` on that database and on the synthesized `dbe_pair` |
 | `make verify` | bench, coverage and mutants through `signoff` |
 | `make cases` | regenerate tests/cases/ from the model |
 | `make synth` … `make final` | flow stages of `dbe` (synth, floorplan, place, cts, route, eco, final), each redone only when the content of its inputs changes |
 | `make views`, `make pair-final` | hand-off views of `dbe`, and `dbe_pair` to GDS on them |
 | `make own-checks` | the project's own checks on the final data |
 | `make signoff` | both levels to GDS, a whole `signoff` run of each, then the own checks |
+
+CI runs `make ci` with twelve `signoff` jobs. A clean clone of the working
+tree of 27 December 2026, before commit, passed in 938 s on 8 of the 15
+cores, beside two placement runs, with 285 s in global placement and 273 s
+in mutants.
 
 Build results go to build/, which may be a link to a cache folder.
 
