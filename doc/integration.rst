@@ -1,18 +1,36 @@
 Foyaite-DBE integration notes
 =============================
 
-``dbe`` is handed over as a hard macro with seven kit SRAMs inside. The chip
-places four copies in a column, each directly on top of the one below, at
-the same x and in orientation R0. Nothing is placed between two copies: the
-chained pins of one copy's north edge touch those of the next copy's south
-edge, and the nets are joined by abutment. ``dbe_pair`` is built the same
-way and is the reference assembly for that column.
+``dbe`` is handed over as a hard macro of 2,114.88 × 1,409.94 µm with seven
+kit SRAMs inside. Each copy serves one receiver's ADC, and the chip places
+four copies in a column. The readout chain, the footprint strobe and the
+control ring enter every copy on its south edge and leave it on its north
+edge at the same x, so that the copies join them by abutment. ``dbe_pair``
+is built the same way and is the reference assembly for that column.
+
+Column
+------
+
+The copies are placed in orientation R0 at the same x, at a pitch equal to
+the die height, so copy *k* (0 at the bottom) has its origin at
+(*x*\ :sub:`0`, *y*\ :sub:`0` + *k* × 1,409.94 µm). The outline has been
+fixed since RTL freeze. Nothing is placed between two copies, neither
+cells nor fill nor wires. The chained pins are 0.3 × 1 µm rectangles on
+Metal4 at the edge, so the north pin of one copy touches the south pin of
+the next, and the 41 chained nets are joined by abutment alone. The chip
+drives the south pins of the bottom copy and takes the north pins of the
+top copy. All other signal pins of a copy are on its west edge.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
+chip routes nothing across a copy below TopMetal2. The pair on the r15
+views passes the kit's DRC (862 rules) and LVS with ``dbe`` as a checked
+black box, abutment included.
 
 Hand-off views
 --------------
 
 ``make views`` writes them into ``build/views/dbe/VARIANT/`` from the final
-database.
+database, together with the abutment models that only ``dbe_pair`` uses.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +43,13 @@ database.
      - abstract: outline, pins, obstructions over the whole outline on
        Metal1 to TopMetal1, TopMetal1 supply pins
    * - ``dbe_slow.lib``, ``dbe_typ.lib``, ``dbe_fast.lib``
-     - timing models at 1.08 V 125 °C, 1.20 V 25 °C and 1.32 V −40 °C, each
-       written in a session with that corner alone
+     - timing models at 1.08 V 125 °C, 1.20 V 25 °C and 1.32 V −40 °C, with
+       arcs from the clock pins, each written in a session with that corner
+       alone
+   * - ``dbe_abutment_slow.lib``, ``dbe_abutment_typ.lib``,
+       ``dbe_abutment_fast.lib``
+     - not for the chip: the models of ``dbe_pair``'s flow and sign-off,
+       with ``clk`` arcs from the registers' mean clock arrival
    * - ``dbe.v``
      - final netlist
    * - ``dbe.sdc``
@@ -38,23 +61,78 @@ database.
 Clock arcs of the timing models
 -------------------------------
 
-The specification counts the chained and ADC port budgets from the mean
-clock arrival at the block's registers, not from the ``clk`` pin. The models
-follow it: every arc related to ``clk`` counts from that mean arrival, so
-clock-to-output and hold are shorter, and setup longer, than they would be
-from the pin, by the mean insertion delay behind the pin. Each library
-states that delay in its ``comment``. On a path from one copy to the next
-the shift cancels, because both copies are clocked in balance. A chip that
-times a copy from its ``clk`` pin adds the stated delay to every ``clk`` arc.
-The ring ports are timed against the ring clock at the pin and keep their
-arcs.
+The hand-off models describe ``dbe`` as any hard macro is described. Every
+arc related to ``clk`` counts from the edge at the ``clk`` pin and includes
+the clock tree inside the block, so a clock-to-output arc holds the
+insertion delay, and a setup or hold arc holds the tree to the capturing
+register. The ring ports count from ``ring_in_clk`` at its pin in the same
+way. A chip times a copy from the clock that it brings to the pins and adds
+nothing by hand, whether the other end of a path is another copy or its own
+logic. At the slow corner of run r15, for example, new data on
+``adc_data[0]`` may arrive up to 0.991 ns after the capturing ``clk`` edge at
+the pin and must then hold for 1.358 ns (setup −0.991 ns and hold 1.358 ns
+for a sharp edge), and ``clk`` to ``ro_out_data[0]`` takes 3.446 ns into
+1 fF.
 
-The tool that writes the models leaves out the 5% OCV derates, while a flat
-analysis of an assembly derates every cell and wire inside each copy. So each
-setup and hold arc also carries the slack that the derates cost the worst
-path from its pin in the block's own analysis, and the mean insertion delay
-in the shift is taken without derates. The level above still derates the
-models' delay arcs itself, as it does any cell.
+Each model is written from the final layout with its extracted parasitics,
+in an OpenROAD session that holds its corner alone, because with several
+corners loaded the fast model would get the slow corner's clock-to-output.
+Like every other view, each model names in its first line the run and the
+commit that wrote it (the GDS does so in its library name).
+
+The specification counts the chained and ADC port budgets from the mean
+clock arrival at the block's registers, and the block's own sign-off keeps
+them so. A level above whose budgets count from the registers inside a copy
+adds the arrival behind the ``clk`` pin that each hand-off model states in
+its ``comment``: the early figure to ``-min`` delays and the late figure to
+``-max`` delays. Both are the arrivals at the register that the block's own
+constraints take as reference, with the block's 5% OCV.
+
+.. list-table:: Arrival of ``clk`` at the registers after the ``clk`` pin, run r15
+   :header-rows: 1
+
+   * - corner
+     - mean
+     - early
+     - late
+   * - slow
+     - 2.309 ns
+     - 2.194 ns
+     - 2.425 ns
+   * - typical
+     - 1.475 ns
+     - 1.400 ns
+     - 1.548 ns
+   * - fast
+     - 1.009 ns
+     - 0.959 ns
+     - 1.060 ns
+
+``dbe_pair`` is the one such level that we build, and it is built and
+signed off on the abutment models instead. Its chained budgets count from
+the registers inside the two copies, but the sign-off command cannot see
+those registers at the pair level and counts the budgets from the pair's
+``clk`` port. On the hand-off models of r15 that would fail hold into the
+chained inputs of ``u_dbe0`` by about 1.7 ns at the slow corner. The
+abutment models are written by the same script, with every ``clk`` arc
+moved to count from the registers' mean arrival (the mean column above,
+without derates): clock-to-output and hold are shorter, and setup is
+longer, by that arrival. The move cancels between two copies fed in
+balance, and the ring arcs keep their reference at the pin. The abutment
+models serve the pair alone and say so in their header. The two-instance
+check holds the hand-off models to flat timing of the pair instead, within
+100 ps at every corner, with each copy's budgets moved by the arrival that
+the model states.
+
+The tool that writes the models leaves out the derates, while a flat
+analysis of an assembly derates every cell and wire inside each copy. The
+level above derates the models' delay arcs as it does those of any cell,
+which covers the clock tree inside a clock-to-output arc. It does not derate
+check arcs, so each setup and hold arc carries the slack that the derates
+cost the worst path from its pin in the block's own analysis. In the
+hand-off models the data arrives at a fixed time after the clock at the pin,
+so that cost holds the data path late and the capturing clock tree early.
+The abutment models take it under the block's own budgets.
 
 The setup and hold arcs are tables over the slew at the input pin (0 to
 1.6 ns), because the first cells behind a pin slow down with the edge that
@@ -68,30 +146,183 @@ The forwarded ring clock ``ring_out_clk`` is modelled as one positive-unate
 arc from ``ring_in_clk``, so that a level above carries the ring clock on to
 the next copy.
 
-Clock and supply
-----------------
-
-Both ``clk`` pins of two neighbouring copies must be fed in balance: hold on
-the chained ports has a minimum budget of 0 on each side of the abutment and
-no margin for skew between the copies. ``dbe_pair`` feeds them from one
-buffer midway between the two pins through two mirrored buffers.
-
-The supply pins are the TopMetal1 straps of VDD and VSS over the whole
-height, at a pitch of 75.6 µm. TopMetal2 is left to the chip, whose straps
-join the TopMetal1 pins from above and must keep 5 µm between TopMetal2
-lines wider than 5 µm that run side by side for over 50 µm. The static drop
-inside ``dbe`` is held to 2.5%, which leaves 0.5% of the 3% per rail to the
-chip's grid.
+The models take an ideal edge at the clock pins. The tool can index neither
+a clock-to-output nor a check arc by the clock's slew, and a driving cell on
+the clock port would add its own delay to every arc, so the views are
+written from the block's constraints without ``set_driving_cell``. In
+``dbe_pair`` the ``clk`` pins see a 0.07 ns edge at the slow corner, which
+makes the tree inside about 40 ps later in flat timing than in the models.
+Between two copies this cancels. Between a copy and chip logic it does not:
+with a chip register at the pair's ``clk`` port driving ``adc0_data[0]`` and
+another capturing ``ro_out_data[0]``, model and flat slack of r15 at the
+slow corner were 26 to 43 ps apart. The ``clk`` pin also carries the
+earliest and latest register arrival as clock tree path arcs (1.857 and
+2.569 ns at the slow corner), which only reports of a macro's internal
+latency read.
 
 Pins
 ----
 
-The ADC bus, ``clk``, the resets, ``scan_*`` and ``test_mode`` are on Metal3
-on the west edge, outside the span of ``u_bank2``. The chained pins are on
-Metal4 in the centre channel, each south pin at the same x as its north pin.
+The floorplan script places the pins, so every run from r15 on has them
+where the r15 abstract puts them. The ``clk`` budgets count from the mean
+clock arrival at the registers and the ring budgets from the ring clock at
+the pin, as *Clock arcs of the timing models* describes.
+
+.. include:: pins.rst
+
 Each signal pin of the abstract carries the gate area and diffusion area of
 the cells on its net inside the block (OXIDE1 model, on the pin's layer), so
-the chip's antenna check and repair see the gates behind the pins. The block's
-own wiring on those nets is not given as partial metal area, and it can be
-long (a median of about 300 µm from an input pin to its farthest cell), so
-the chip's antenna ratio at a block pin is an estimate on the low side.
+the chip's antenna check and repair see the gates behind the pins.
+
+Clock feed
+----------
+
+Hold across an abutment has a minimum budget of 0 on each side, so the
+``clk`` pins of neighbouring copies must be fed in balance. In ``dbe_pair``
+one buffer midway between the two pins drives two mirrored buffers, one a
+quarter of the block height towards each pin. The two ``clk`` pins of the
+r15 pair differ by at most 0.4 ps over the three corners, against the 10 ps
+that the pair's own check allows. The chip's four ``clk`` pins lie
+1,409.94 µm apart on the column's west edge and can be fed the same way,
+from one root in the middle of the column through mirrored branches.
+
+The pair also shows how much imbalance a column tolerates. On the r15
+views the worst hold slack across the abutment is +0.362 ns at the fast
+corner (``u_dbe1/ro_in_valid``, +0.369 ns on the models), and the worst
+setup slack there is +3.95 ns at the slow corner, both from the
+two-instance check of the r15 pair. So we estimate that the upper copy's
+``clk`` may arrive up to about 0.36 ns after the lower copy's, and several
+nanoseconds earlier, before a check fails. The margin comes from one
+layout and moves from run to run. The pair on the r14c views had
++0.152 ns on the same kind of path (``u_dbe1/ro_in_data[1]``, pair r14
+sign-off). The pair's worst hold of all on the r15 views, +0.129 ns in
+shift at the fast corner, is on a scan input of the pair and does not
+cross the abutment.
+
+The ring needs no balance. ``ring_in_clk`` enters the bottom copy, and each
+copy forwards it on ``ring_out_clk`` beside the data that is timed against
+it.
+
+Latency and footprints
+----------------------
+
+Every copy passes ``ro_in_*`` and ``fp_in`` through exactly three
+registers, whatever its settings. A word or strobe that the bottom copy
+samples at cycle *t* is sampled by copy *k* at *t* + 3\ *k*, and by the
+chip at the top at *t* + 12. A copy's footprints open at the strobes that
+it sees, so those of copy *k* open 3\ *k* cycles (21.4 ns per copy) after
+those of the bottom copy, by the same amount in every footprint. The
+instrument aligns the footprints of the four bands on that fixed offset.
+
+Because words and strobes take the same three cycles, a slot is the same
+all along the chain. The top copy drives slot *s* of a footprint on
+``ro_out_*`` 576 + *s* cycles after it drives the strobe on ``fp_out``.
+Each copy needs its own position (0 to 3) and a slot base whose five slots
+meet no other copy's, for example 0, 5, 10 and 15. Where two copies share a
+slot, the word from below passes and the upper copy's word is lost and
+flagged.
+
+The ring also passes one register per copy. A frame sent with hop *h* is
+taken by copy *h*, and a broadcast frame by every copy.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and must each stay
+low for at least 160 ns with both clocks running (*Foyaite-DBE interface*,
+section *Resets*). A copy leaves reset at the second rising edge after the
+release and takes inputs from the third. So the chip keeps
+``ring_in_frame`` and ``fp_in`` low for at least three cycles of their
+clocks after the release. The copies above see both later still, and while
+``rst_n`` is low every copy drives ``ro_out_*`` and ``fp_out`` at 0, so no
+copy sees a false word or strobe.
+The coefficients and the calibration terms are not reset, and the ring must
+write them before the first footprint with run set.
+
+Scan
+----
+
+Every flop of a copy is on one of 16 chains, from ``scan_in[i]`` to
+``scan_out[i]`` on the west edge. In shift mode ``scan_en`` and
+``test_mode`` are 1 and ``clk`` and ``ring_in_clk`` both run at 25 MHz.
+``test_mode`` also bypasses the reset synchronizers. ``scan_out`` is held
+low while ``scan_en`` is 0. In functional use both pins are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0, 5, 10
+     - ``clk``
+     - 425
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 426
+   * - 15
+     - ``ring_in_clk``
+     - 182
+
+These are the 6,569 flops of the final netlist of r15, as
+``scripts/scan_chains.py`` traces them, and the scan flush of r15 shifted
+patterns through all 16 chains without an error. The chip may join the
+chains of the four copies or bring them out apart, as ``dbe_pair`` does.
+
+Supply and IR drop
+------------------
+
+The supply pins are the TopMetal1 straps of VDD and VSS over the whole
+height, 2.2 µm wide at a pitch of 75.6 µm (see the pin table). The SRAMs'
+array supply is joined to VDD inside the block. TopMetal2 is left to the
+chip, whose straps join the TopMetal1 pins from above. The kit requires
+5 µm between TopMetal2 lines where one is wider than 5 µm and they run side
+by side for over 50 µm, in power straps too. The pair's grid meets it with
+10 µm straps running east to west, VDD and VSS 6 µm apart, at a pitch of
+49.14 µm.
+
+The static drop of 3% per rail is shared between the levels, because their
+drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured
+     - run
+   * - ``dbe``
+     - 2.5%
+     - 0.101% on VDD (1.21 mV), 0.092% on VSS
+     - r15 sign-off
+   * - chip grid, ``dbe_pair`` standing in
+     - 0.5%
+     - 0.062% (0.75 mV)
+     - pair on the r15 views
+
+Both figures take ideal supplies at the level's own pins, TopMetal1 for
+``dbe`` and TopMetal2 for the pair. The chip's path from its pads to the
+TopMetal2 grid therefore has to fit into the 0.5% together with that grid.
+
+Power
+-----
+
+One copy takes 69.7 mW at 140 MHz on the testbench workload, which keeps
+every channel busy (r15 sign-off, typical corner). Of that, 20.5 mW is in
+the clock network, 7.3 mW in the SRAMs and 0.02 mW is leakage. A column of
+four takes about 279 mW. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+What the views leave out
+------------------------
+
+- Power. The timing models carry none, so a power analysis of the chip
+  takes the figure above, as the pair's sign-off does.
+- The block's own paths. r15 misses setup by 1.182 ns on 10 paths of lane
+  0 at the slow corner and is not signed off (*Foyaite-DBE*, section
+  *Status*). No arc of the models shows it.
+- The block's wiring on the signal pins' nets. The abstract gives no
+  partial metal area, and that wiring can be long (a median of about 300 µm
+  from an input pin to its farthest cell), so the chip's antenna ratio at
+  a block pin is an estimate on the low side.
+- ``test_mode``, which is static and has no arc.

@@ -18,7 +18,9 @@ PAIR_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DE
 
 PAIR_SDC = $(PAIR_ROOT)/constraints/dbe_pair_func.sdc
 PAIR_HOOKS = $(PAIR_ROOT)/flow/dbe_pair
-PAIR_VIEWS = $(addprefix $(PAIR_DBE_VIEWS)/,dbe.lef dbe_typ.lib dbe_slow.lib dbe_fast.lib)
+# The pair is timed on the abutment models, whose clk arcs count from the mean clock arrival at the copies'
+# registers as the pair's chained budgets do. The hand-off models count from the clk pin.
+PAIR_VIEWS = $(addprefix $(PAIR_DBE_VIEWS)/,dbe.lef dbe_abutment_typ.lib dbe_abutment_slow.lib dbe_abutment_fast.lib)
 
 # Inputs of each stage
 PAIR_SYNTH_INPUTS = $(PAIR_CONFIG) $(PAIR_SDC) $(PAIR_ROOT)/rtl/dbe_pair.sv $(PAIR_VIEWS)

@@ -1,8 +1,10 @@
-# Hand-off views of dbe: abstract LEF, Liberty at three corners, netlist, SDC, SPEF and GDS
+# Hand-off views of dbe: abstract LEF, Liberty at three corners, netlist, SDC, SPEF and GDS, each stamped with
+# the run (DBE_VARIANT) and the commit that wrote it, and the abutment models that dbe_pair is built and signed
+# off with
 
 DBE_VIEWS_SOURCE ?= 6_final
 DBE_VIEWS_DIR ?= $(DBE_ROOT)/build/views/dbe/$(DBE_VARIANT)
-DBE_VIEWS_WORK = $(DBE_ROOT)/build/views_work
+DBE_VIEWS_WORK ?= $(DBE_ROOT)/build/views_work
 DBE_VIEWS_SCRIPTS = $(DBE_ROOT)/flow/views
 DBE_VIEWS_ODB = $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).odb
 DBE_VIEWS_ENV = $(DBE_VIEWS_WORK)/objects/ihp-sg13g2/dbe/$(DBE_VARIANT)/vars.sh
@@ -33,19 +35,21 @@ views-$(1): $(DBE_VIEWS_ENV)
 endef
 
 # Inputs of each stage
-DBE_VIEWS_EXPORT_INPUTS = $(DBE_VIEWS_ODB) $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).sdc $(DBE_VIEWS_SCRIPTS)/export.tcl
+DBE_VIEWS_STAMP = $(DBE_VIEWS_SCRIPTS)/stamp.tcl
+DBE_VIEWS_EXPORT_INPUTS = $(DBE_VIEWS_ODB) $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).sdc $(DBE_VIEWS_SCRIPTS)/export.tcl \
+  $(DBE_VIEWS_STAMP)
 DBE_VIEWS_MODEL_INPUTS = $(DBE_VIEWS_ODB) $(DBE_VIEWS_DIR)/dbe.sdc $(DBE_VIEWS_DIR)/.export.hash \
-  $(DBE_VIEWS_SCRIPTS)/timing_model.tcl
-DBE_VIEWS_LEF_INPUTS = $(DBE_VIEWS_ODB) $(DBE_VIEWS_ENV) $(DBE_VIEWS_SCRIPTS)/abstract.tcl
-DBE_VIEWS_GDS_INPUTS = $(DBE_VIEWS_DIR)/dbe.def $(DBE_VIEWS_DIR)/.export.hash
+  $(DBE_VIEWS_SCRIPTS)/timing_model.tcl $(DBE_VIEWS_STAMP)
+DBE_VIEWS_LEF_INPUTS = $(DBE_VIEWS_ODB) $(DBE_VIEWS_ENV) $(DBE_VIEWS_SCRIPTS)/abstract.tcl $(DBE_VIEWS_STAMP)
+DBE_VIEWS_GDS_INPUTS = $(DBE_VIEWS_DIR)/dbe.def $(DBE_VIEWS_DIR)/.export.hash $(DBE_VIEWS_STAMP)
 
 # Environment of each OpenROAD session
-DBE_VIEWS_SESSION = VIEWS_SOURCE=$(DBE_RESULTS)/$(DBE_VIEWS_SOURCE) VIEWS_DIR=$(DBE_VIEWS_DIR)
-DBE_VIEWS_CORNER = $(DBE_VIEWS_SESSION) VIEWS_CORNER=$(1) VIEWS_LIBS="$$$$$(2)" \
+DBE_VIEWS_SESSION = VIEWS_SOURCE=$(DBE_RESULTS)/$(DBE_VIEWS_SOURCE) VIEWS_DIR=$(DBE_VIEWS_DIR) VIEWS_RUN=$(DBE_VARIANT)
+DBE_VIEWS_CORNER = $(DBE_VIEWS_SESSION) VIEWS_CORNER=$(1) VIEWS_LIBS="$$$$$(2)" VIEWS_MODEL=$(3) \
   $(DBE_VIEWS_OPENROAD) $(DBE_VIEWS_SCRIPTS)/timing_model.tcl
 
 # The GDS of the final stage is the flow's own. Any other stage is streamed here from its DEF, with the
-# technology's LEF paths taken from the DEF's folder.
+# technology's LEF paths taken from the DEF's folder. Either way the run and commit go into its library name.
 DBE_VIEWS_STREAM = if [ -f $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).gds ]; then \
     cp $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).gds $(DBE_VIEWS_DIR)/dbe.gds; \
   else \
@@ -55,13 +59,21 @@ DBE_VIEWS_STREAM = if [ -f $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).gds ]; then \
     klayout -zz -rd design_name=dbe -rd in_def=$(DBE_VIEWS_DIR)/dbe.def -rd in_files="$$$$GDS_FILES" \
       -rd seal_file= -rd out_file=$(DBE_VIEWS_DIR)/dbe.gds -rd tech_file=$(DBE_VIEWS_DIR)/klayout.lyt \
       -rd layer_map=$$$$PLATFORM_DIR/sg13g2.map -r $$$$UTILS_DIR/def2stream.py; \
-  fi
+  fi && tclsh $(DBE_VIEWS_STAMP) $(DBE_VARIANT) $(DBE_VIEWS_DIR)/dbe.gds
 
 $(eval $(call views_stage,export,$(DBE_VIEWS_EXPORT_INPUTS),$(DBE_VIEWS_SESSION) \
   $(DBE_VIEWS_OPENROAD) $(DBE_VIEWS_SCRIPTS)/export.tcl,$(DBE_VIEWS_DIR)/dbe.v))
-$(eval $(call views_stage,slow,$(DBE_VIEWS_MODEL_INPUTS),$(call DBE_VIEWS_CORNER,slow,SLOW_LIB_FILES),$(DBE_VIEWS_DIR)/dbe_slow.lib))
-$(eval $(call views_stage,typ,$(DBE_VIEWS_MODEL_INPUTS),$(call DBE_VIEWS_CORNER,typ,TYP_LIB_FILES),$(DBE_VIEWS_DIR)/dbe_typ.lib))
-$(eval $(call views_stage,fast,$(DBE_VIEWS_MODEL_INPUTS),$(call DBE_VIEWS_CORNER,fast,FAST_LIB_FILES),$(DBE_VIEWS_DIR)/dbe_fast.lib))
+
+# Hand-off models, from the clock pins, then the abutment models of dbe_pair, from the registers' mean clk
+# arrival. The pair's sign-off counts its chained budgets from that arrival but sees no register inside a
+# copy, so the pair takes the abutment models and the chip takes the hand-off ones.
+$(eval $(call views_stage,slow,$(DBE_VIEWS_MODEL_INPUTS),$(call DBE_VIEWS_CORNER,slow,SLOW_LIB_FILES,handoff),$(DBE_VIEWS_DIR)/dbe_slow.lib))
+$(eval $(call views_stage,typ,$(DBE_VIEWS_MODEL_INPUTS),$(call DBE_VIEWS_CORNER,typ,TYP_LIB_FILES,handoff),$(DBE_VIEWS_DIR)/dbe_typ.lib))
+$(eval $(call views_stage,fast,$(DBE_VIEWS_MODEL_INPUTS),$(call DBE_VIEWS_CORNER,fast,FAST_LIB_FILES,handoff),$(DBE_VIEWS_DIR)/dbe_fast.lib))
+$(eval $(call views_stage,abutment-slow,$(DBE_VIEWS_MODEL_INPUTS),$(call DBE_VIEWS_CORNER,slow,SLOW_LIB_FILES,abutment),$(DBE_VIEWS_DIR)/dbe_abutment_slow.lib))
+$(eval $(call views_stage,abutment-typ,$(DBE_VIEWS_MODEL_INPUTS),$(call DBE_VIEWS_CORNER,typ,TYP_LIB_FILES,abutment),$(DBE_VIEWS_DIR)/dbe_abutment_typ.lib))
+$(eval $(call views_stage,abutment-fast,$(DBE_VIEWS_MODEL_INPUTS),$(call DBE_VIEWS_CORNER,fast,FAST_LIB_FILES,abutment),$(DBE_VIEWS_DIR)/dbe_abutment_fast.lib))
+
 $(eval $(call views_stage,lef,$(DBE_VIEWS_LEF_INPUTS),$(DBE_VIEWS_SESSION) \
   $(DBE_VIEWS_OPENROAD) $(DBE_VIEWS_SCRIPTS)/abstract.tcl,$(DBE_VIEWS_DIR)/dbe.lef))
 $(eval $(call views_stage,gds,$(DBE_VIEWS_GDS_INPUTS),$(DBE_VIEWS_STREAM),$(DBE_VIEWS_DIR)/dbe.gds))
@@ -73,7 +85,10 @@ views-export: $(if $(filter 6_final,$(DBE_VIEWS_SOURCE)),final)
 views-slow: views-export
 views-typ: views-slow
 views-fast: views-typ
-views-lef: views-fast
+views-abutment-slow: views-fast
+views-abutment-typ: views-abutment-slow
+views-abutment-fast: views-abutment-typ
+views-lef: views-abutment-fast
 views-gds: views-lef
 
 .PHONY: views

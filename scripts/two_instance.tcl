@@ -4,8 +4,10 @@
 # them). CORNER in a path stands for slow, typ or fast. The script runs one sta session per corner and view,
 # compares setup and hold slack at every chained endpoint and exits with 1 on any difference over the limit,
 # any negative slack, any endpoint found in one view only or any missing input. Without parasitics it passes
-# only with TWO_INSTANCE_STANDIN=1, and says so. It was seen to fail on stand-in views in which one arc of
-# dbe_slow.lib (clk to ro_out_data[5]) had been slowed by 200 ps.
+# only with TWO_INSTANCE_STANDIN=1, and says so. On the r15 pair with models written from the clock pins it was
+# seen to fail at the slow corner with one arc of dbe_slow.lib (clk to ro_out_data[5]) 200 ps slower, with the
+# chained input budget at 5.0 ns (negative slack on u_dbe0/fp_in and ro_in_valid in both views), and on the
+# abutment models of r15, whose arcs count from the registers and so state no clk arrival behind the pin.
 
 set corners {slow typ fast}
 if {[info exists ::env(TWO_INSTANCE_CORNERS)] && $::env(TWO_INSTANCE_CORNERS) ne ""} {
@@ -244,6 +246,52 @@ if {$pair_spef ne ""} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# Budgets against the registers inside the models
+# The pair's chained budgets count from the mean clock arrival at the registers. In the model view those are
+# the blocks' clk pins, ahead of the clock tree inside, so every delay that counts from a block's clk pin is
+# moved by the mean arrival that the model states: the late figure on -max delays, the early one on -min.
+if {$view eq "model"} {
+  set file [open [need TWO_INSTANCE_DBE_LIB]]
+  set text [read $file]
+  close $file
+  if {![regexp {mean clk arrival is [-0-9.]+ ns after the clk pin, ([-0-9.]+) ns early and ([-0-9.]+) ns late} \
+    $text -> early late]} {
+    give_up "[file tail [need TWO_INSTANCE_DBE_LIB]] states no mean clk arrival behind its clk pin"
+  }
+  set written [file join [setting TWO_INSTANCE_BUILD [pwd]] model_$corner.sdc]
+  write_sdc -no_timestamp $written
+  set file [open $written]
+  set lines [split [read $file] \n]
+  close $file
+  set moved {}
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\w+)\}\] (.*) -reference_pin \[get_pins \{(u_dbe[01]/clk)\}\] \[get_ports \{(.+)\}\]$} \
+      $line -> direction delay clock options reference port]} {
+      continue
+    }
+    set flags [regexp -all -inline -- {-(?:rise|fall|clock_fall)\M} $options]
+    set bounds [regexp -all -inline -- {-(?:max|min)\M} $options]
+    foreach bound [expr {[llength $bounds] ? $bounds : {-max -min}}] {
+      set side [expr {$bound eq "-max" ? "late" : "early"}]
+      set shift [expr {$direction eq "input" ? [set $side] : -[set $side]}]
+      set_${direction}_delay [expr {$delay + $shift}] -clock [get_clocks $clock] {*}$flags $bound \
+        -reference_pin [get_pins $reference] [get_ports $port]
+      dict lappend moved $port $side
+    }
+  }
+  foreach pin $endpoints {
+    set port [file tail $pin]
+    if {[string match u_dbe1/* $pin] || ![regexp {^(ro_in_|fp_in|ro_out_|fp_out)} $port]} {
+      continue
+    }
+    if {![dict exists $moved $port] || [lsort -unique [dict get $moved $port]] ne {early late}} {
+      give_up "the budget of $port does not count from a block's clk pin"
+    }
+  }
+  puts [format "%s: %d clk budgets moved to the registers, %.3f ns late and %.3f ns early after the clk pins" \
+    $tag [dict size $moved] $late $early]
+}
 
 # Worst path to a model pin or port, and through the block's port in the flat view
 proc worst {pin delay} {

@@ -25,11 +25,13 @@ name = "shift"
 sdc = ["constraints/dbe_pair_shift.sdc"]
 
 # Hardened block
+# Timed on the abutment models, whose clk arcs count from the mean clock arrival at the copies' registers, from
+# which the pair's chained budgets count. The pair level sees no register inside a copy.
 [[macro]]
 name = "dbe"
 lef = "$views/dbe.lef"
 gds = "$views/dbe.gds"
-lib = { slow = "$views/dbe_slow.lib", typical = "$views/dbe_typ.lib", fast = "$views/dbe_fast.lib" }
+lib = { slow = "$views/dbe_abutment_slow.lib", typical = "$views/dbe_abutment_typ.lib", fast = "$views/dbe_abutment_fast.lib" }
 
 # Kit SRAMs inside dbe
 [[macro]]

@@ -11,9 +11,9 @@ export PAIR_FLOW_DIR = $(PAIR_ROOT)/flow/dbe_pair
 export PAIR_DBE_VIEWS ?= $(PAIR_ROOT)/build/views/dbe/base
 export ADDITIONAL_LEFS = $(PAIR_DBE_VIEWS)/dbe.lef
 export ADDITIONAL_GDS = $(PAIR_DBE_VIEWS)/dbe.gds
-export ADDITIONAL_TYP_LIBS = $(PAIR_DBE_VIEWS)/dbe_typ.lib
-export ADDITIONAL_SLOW_LIBS = $(PAIR_DBE_VIEWS)/dbe_slow.lib
-export ADDITIONAL_FAST_LIBS = $(PAIR_DBE_VIEWS)/dbe_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PAIR_DBE_VIEWS)/dbe_abutment_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(PAIR_DBE_VIEWS)/dbe_abutment_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PAIR_DBE_VIEWS)/dbe_abutment_fast.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # Synthesis

@@ -137,3 +137,6 @@ if {$annotated != [dict size $pin_area]} {
   utl::error FLW 938 "Antenna areas written for $annotated of [dict size $pin_area] signal pins of dbe.lef"
 }
 utl::info FLW 939 "Antenna areas written for $annotated signal pins"
+
+# Run and commit
+puts [exec tclsh [file dirname [info script]]/stamp.tcl $::env(VIEWS_RUN) $lef]

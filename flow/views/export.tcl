@@ -67,3 +67,7 @@ if {$routed} {
   utl::warn FLW 931 "[file tail $source].odb has no routed signal net, so no SPEF is written and the timing\
     models use placement estimates"
 }
+
+# Run and commit in each file
+set written [concat $out/dbe.v $out/dbe.def $out/dbe.sdc [lsort [glob -nocomplain $out/dbe_*.spef]]]
+puts [exec tclsh [file dirname [info script]]/stamp.tcl $::env(VIEWS_RUN) {*}$written]
