@@ -282,3 +282,27 @@ means the run did not reach that figure. Each run has a record of its own.
      - 87 after 10 iterations
      - –
      - –
+   * - r16a to r16d
+     - placements on the fixed die with the centre channel open and the capture flops at their pins; r16b and r16d timing-driven, r16c and r16d with the port cells at their pins (runs/r16-placement.rst)
+     - −2.069, −1.271, −2.068, −0.715 before the placement's repair; +0.002, +0.006, +0.002, +0.021 after (placement estimate)
+     - –
+     - –
+     - –
+     - –
+     - 1,028,939; 1,005,188; 1,033,458; 1,009,026
+   * - r16a, r16a2
+     - r15's and the shorter clock tree on r16a, global route (runs/r16-clock-tree-and-global-route.rst); stopped at the new antenna round (GRT-0045)
+     - −0.535, −0.524 before the route's repair (global-route parasitics)
+     - −10.7, −13.6
+     - −0.070, −0.133
+     - 61, 52 after 10 iterations
+     - –
+     - –
+   * - r16d
+     - shorter clock tree, global route with repair on its estimate
+     - −0.187 before repair, +0.073 after (global-route parasitics)
+     - −2.70, then 0.0
+     - −0.100, then +0.080
+     - 46 after 10 iterations
+     - –
+     - –

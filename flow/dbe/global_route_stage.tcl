@@ -3,7 +3,7 @@
 # The flow's step reroutes incrementally after every repair, and each of those calls stops on the few
 # overflows that the full route leaves at the pin faces of the upright SRAMs. This step routes once,
 # allowing them, repairs against the routed wire estimate and reroutes what the repair changed, again
-# allowing them. Antenna diodes go in last, on the rerouted guides.
+# allowing them. Antennas are left to the detailed-route and ECO stages.
 source $::env(SCRIPTS_DIR)/load.tcl
 file delete -force $::env(RESULTS_DIR)/5_1_grt.odb
 load_design 4_cts.odb 4_cts.sdc
@@ -34,18 +34,6 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# Antenna diodes on the global route
-# Here a diode still finds a free site beside its gate. In r15 they waited for detailed routing, and after the
-# ECO's two rounds three nets were left, two of them on Metal2 in rows that had no room for a diode. The
-# margin covers the difference between guides and wires.
-global_route -start_incremental
-repair_antennas -ratio_margin 10
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_antennas.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
