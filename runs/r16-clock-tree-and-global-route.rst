@@ -73,5 +73,26 @@ outside the incremental calls, on r16a2, stopped with::
     [ERROR ODB-0373] Attempt to connect iterm to dont_touch net test_mode
 
 because ``repair_antennas`` puts diodes on nets that the repair steps keep
-untouchable (the port nets). The ECO's diode rounds now open the port nets
-for the diodes alone (``diodes`` in ``flow/dbe/eco.tcl``).
+untouchable (the port nets). With the port nets opened for it, it went past
+that point, placed its diodes, and then stopped in its own incremental
+reroute, which does not allow the overflow that the route stage allows::
+
+    [ERROR GRT-0232] Routing congestion too high.
+
+So diodes at global route stay out of the flow.
+
+**Failed: r16d's first route stage.** The detailed route took 27 minutes
+(r15's took 1 h 54 min) and then stopped in the flow's antenna repair on
+the same kind of net::
+
+    [INFO GRT-0012] Found 1027 antenna violations.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net scan_en
+
+``scan_en``'s port buffer had not been moved to its pin, because the port
+cell script skipped every port named ``scan_*``. It now skips only the
+chain ports ``scan_in`` and ``scan_out``. The detailed-route stage now opens
+the port nets before it starts (``flow/dbe/detail_route_pre.tcl``), and the
+ECO marks them again for its own repair and opens them for its diode rounds
+alone (``diodes`` in ``flow/dbe/eco.tcl``). r16d's detailed route was run
+again on its kept global route, with those two changes and its own
+placement.

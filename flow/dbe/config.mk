@@ -77,6 +77,7 @@ export DBE_ROUTE_HOLD_MARGIN = 0.08
 # One antenna round after detailed routing: the first clears about a thousand violations, and the ECO
 # stage repairs what is left together with timing, so that each reroute serves both.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export PRE_DETAIL_ROUTE_TCL = $(DBE_FLOW_DIR)/detail_route_pre.tcl
 
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -56,6 +56,24 @@ proc eco_route {} {
     -verbose 1
 }
 
+# Antenna diodes, port nets included
+# The repair steps keep every port net untouchable (repair_cells.tcl), and repair_antennas stops with ODB-0373
+# when it would put a diode on such a net. A diode is no delay cell, so the port nets are opened for it alone.
+proc diodes {} {
+  set port_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      lappend port_nets [$net getName]
+      unset_dont_touch [get_nets [$net getName]]
+    }
+  }
+  set inserted [repair_antennas]
+  foreach name $port_nets {
+    set_dont_touch [get_nets $name]
+  }
+  return $inserted
+}
+
 # Legalization that moves only what the repair added or resized
 # On r15 a legalization of every cell moved 406 cells, up to 35.5 um: the tie cells in front of u_bank0
 # and the lane-0 cells around the 38 resized ones, in the crowded corner of lane 0 beside that SRAM. 804 of
@@ -156,7 +174,7 @@ if {!$timing_miss && $violations == 0} {
 
   # Diodes on the routed wires first, so that one reroute serves them and the timing repair
   if {$violations > 0} {
-    repair_antennas
+    diodes
   }
 
   # Slew and capacitance first, since the long nets that miss them also carry the worst setup paths, then
@@ -193,7 +211,7 @@ if {!$timing_miss && $violations == 0} {
   utl::info FLW 964 "$violations antenna violations after the ECO's reroute"
   if {$violations > 0} {
     global_route -start_incremental
-    set inserted [repair_antennas]
+    set inserted [diodes]
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_antennas.rpt \
       -congestion_iterations 10 -allow_congestion
     if {$inserted} {

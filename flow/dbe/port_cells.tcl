@@ -3,7 +3,7 @@
 # it sits on the line from the pin to the logic. The repair steps leave every port net untouched
 # (repair_cells.tcl), so each port buffer is moved into the first row at its pin, and the one register that it
 # feeds (an input) or that drives it (an output) next to it. The detailed placer legalizes both. Clock
-# ports keep their trees and scan ports their chains.
+# ports keep their trees and the scan chain ports their chains.
 # The flow sources this hook inside a procedure, so the values that near_pin reads are global.
 global core row_height
 set block [ord::get_db_block]
@@ -54,7 +54,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [lsearch -exact $clock_ports $name] >= 0 ||
-      [string match scan_* $name]} {
+      [string match scan_in* $name] || [string match scan_out* $name]} {
     continue
   }
   set box [$bterm getBBox]
