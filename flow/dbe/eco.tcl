@@ -21,12 +21,12 @@ proc extract {stem} {
   }
 }
 
-proc misses {} {
+proc misses {{hold_margin 0.0}} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 960 [format "Setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $setup \
     [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-  return [expr {$setup < 0.0 || $hold < 0.0}]
+  return [expr {$setup < 0.0 || $hold < $hold_margin}]
 }
 
 # Net and placement snapshot, to find what the repair touched
@@ -160,13 +160,20 @@ proc changed_nets {before} {
   return [lsort -unique $changed]
 }
 
+# Hold counts as missed below the flow's hold margin: on r16d a hold slack of +0.002 ns needed no repair, and
+# the reroute of the antenna nets alone then took it to -0.000 ns.
 extract 5_route
-set timing_miss [misses]
+set timing_miss [misses $::env(HOLD_SLACK_MARGIN)]
+set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0}]
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log]
 utl::info FLW 963 "$violations antenna violations on the routed database"
+# The route stage's diodes add load, and on r16d two flop outputs ended over the 300 fF limit (330.6 fF at
+# u_config/decim_m1[6]) with timing met. The fanout count is left out, since it crashes on this database.
+set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+utl::info FLW 967 "$electrical capacitance and slew violations on the routed database"
 
-if {!$timing_miss && $violations == 0} {
-  utl::info FLW 961 "No timing miss and no antenna violation on the routed database, nothing to change"
+if {!$timing_miss && $violations == 0 && $electrical == 0} {
+  utl::info FLW 961 "No timing, electrical or antenna violation on the routed database, nothing to change"
 } else {
   set before [snapshot]
   remove_fillers
@@ -181,11 +188,13 @@ if {!$timing_miss && $violations == 0} {
   # setup, then hold with setup guarded. The electrical repair works to the Liberty limits here: with the
   # placement's margins it changed 5,327 nets of r14, whose incremental global route then ran for over 40
   # minutes. The reroute keeps the route stage's ten congestion rounds.
-  if {$timing_miss} {
-    repair_design
+  repair_design
+  if {$setup_miss} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-    keep_sizes_that_fit $before
-    misses
+  }
+  keep_sizes_that_fit $before
+  misses
+  if {$timing_miss} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
   }
   legalize_changed $before
@@ -226,7 +235,7 @@ if {!$timing_miss && $violations == 0} {
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-if {$timing_miss || $violations > 0} {
+if {$timing_miss || $violations > 0 || $electrical > 0} {
   extract 6_1_fill
   misses
 }
