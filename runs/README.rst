@@ -306,3 +306,27 @@ means the run did not reach that figure. Each run has a record of its own.
      - 46 after 10 iterations
      - –
      - –
+   * - r16d
+     - detailed route (again, on the kept global route), ECO with diodes only, final; whole signoff run (runs/r16d-route-and-eco.rst)
+     - +0.206 routed, +0.209 after the ECO (flow's extraction); met in func and shift (signoff)
+     - 0.0
+     - +0.002 routed, −0.000 after the ECO; −0.000172 (signoff, 1 endpoint)
+     - 46 after 10 iterations
+     - 0 router markers; 1 antenna net; 2 pins over 300 fF
+     - 1,074,531
+   * - r16e
+     - the r16d routed database through the ECO with the hold margin only (stopped for r16f)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+   * - r16f
+     - the r16d routed database through the ECO with the hold margin and the electrical repair, final
+     - +0.188 (flow's extraction)
+     - 0.0
+     - +0.034
+     - 46 after 10 iterations
+     - 0 router markers; 1 antenna net
+     - 1,075,072

@@ -67,3 +67,25 @@ whenever the extracted database has a capacitance or slew violation, and
 repairs setup only when it misses. r16e, the first run with the hold rule
 alone, was stopped when the capacitance misses were read, and r16f takes
 r16d's routed database through the ECO with both rules.
+
+r16f: the same routed database through the new ECO
+---------------------------------------------------
+
+::
+
+    make -o synth -o floorplan -o place -o cts -o route eco final DBE_VARIANT=r16f
+
+The ECO found the two capacitance violations and counted hold as missed
+below 0.03 ns. The electrical repair found 21 fanout and 2 capacitance
+violations and inserted 26 buffers in 23 nets (the flow counts the diodes
+as fanout, sign-off does not), the hold repair inserted 15 hold buffers,
+and nothing was resized. 123 nets were routed again to 0 markers in 5
+rounds, leaving 9 antenna nets, and after the second diode round and its
+reroute (0 markers in 4 rounds) one was left::
+
+    [INFO FLW-0960] Setup WNS 0.188 ns, TNS 0.000 ns, hold WNS 0.034 ns, TNS 0.000 ns
+
+The ECO and the final stage took 37 minutes. r16f's whole ``signoff``
+run, views, pair and own checks were started after the final stage and had
+not finished when this record was written, so its sign-off figures are
+not known yet.
