@@ -323,10 +323,10 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - –
    * - r16f
-     - the r16d routed database through the ECO with the hold margin and the electrical repair, final
-     - +0.188 (flow's extraction)
+     - the r16d routed database through the ECO with the hold margin and the electrical repair, final; signoff run up to ``corners``
+     - +0.188 (flow's extraction and signoff)
      - 0.0
-     - +0.034
+     - +0.034 (flow's extraction and signoff)
      - 46 after 10 iterations
-     - 0 router markers; 1 antenna net
+     - 0 router markers; 1 antenna net; 2 pins over 300 fF; DRC not run to the end
      - 1,075,072

@@ -85,7 +85,21 @@ reroute (0 markers in 4 rounds) one was left::
 
     [INFO FLW-0960] Setup WNS 0.188 ns, TNS 0.000 ns, hold WNS 0.034 ns, TNS 0.000 ns
 
-The ECO and the final stage took 37 minutes. r16f's whole ``signoff``
-run, views, pair and own checks were started after the final stage and had
-not finished when this record was written, so its sign-off figures are
-not known yet.
+The ECO and the final stage took 37 minutes. Then the whole ``signoff``
+run started (``signoff run signoff/dbe.toml -D variant=r16f -j 6 --record``)
+beside the views. Its checks up to ``corners`` had reported when the
+session ended, DRC, LVS and the later ones had not::
+
+    OPEN  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: u_ddc2/u_cic_q/integrator2_high[14] on Metal2 at u_ddc2/u_cic_q/memory1_low[4]$_DFF_PN0_/SCD (ratio 257.80, at most 200.00)
+    OPEN  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_config/decim_m1[6]$_DFFE_PN0P_/Q 330.6 fF (at most 300), u_ddc1/complete_stage[9]$_DFF_PN0_/Q 311.6 fF (at most 300)
+    FAIL  slack        39 of 40 items passed
+            fail pending/*: nothing fails under the pending row dbe:slack: remove the row
+
+So setup and hold are met in both modes: setup +0.188 ns at the slow
+corner in func (+3.085 ns in shift) and hold +0.034 ns at the fast corner
+in both, read from the run's timing reports. The row was removed. The two
+capacitance misses and the antenna net are those of r16d, although the ECO
+found both pins and buffered 23 nets, and its two diode rounds saw the
+antenna net. Why they stay was not found in this session.

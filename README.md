@@ -18,21 +18,21 @@ is open to every cell.
 
 ## Status
 
-Not signed off. The RTL is frozen (see below). The latest layout of `dbe`
-with a whole `signoff` run is r16d, the first on the fixed die with the
-centre channel open, the port cells and SRAM capture flops at their pins,
-timing-driven placement and the shorter clock tree (runs/r16-placement.rst,
+Not signed off. The RTL is frozen (see below). The latest layouts of `dbe`
+are r16d and r16f, the first on the fixed die with the centre channel open,
+the port cells and SRAM capture flops at their pins, timing-driven
+placement and the shorter clock tree (runs/r16-placement.rst,
 runs/r16-clock-tree-and-global-route.rst, runs/r16d-route-and-eco.rst).
-Setup is met in both modes. Its run is open on three checks by small
-margins: hold −0.000172 ns on one scan path at the fast corner, two flop
-outputs over the 300 fF capacitance limit (330.6 and 315.7 fF) from the
-route stage's antenna diodes, and one net over the antenna ratio. The ECO
-now repairs hold below its 0.03 ns margin and every capacitance or slew
-violation. r16f takes r16d's routed database through that ECO: its own
-extraction reads setup +0.188 ns and hold +0.034 ns with one antenna net
-left, and its whole `signoff` run, views, pair and own checks had not
-finished when these figures were written. `dbe_pair` was last built on the
-r15 views.
+r16f is r16d's routed database through the ECO that also repairs hold
+below 0.03 ns and capacitance or slew violations. Its `signoff` run meets
+setup (+0.188 ns at the slow corner) and hold (+0.034 ns at the fast
+corner) in both modes, and is open on two flop outputs over the 300 fF
+capacitance limit (330.6 and 311.6 fF, loaded by antenna diodes) and one
+net over the antenna ratio. Its DRC, LVS and later checks had not finished
+when the session ended, nor had its views, the pair on them and the own
+checks. r16d's whole run passed LVS, IR and power and was open on the same
+two pins, the same net and a hold miss of 0.000172 ns, which r16f removes.
+`dbe_pair` was last built and signed off on the r15 views.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,24 +43,24 @@ r15 views.
 | line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`) | signoff `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (`dbe`) | r16d signoff `mutants` |
 | final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | r16d signoff |
-| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | met in func and shift (r15: −1.182 ns); +0.188 ns in the ECO's own extraction of r16f | r16d signoff `slack`, r16f ECO |
-| hold at the fast corner | no violation | −0.000172 ns on 1 of 13,568 endpoints (r16d); +0.034 ns in the ECO's own extraction of r16f | r16d signoff `slack`, r16f ECO |
-| slew, capacitance, fanout | Liberty and SDC limits | 2 pins over 300 fF (330.6, 315.7 fF); slew and fanout pass; every SRAM output within its 64 fF | r16d signoff `electrical` |
+| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.188 ns in func, +3.085 ns in shift (r15: −1.182 ns) | r16f signoff `slack` |
+| hold at the fast corner | no violation | +0.034 ns in func and in shift (r16d: −0.000172 ns on 1 endpoint) | r16f signoff `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | 2 pins over 300 fF (330.6, 311.6 fF); slew and fanout pass; every SRAM output within its 64 fF | r16f signoff `electrical` |
 | outline | 3:2, fixed at freeze | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm | r16d |
 | starting utilization | 53% | 52.95% | r16d floorplan |
 | clock insertion delay, skew (own script, extracted, every corner and mode) | at most 2.7 ns, 0.6 ns | r15: 2.756 ns and 0.748 ns at slow; r16d not measured; the balance's aim fell from 2.62 to 2.13 ns | r15 own `clock_tree`, r16d clock-tree log |
 | clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | r15: 0.222 and 0.329 ns at slow | r15 own `clock_tree` |
-| routing | no overflow, clean | global route 46 overflows, detailed route 0 markers; 1 net over the antenna ratio | r16d |
+| routing | no overflow, clean | global route 46 overflows, detailed route 0 markers; 1 net over the antenna ratio | r16d, r16f signoff `antenna` |
 | power at 140 MHz on the workload | – | 69.7 mW (r15) | r15 signoff `power` |
 | static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | passes (r16d); 0.101% (r15) in `dbe`, 0.062% in `dbe_pair` (r15) | signoff `ir` |
-| DRC, LVS | clean | LVS clean (r16d); DRC: see below | r16d signoff |
+| DRC, LVS | clean | LVS clean (r16d); DRC of r16d and both of r16f not finished in this session; r15 clean (862 rules) | r16d, r15 signoff |
 | two-instance model against flat timing | within 100 ps at every corner | 0.103 ns at slow, 0.064 typical, 0.034 fast, on the hand-off models of r15 | r15 views, own `two_instance` |
 | `dbe_pair` timing on the models | no violation | setup +0.377 ns, hold +0.129 ns | r15 pair signoff `slack` |
 
 The RTL is the frozen one of commit 1ff5725. r16d was placed, routed and
 put through the ECO with the flow of commits 46bc196 to fc15de2 and judged
 with the configuration of commit fc15de2; r16f's ECO is that of commit
-daf56b3. The run records in runs/ give the commands and report lines
+daf56b3, and its run was judged with the pending list of commit 7e1a521. The run records in runs/ give the commands and report lines
 behind each figure.
 
 ## RTL freeze
@@ -88,7 +88,8 @@ Closed:
   power grid, scan, timing-driven placement with the port buffers, port
   registers and SRAM capture flops moved to their pins, own clock trees,
   repair on the global-route estimate, detailed routing, the ECO.
-- Setup of `dbe`: met at sign-off on r16d in both modes (r15: −1.182 ns).
+- Setup and hold of `dbe`: met at sign-off on r16f in both modes (setup
+  +0.188 ns, hold +0.034 ns; r15: −1.182 ns).
   The lane-0 rows are no longer full (no 50 µm tile over 77%), and detailed
   routing takes 46 minutes instead of 1 h 54 min.
 - Hand-off views: abstract LEF, Liberty at three corners with arcs from the
@@ -101,9 +102,10 @@ Closed:
   grid and clock balance, two-instance at three corners.
 
 Open, each listed in signoff/pending:
-- r16d's three small misses (hold −0.000172 ns, two pins over 300 fF, one
-  antenna net). r16f's ECO addresses the first two; its sign-off had not
-  finished.
+- Two flop outputs over 300 fF and one antenna net on r16f, the same as
+  on r16d, although the ECO's electrical repair found both pins and its
+  diode rounds the net. r16f's DRC, LVS, views, pair and own checks have
+  not run to the end.
 - Clock tree: not yet measured on a routed layout with the shorter tree.
   r15 missed insertion (2.756 ns) and skew (0.748 ns) at slow.
 - The two-instance check, 3 ps over at the slow corner on r15's views.
