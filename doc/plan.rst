@@ -71,6 +71,27 @@ clears. Both resets reach the ring domain, so both need 4 × 40 ns = 160 ns.
 That covers the two-flop release of each synchronizer and the longest
 handshake phase (two ring cycles to see an acknowledge).
 
+Clock tree
+~~~~~~~~~~
+
+The trees are built by script ahead of the flow's own step. ``clk`` enters
+on the west edge below ``u_bank2``, and repeaters of ``sg13g2_buf_16`` every
+1,000 µm at most carry it to a hub on the centre channel's axis in the middle
+of the lane area. The hub feeds one buffer for each third of the lane area,
+and each of those feeds, for the west and the east half of its third, a tap
+for the registers, a tap for the clock gates and an early tap for the SRAM
+clock pins. Below every tap and every clock gate the loads are split into
+groups of at most eight (the kit's fanout limit) under an ``sg13g2_buf_8``
+each. The ring clock is built the same way, with repeaters every 400 µm,
+and its forward chain to ``ring_out_clk`` runs along the centre channel.
+Once the tree stands, pad buffers in front of the early branches bring every
+register clock pin to the latest register arrival and every SRAM clock pin
+0.15 ns ahead of it, because the SRAM inputs need a long hold. The targets
+are an insertion delay of at most 2.7 ns and a skew of at most 0.6 ns over
+every sink, SRAM clock pins included, at every corner and mode, together
+with the slew limits below. In r16d the balance aimed at 2.13 ns on the
+placement estimate.
+
 Clock tree slew
 ~~~~~~~~~~~~~~~
 
