@@ -160,6 +160,44 @@ proc changed_nets {before} {
   return [lsort -unique $changed]
 }
 
+# Drivers left over their capacitance limit
+# On r16d and r16f two flop outputs stayed over the 300 fF limit after repair_design (330.6 fF at
+# u_config/decim_m1[6]), although the repair had counted both. Each driver still over gets a buffer at its
+# pin that takes over the whole net, so the driver sees only the buffer's input.
+proc overloaded_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] == 0 && [sta::max_capacitance_violation_count] > 0} {
+    error "capacitance violations counted but none read from the report"
+  }
+  return $pins
+}
+
+proc split_overloaded_nets {} {
+  set split 0
+  foreach name [overloaded_drivers] {
+    if {[catch {get_nets -of_objects [get_pins $name]} net] || [llength $net] != 1} {
+      utl::warn FLW 970 "$name is over its capacitance limit and is no pin of one net"
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} {
+      utl::warn FLW 968 "[get_full_name $net] is over its capacitance limit and may not be changed"
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name eco_load_split
+    incr split
+  }
+  utl::info FLW 969 "$split nets over their capacitance limit split at the driver"
+}
+
 # Hold counts as missed below the flow's hold margin: on r16d a hold slack of +0.002 ns needed no repair, and
 # the reroute of the antenna nets alone then took it to -0.000 ns.
 extract 5_route
@@ -193,6 +231,7 @@ if {!$timing_miss && $violations == 0 && $electrical == 0} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
   }
   keep_sizes_that_fit $before
+  split_overloaded_nets
   misses
   if {$timing_miss} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
