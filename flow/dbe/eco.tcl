@@ -1,8 +1,9 @@
 # ECO on the routed database: the last setup and hold misses
 #
 # Run through the flow's 'run' target after the route stage. It reads 5_route.odb and extracts it. When
-# either corner misses timing or an antenna violation is left, it repairs in place and routes the changed
-# nets again. It always writes 6_1_fill.odb and 6_1_fill.sdc, which the final stage takes.
+# either corner misses timing, or an electrical or antenna violation is left, it repairs in place, routes the
+# changed nets again and extracts again, for at most three rounds. It always writes 6_1_fill.odb and
+# 6_1_fill.sdc, which the final stage takes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -198,21 +199,59 @@ proc split_overloaded_nets {} {
   utl::info FLW 969 "$split nets over their capacitance limit split at the driver"
 }
 
-# Hold counts as missed below the flow's hold margin: on r16d a hold slack of +0.002 ns needed no repair, and
-# the reroute of the antenna nets alone then took it to -0.000 ns.
-extract 5_route
-set timing_miss [misses $::env(HOLD_SLACK_MARGIN)]
-set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0}]
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log]
-utl::info FLW 963 "$violations antenna violations on the routed database"
-# The route stage's diodes add load, and on r16d two flop outputs ended over the 300 fF limit (330.6 fF at
-# u_config/decim_m1[6]) with timing met. The fanout count is left out, since it crashes on this database.
-set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
-utl::info FLW 967 "$electrical capacitance and slew violations on the routed database"
+# Diodes and reroutes until no antenna violation is left
+# A reroute also moves neighbouring wires. On r17 the ECO's second diode round cleared its 13 nets, and its
+# reroute left a new violation on a net that no round had listed (u_ddc2/u_rounding/clamped[16], Metal4).
+# The diodes go in between incremental global-route calls. Without them the router refused the guides of r15
+# as congested (DRT-0352).
+proc antenna_rounds {round} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_${round}_${pass}.log]
+    utl::info FLW 964 "Round $round: $violations antenna violations after reroute $pass"
+    if {$violations == 0} {
+      return 0
+    }
+    global_route -start_incremental
+    set inserted [diodes]
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_antennas.rpt \
+      -congestion_iterations 10 -allow_congestion
+    if {!$inserted} {
+      return $violations
+    }
+    eco_route
+  }
+  return [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_${round}_last.log]
+}
 
-if {!$timing_miss && $violations == 0 && $electrical == 0} {
-  utl::info FLW 961 "No timing, electrical or antenna violation on the routed database, nothing to change"
-} else {
+# Rounds of the ECO
+# Each round starts from an extraction of the database as it stands, since a reroute changes the parasitics
+# of the nets around the ones that it routes. On r17 the first round met hold at 0.030 ns on its estimate
+# and the extraction after its reroute read -0.014 ns (u_delay_line/newest_index[26] to
+# u_lane_array/u_sequencer/last_used[26]). Hold counts as missed below the flow's hold margin: on r16d a hold
+# slack of +0.002 ns needed no repair, and the reroute of the antenna nets alone then took it to -0.000 ns.
+set stem 5_route
+set changed_any 0
+set last_round 4
+for {set round 1} {$round <= $last_round} {incr round} {
+  extract $stem
+  set timing_miss [misses $::env(HOLD_SLACK_MARGIN)]
+  set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0}]
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_${round}_0.log]
+  utl::info FLW 963 "Round $round: $violations antenna violations on the extracted database"
+  # The route stage's diodes add load, and on r16d two flop outputs ended over the 300 fF limit (330.6 fF at
+  # u_config/decim_m1[6]) with timing met. The fanout count is left out, since it crashes on this database.
+  set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+  utl::info FLW 967 "Round $round: $electrical capacitance and slew violations on the extracted database"
+
+  if {!$timing_miss && $violations == 0 && $electrical == 0} {
+    utl::info FLW 961 "Round $round: no timing, electrical or antenna violation, nothing to change"
+    break
+  }
+  if {$round == $last_round} {
+    utl::warn FLW 971 "Violations left after [expr {$last_round - 1}] rounds of the ECO"
+    break
+  }
+
   set before [snapshot]
   remove_fillers
   global_route -start_incremental
@@ -226,12 +265,16 @@ if {!$timing_miss && $violations == 0 && $electrical == 0} {
   # setup, then hold with setup guarded. The electrical repair works to the Liberty limits here: with the
   # placement's margins it changed 5,327 nets of r14, whose incremental global route then ran for over 40
   # minutes. The reroute keeps the route stage's ten congestion rounds.
-  repair_design
+  if {$electrical > 0} {
+    repair_design
+  }
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
   }
   keep_sizes_that_fit $before
-  split_overloaded_nets
+  if {$electrical > 0} {
+    split_overloaded_nets
+  }
   misses
   if {$timing_miss} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
@@ -247,34 +290,22 @@ if {!$timing_miss && $violations == 0 && $electrical == 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 962 "[llength $changed] nets routed again"
+  utl::info FLW 962 "Round $round: [llength $changed] nets routed again"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt \
     -congestion_iterations 10 -allow_congestion
   eco_route
+  antenna_rounds $round
 
-  # One more round for the antennas that the reroute brought. What is left after it is reported.
-  # The diodes go in between incremental global-route calls, as in the first round. Without them the
-  # router refused the guides of r15 as congested (DRT-0352).
-  set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_reroute.log]
-  utl::info FLW 964 "$violations antenna violations after the ECO's reroute"
-  if {$violations > 0} {
-    global_route -start_incremental
-    set inserted [diodes]
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_antennas.rpt \
-      -congestion_iterations 10 -allow_congestion
-    if {$inserted} {
-      eco_route
-    }
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  set stem 5_4_eco_$round
+  orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$stem.sdc
+  set changed_any 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+if {$changed_any} {
   filler_placement $::env(FILL_CELLS)
   global_connect
 }
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-if {$timing_miss || $violations > 0 || $electrical > 0} {
-  extract 6_1_fill
-  misses
-}
