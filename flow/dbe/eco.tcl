@@ -254,6 +254,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
 
   set before [snapshot]
   remove_fillers
+  set changed_any 1
   global_route -start_incremental
 
   # Diodes on the routed wires first, so that one reroute serves them and the timing repair
@@ -283,7 +284,14 @@ for {set round 1} {$round <= $last_round} {incr round} {
   check_placement -verbose
 
   # Every changed net loses its wires and is routed again
+  # On r17b the third round's hold repair found one endpoint 5 ps under the margin and changed nothing, and
+  # a round without a change ends the ECO.
   set changed [changed_nets $before]
+  if {[llength $changed] == 0} {
+    utl::info FLW 972 "Round $round: the repair changed nothing, the ECO ends"
+    global_route -end_incremental -allow_congestion
+    break
+  }
   foreach name $changed {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -299,7 +307,6 @@ for {set round 1} {$round <= $last_round} {incr round} {
   set stem 5_4_eco_$round
   orfs_write_db $::env(RESULTS_DIR)/$stem.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$stem.sdc
-  set changed_any 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
