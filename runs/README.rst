@@ -330,3 +330,19 @@ means the run did not reach that figure. Each run has a record of its own.
      - 46 after 10 iterations
      - 0 router markers; 1 antenna net; 2 pins over 300 fF; DRC not run to the end
      - 1,075,072
+   * - r17
+     - every stage from an empty build (``make signoff``, variant base), ECO in one round (runs/r17-clean-build.rst); own clock and two-instance checks on its views; signoff stopped
+     - +0.056 after the route's repair (global-route parasitics); +0.313 routed, +0.122 after the ECO (flow's extraction)
+     - 0.0
+     - +0.060 after the route's repair; −0.042 routed, −0.014 after the ECO
+     - 48 after 10 iterations
+     - 0 router markers; 45 antenna nets routed, 1 after the ECO
+     - 1,009,089 placed; 1,076,545 final
+   * - r17b
+     - r17's routed database through the ECO in rounds, final, views, whole signoff run (runs/r17-clean-build.rst)
+     - +0.122 after the ECO (flow's extraction)
+     - 0.0
+     - +0.025 after the ECO
+     - 48 after 10 iterations
+     - 0 router markers; 0 antenna nets after the ECO
+     - 1,076,567
