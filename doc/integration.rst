@@ -68,10 +68,10 @@ insertion delay, and a setup or hold arc holds the tree to the capturing
 register. The ring ports count from ``ring_in_clk`` at its pin in the same
 way. A chip times a copy from the clock that it brings to the pins and adds
 nothing by hand, whether the other end of a path is another copy or its own
-logic. At the slow corner of run r15, for example, new data on
-``adc_data[0]`` may arrive up to 0.991 ns after the capturing ``clk`` edge at
-the pin and must then hold for 1.358 ns (setup −0.991 ns and hold 1.358 ns
-for a sharp edge), and ``clk`` to ``ro_out_data[0]`` takes 3.446 ns into
+logic. At the slow corner of run r17b, for example, new data on
+``adc_data[0]`` may arrive up to 0.995 ns after the capturing ``clk`` edge at
+the pin and must then hold for 1.354 ns (setup −0.995 ns and hold 1.354 ns
+for a sharp edge), and ``clk`` to ``ro_out_data[0]`` takes 2.712 ns into
 1 fF.
 
 Each model is written from the final layout with its extracted parasitics,
@@ -88,7 +88,7 @@ its ``comment``: the early figure to ``-min`` delays and the late figure to
 ``-max`` delays. Both are the arrivals at the register that the block's own
 constraints take as reference, with the block's 5% OCV.
 
-.. list-table:: Arrival of ``clk`` at the registers after the ``clk`` pin, run r15
+.. list-table:: Arrival of ``clk`` at the registers after the ``clk`` pin, run r17b
    :header-rows: 1
 
    * - corner
@@ -96,17 +96,17 @@ constraints take as reference, with the block's 5% OCV.
      - early
      - late
    * - slow
-     - 2.309 ns
-     - 2.194 ns
-     - 2.425 ns
+     - 2.060 ns
+     - 1.958 ns
+     - 2.164 ns
    * - typical
-     - 1.475 ns
-     - 1.400 ns
-     - 1.548 ns
+     - 1.350 ns
+     - 1.282 ns
+     - 1.417 ns
    * - fast
-     - 1.009 ns
-     - 0.959 ns
-     - 1.060 ns
+     - 0.938 ns
+     - 0.891 ns
+     - 0.985 ns
 
 ``dbe_pair`` is the one such level that we build, and it is built and
 signed off on the abutment models instead. Its chained budgets count from
@@ -156,15 +156,16 @@ Between two copies this cancels. Between a copy and chip logic it does not:
 with a chip register at the pair's ``clk`` port driving ``adc0_data[0]`` and
 another capturing ``ro_out_data[0]``, model and flat slack of r15 at the
 slow corner were 26 to 43 ps apart. The ``clk`` pin also carries the
-earliest and latest register arrival as clock tree path arcs (1.857 and
-2.569 ns at the slow corner), which only reports of a macro's internal
-latency read.
+earliest and latest register arrival as clock tree path arcs (1.765 and
+2.292 ns at the slow corner of r17b, without derates), which only reports of
+a macro's internal latency read.
 
 Pins
 ----
 
 The floorplan script places the pins, so every run from r15 on has them
-where the r15 abstract puts them. The ``clk`` budgets count from the mean
+where the r15 abstract puts them. The table below is generated from the
+abstract of r17b and is the same as that of r15. The ``clk`` budgets count from the mean
 clock arrival at the registers and the ring budgets from the ring clock at
 the pin, as *Clock arcs of the timing models* describes.
 
@@ -181,23 +182,22 @@ Hold across an abutment has a minimum budget of 0 on each side, so the
 ``clk`` pins of neighbouring copies must be fed in balance. In ``dbe_pair``
 one buffer midway between the two pins drives two mirrored buffers, one a
 quarter of the block height towards each pin. The two ``clk`` pins of the
-r15 pair differ by at most 0.4 ps over the three corners, against the 10 ps
+pair on the r17b views differ by at most 0.4 ps over the three corners, as
+on r15, against the 10 ps
 that the pair's own check allows. The chip's four ``clk`` pins lie
 1,409.94 µm apart on the column's west edge and can be fed the same way,
 from one root in the middle of the column through mirrored branches.
 
-The pair also shows how much imbalance a column tolerates. On the r15
-views the worst hold slack across the abutment is +0.362 ns at the fast
-corner (``u_dbe1/ro_in_valid``, +0.369 ns on the models), and the worst
-setup slack there is +3.95 ns at the slow corner, both from the
-two-instance check of the r15 pair. So we estimate that the upper copy's
-``clk`` may arrive up to about 0.36 ns after the lower copy's, and several
-nanoseconds earlier, before a check fails. The margin comes from one
-layout and moves from run to run. The pair on the r14c views had
-+0.152 ns on the same kind of path (``u_dbe1/ro_in_data[1]``, pair r14
-sign-off). The pair's worst hold of all on the r15 views, +0.129 ns in
-shift at the fast corner, is on a scan input of the pair and does not
-cross the abutment.
+The pair also shows how much imbalance a column tolerates. On the r17b
+views the worst hold slack across the abutment is +0.394 ns at the fast
+corner (``u_dbe1/ro_in_data[34]``, +0.400 ns on the models), and the worst
+setup slack there is +4.35 ns at the slow corner (``u_dbe1/fp_in``), both
+from the two-instance check of the r17b pair. So we estimate that the upper
+copy's ``clk`` may arrive up to about 0.39 ns after the lower copy's, and
+several nanoseconds earlier, before a check fails. The margin comes from
+one layout and moves from run to run. The pair on the r15 views had
++0.362 ns (``u_dbe1/ro_in_valid``), and that on the r14c views +0.152 ns
+(``u_dbe1/ro_in_data[1]``, pair r14 sign-off).
 
 The ring needs no balance. ``ring_in_clk`` enters the bottom copy, and each
 copy forwards it on ``ring_out_clk`` beside the data that is timed against
@@ -264,9 +264,9 @@ low while ``scan_en`` is 0. In functional use both pins are 0.
      - ``ring_in_clk``
      - 182
 
-These are the 6,569 flops of the final netlist of r15, as
-``scripts/scan_chains.py`` traces them, and the scan flush of r15 shifted
-patterns through all 16 chains without an error. The chip may join the
+These are the 6,569 flops of the final netlist of r17b, as the floorplan
+check traces them, and the scan flush of r17b shifted patterns through all
+16 chains without an error. The chip may join the
 chains of the four copies or bring them out apart, as ``dbe_pair`` does.
 
 Supply and IR drop

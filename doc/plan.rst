@@ -501,6 +501,15 @@ in the lane-0 corner are full after the placement's repair. A legalization
 of every cell moved 406 cells in that corner on r15, and its reroute did not
 converge (run record r15 ECO).
 
+The ECO works in rounds. Each round starts from an extraction of the
+database as it stands, repairs what misses and routes the changed nets
+again, and a round without a miss or without a change ends it, after three
+rounds at most. The detailed router moves neighbouring wires when it
+routes the changed nets, so a single round can leave a miss that no check
+after it sees. In r17 the last reroute brought a new antenna violation and
+took hold from +0.030 ns on the estimate to −0.014 ns extracted. Within a
+round, diodes and reroute repeat until no antenna violation is left.
+
 Verification
 ------------
 

@@ -185,7 +185,7 @@ def table(header, rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lef", nargs="?", default=os.path.join(ROOT, "build/views/dbe/r15/dbe.lef"))
+    parser.add_argument("lef", nargs="?", default=os.path.join(ROOT, "build/views/dbe/r17b/dbe.lef"))
     parser.add_argument("--macro", default="dbe")
     parser.add_argument("--out", help="file to write, standard output if not given")
     arguments = parser.parse_args()

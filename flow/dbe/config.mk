@@ -73,6 +73,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Margins of the repair on the routed estimate, from the slack that r14 lost to extraction
 export DBE_ROUTE_SETUP_MARGIN = 0.05
 export DBE_ROUTE_HOLD_MARGIN = 0.08
+# Clock nets at twice the spacing on Metal2 to Metal5 (global_route_stage.tcl), off until a whole run with
+# it has been judged. On r17's tree the global-route estimate with it read 0.172 ns of worst clock slew
+# instead of 0.256 ns, and the latest clk sink 0.107 ns earlier.
+export DBE_CLOCK_NDR ?= 0
 
 # One antenna round after detailed routing: the first clears about a thousand violations, and the ECO
 # stage repairs what is left together with timing, so that each reroute serves both.
