@@ -136,3 +136,41 @@ change. The run itself stopped on the script's last line, the copy of the
 SDC, because that script had been edited while it ran and OpenROAD reads
 its script as it goes. The database had been written before that line.
 The SDC was copied by hand and the final stage run with ``-o eco``.
+
+Sign-off of r17b
+----------------
+
+The first whole ``signoff`` run of r17b passed ``antenna``,
+``electrical`` and ``slack``, and failed both of the first two only on
+the pending rows of r16f, which had nothing left under them. The rows were
+removed, and the run was stopped in the kit's decks and started again::
+
+    signoff run signoff/dbe.toml -D variant=r17b -j 8 --record --out build/signoff/dbe-r17b-2
+
+Read from its timing reports (``timing/MODE/CORNER/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, fast
+     - setup, typical
+     - hold, typical
+   * - func
+     - +0.122 ns
+     - +0.030 ns
+     - +2.545 ns
+     - +0.108 ns
+   * - shift
+     - +2.648 ns
+     - +0.030 ns
+     - +4.334 ns
+     - +0.108 ns
+
+Static IR drop read 0.13% on VDD and 0.10% on VSS. Every check up to
+``lvs`` passed (29 of them). The own checks (``make own-checks
+DBE_VARIANT=r17b PAIR_VARIANT=r17b``) all passed, on r17b and on the pair
+built on its views; the pair's two-instance margins across the abutment
+are +0.394 ns of hold at the fast corner and +4.35 ns of setup at the slow
+corner.

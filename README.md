@@ -8,9 +8,9 @@ of four complex MAC lanes, integrates their power per footprint, calibrates
 the sums and merges five words per footprint into a readout chain that passes
 through every instance. A serial control ring loads every setting.
 
-![Final dbe, standard cells coloured by unit](runs/final-r16d.png)
+![Final dbe, standard cells coloured by unit](runs/final-r17b.png)
 
-Final `dbe` from run r16d: down-converters in blue, lane array in red, delay
+Final `dbe` from run r17b: down-converters in blue, lane array in red, delay
 line in cyan, integrator in green, calibrator in purple, readout in orange,
 configuration in brown, ring interface in pink, SRAMs as yellow outlines.
 Every SRAM stands against a core edge, and the centre channel between them
@@ -18,50 +18,46 @@ is open to every cell.
 
 ## Status
 
-Not signed off. The RTL is frozen (see below). The latest layouts of `dbe`
-are r16d and r16f, the first on the fixed die with the centre channel open,
-the port cells and SRAM capture flops at their pins, timing-driven
-placement and the shorter clock tree (runs/r16-placement.rst,
-runs/r16-clock-tree-and-global-route.rst, runs/r16d-route-and-eco.rst).
-r16f is r16d's routed database through the ECO that also repairs hold
-below 0.03 ns and capacitance or slew violations. Its `signoff` run meets
-setup (+0.188 ns at the slow corner) and hold (+0.034 ns at the fast
-corner) in both modes, and is open on two flop outputs over the 300 fF
-capacitance limit (330.6 and 311.6 fF, loaded by antenna diodes) and one
-net over the antenna ratio. Its DRC, LVS and later checks had not finished
-when the session ended, nor had its views, the pair on them and the own
-checks. r16d's whole run passed LVS, IR and power and was open on the same
-two pins, the same net and a hold miss of 0.000172 ns, which r16f removes.
-`dbe_pair` was last built and signed off on the r15 views.
+Not signed off yet. The RTL is frozen (see below). r17 is the first run of
+every stage from an empty build folder (`make signoff`), and r17b is its
+routed database through the ECO in rounds, which judges each round on a
+fresh extraction (runs/r17-clean-build.rst). The whole `signoff` run of
+`dbe` on r17b has passed every check but DRC, which was still running when
+these figures were written: setup, hold, antenna and electrical limits are
+met, and LVS, IR drop, power, equivalence, gate-level simulation and
+mutants pass. Every own check passes on r17b and on `dbe_pair` built on its
+views, the clock tree at every corner and mode and the two-instance check
+among them. `dbe_pair` has not yet had a whole `signoff` run on the r17b
+views, and its `levels` check needs a `dbe` run that says PASS.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 | r16d signoff `bench` |
-| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the new reset runs) | r16d signoff; pair bench of the working tree |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`) | r16d signoff `gatesim` |
+| sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 | r17b signoff `bench` |
+| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the reset runs) | r17b signoff; pair bench of commit 9379231 |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`) | r17b signoff `gatesim` |
 | integrator saturation at 2^48 − 1 | bit-exact | 64 sums, 12 saturations, 3 exactly at the limit | `make integrator-test` |
 | line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`) | signoff `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (`dbe`) | r16d signoff `mutants` |
-| final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | r16d signoff |
-| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.188 ns in func, +3.085 ns in shift (r15: −1.182 ns) | r16f signoff `slack` |
-| hold at the fast corner | no violation | +0.034 ns in func and in shift (r16d: −0.000172 ns on 1 endpoint) | r16f signoff `slack` |
-| slew, capacitance, fanout | Liberty and SDC limits | 2 pins over 300 fF (330.6, 311.6 fF); slew and fanout pass; every SRAM output within its 64 fF | r16f signoff `electrical` |
-| outline | 3:2, fixed at freeze | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm | r16d |
-| starting utilization | 53% | 52.95% | r16d floorplan |
-| clock insertion delay, skew (own script, extracted, every corner and mode) | at most 2.7 ns, 0.6 ns | r15: 2.756 ns and 0.748 ns at slow; r16d not measured; the balance's aim fell from 2.62 to 2.13 ns | r15 own `clock_tree`, r16d clock-tree log |
-| clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | r15: 0.222 and 0.329 ns at slow | r15 own `clock_tree` |
-| routing | no overflow, clean | global route 46 overflows, detailed route 0 markers; 1 net over the antenna ratio | r16d, r16f signoff `antenna` |
-| power at 140 MHz on the workload | – | 69.7 mW (r15) | r15 signoff `power` |
-| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | passes (r16d); 0.101% (r15) in `dbe`, 0.062% in `dbe_pair` (r15) | signoff `ir` |
-| DRC, LVS | clean | LVS clean (r16d); DRC of r16d and both of r16f not finished in this session; r15 clean (862 rules) | r16d, r15 signoff |
-| two-instance model against flat timing | within 100 ps at every corner | 0.103 ns at slow, 0.064 typical, 0.034 fast, on the hand-off models of r15 | r15 views, own `two_instance` |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (`dbe`) | r17b signoff `mutants` |
+| final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | r17b signoff |
+| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.122 ns in func, +2.648 ns in shift (r15: −1.182 ns) | r17b signoff `slack` |
+| hold at the fast corner | no violation | +0.030 ns in func and in shift | r17b signoff `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | all within (r16f: 2 pins over 300 fF) | r17b signoff `electrical` |
+| outline | 3:2, fixed at freeze | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm | r17b own floorplan check |
+| starting utilization | 53% | 52.95% | r17b own floorplan check |
+| clock insertion delay, skew (own script, extracted, every corner and mode) | at most 2.7 ns, 0.6 ns | 2.465 ns and 0.553 ns at slow, 1.649 and 0.436 typical, 1.170 and 0.344 fast (r15: 2.756 and 0.748 at slow) | r17b own `clock_tree` |
+| clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | 0.347 and 0.206 ns at slow | r17b own `clock_tree` |
+| routing | no overflow, clean | global route 48 overflows after 10 iterations, detailed route 0 markers, 0 antenna nets | r17, r17b signoff `routing`, `antenna` |
+| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.13% on VDD and 0.10% on VSS in `dbe`; 0.062% in `dbe_pair` (r15) | r17b signoff `ir`, r15 pair signoff |
+| DRC, LVS | clean | LVS clean; DRC running; r15 clean (862 rules) | r17b, r15 signoff |
+| two-instance model against flat timing | within 100 ps at every corner | 0.053 ns at slow, 0.031 typical, 0.017 fast (r15: 0.103 at slow) | r17b views, own `two_instance` |
 | `dbe_pair` timing on the models | no violation | setup +0.377 ns, hold +0.129 ns | r15 pair signoff `slack` |
 
-The RTL is the frozen one of commit 1ff5725. r16d was placed, routed and
-put through the ECO with the flow of commits 46bc196 to fc15de2 and judged
-with the configuration of commit fc15de2; r16f's ECO is that of commit
-daf56b3, and its run was judged with the pending list of commit 7e1a521. The run records in runs/ give the commands and report lines
-behind each figure.
+The RTL is the frozen one of commit 1ff5725. r17 ran the flow of commit
+9379231 with the ECO of commit 265446f. r17b took r17's routed database
+through the ECO of commit 66ca369 (commit 3a4225a only ends a round that
+changes nothing), and its views and sign-off run were made with the
+configuration of commit 9699d26. The run records in runs/ give the commands
+and report lines behind each figure.
 
 ## RTL freeze
 
@@ -88,37 +84,45 @@ Closed:
   power grid, scan, timing-driven placement with the port buffers, port
   registers and SRAM capture flops moved to their pins, own clock trees,
   repair on the global-route estimate, detailed routing, the ECO.
-- Setup and hold of `dbe`: met at sign-off on r16f in both modes (setup
-  +0.188 ns, hold +0.034 ns; r15: −1.182 ns).
-  The lane-0 rows are no longer full (no 50 µm tile over 77%), and detailed
-  routing takes 46 minutes instead of 1 h 54 min.
+- Setup, hold, electrical limits and antennas of `dbe`: met at sign-off
+  on r17b in both modes (setup +0.122 ns, hold +0.030 ns; r15: −1.182 ns
+  setup). No 50 µm tile of the placement is over 77%, and detailed routing
+  takes 27.5 minutes at 12 threads (r15: 1 h 54 min).
+- The ECO in rounds on the extracted database, until nothing misses or a
+  round changes nothing (runs/r17-clean-build.rst).
+- Clock tree: insertion, skew and clock-path slew within the limits at
+  every corner and mode on r17b (own `clock_tree`).
+- Two-instance: model and flat timing within 0.053 ns at every corner on
+  the r17b views (own `two_instance`).
 - Hand-off views: abstract LEF, Liberty at three corners with arcs from the
   clock pins, netlist, SDC, SPEF, GDS, each naming its run and commit, and
   abutment models for the pair's own sign-off.
-- CI through global placement: a clean clone of commit fc15de2 passed in
-  1,155 s beside the flow runs (5857c99: 1,058 s).
+- CI through global placement: a clean clone of commit 265446f with an
+  empty HOME passed in 769 s beside the flow runs.
 - The own checks: floorplan, scan flush, four-state, clock tree at every
   corner and mode with the SDC's slew limits, TopMetal2 spacing, the pair's
-  grid and clock balance, two-instance at three corners.
+  grid and clock balance, two-instance at three corners. All pass on r17b
+  and the pair on its views.
 
-Open, each listed in signoff/pending:
-- Two flop outputs over 300 fF and one antenna net on r16f, the same as
-  on r16d, although the ECO's electrical repair found both pins and its
-  diode rounds the net. r16f's DRC, LVS, views, pair and own checks have
-  not run to the end.
-- Clock tree: not yet measured on a routed layout with the shorter tree.
-  r15 missed insertion (2.756 ns) and skew (0.748 ns) at slow.
-- The two-instance check, 3 ps over at the slow corner on r15's views.
-  The port nets are now untouchable and their buffers sit at the pins,
-  which removes the cause, but no pair has been built on r16 views yet.
-- `dbe_pair` `levels` waits for a `dbe` run that says PASS.
+Open:
+- No whole `signoff` run of `dbe` has said SIGNOFF PASS yet. The run on
+  r17b had passed every other check when these figures were written, and
+  its DRC was still running.
+- `dbe_pair`: its `levels` check waits for a `dbe` run that says PASS
+  (signoff/pending), and it has had no whole `signoff` run on the r17b
+  views. Its DRC alone took hours on earlier views.
 - The pair is signed off on abutment models, whose `clk` arcs count from
   the mean register arrival like the pair's chained budgets, because the
   sign-off command's mean arrival at a level above leaves out the
   registers inside blocks. The hand-off models count from the clock pins
   and are held to flat timing by the two-instance check.
-- Clock nets have no routing layers or spacing of their own.
-- Release 1.0 (a `make signoff` from a clean checkout) has not been run.
+- Clock nets have no spacing of their own in the flow as committed. The
+  option `DBE_CLOCK_NDR=1` gives them double spacing, and run r18 judges
+  it (on r17's tree it cut the worst clock slew on the global-route
+  estimate from 0.256 to 0.172 ns). The clock-path slew of r17b is 3 ps
+  inside its 0.35 ns limit at the slow corner.
+- Release 1.0 (a `make signoff` from a clean checkout, both levels PASS)
+  has not been run.
 - Two mutants of `dbe` and six of `dbe_pair` survive that no legal
   stimulus reaches (tests/cases/README.rst).
 - The kit's own SRAM layouts have Metal1 pin shapes off the 5 nm grid,
@@ -142,8 +146,8 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make signoff` | both levels to GDS, a whole `signoff` run of each, then the own checks |
 
 CI runs `make ci` with twelve `signoff` jobs. A clean clone of commit
-fc15de2 with an empty HOME passed in 1,155 s beside the flow's runs, with
-about 5 minutes in global placement and 4.5 minutes in mutants.
+265446f with an empty HOME passed in 769 s, beside a placement run of the
+flow.
 
 Build results go to build/, which may be a link to a cache folder.
 
