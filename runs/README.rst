@@ -339,10 +339,10 @@ means the run did not reach that figure. Each run has a record of its own.
      - 0 router markers; 45 antenna nets routed, 1 after the ECO
      - 1,009,089 placed; 1,076,545 final
    * - r17b
-     - r17's routed database through the ECO in rounds, final, views, whole signoff run (runs/r17-clean-build.rst)
-     - +0.122 after the ECO (flow's extraction)
+     - r17's routed database through the ECO in rounds, final, views, whole signoff run: SIGNOFF PASS (runs/r17-clean-build.rst)
+     - +0.122 after the ECO (flow's extraction and signoff)
      - 0.0
-     - +0.025 after the ECO
+     - +0.025 after the ECO (flow's extraction), +0.030 (signoff)
      - 48 after 10 iterations
-     - 0 router markers; 0 antenna nets after the ECO
+     - 0 router markers; 0 antenna nets; 0 kit deck markers
      - 1,076,567

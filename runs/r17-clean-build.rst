@@ -168,9 +168,20 @@ Read from its timing reports (``timing/MODE/CORNER/sta.tsv``):
      - +4.334 ns
      - +0.108 ns
 
-Static IR drop read 0.13% on VDD and 0.10% on VSS. Every check up to
-``lvs`` passed (29 of them). The own checks (``make own-checks
-DBE_VARIANT=r17b PAIR_VARIANT=r17b``) all passed, on r17b and on the pair
-built on its views; the pair's two-instance margins across the abutment
-are +0.394 ns of hold at the fast corner and +4.35 ns of setup at the slow
-corner.
+Static IR drop read 0.13% on VDD and 0.10% on VSS, and power 64.96 mW
+on the workload (17.4 mW in the clock network). The kit's decks took
+8,995 s, beside other runs, and found no marker::
+
+    PASS  drc          3 of 3 items passed, 8995 s
+    SIGNOFF PASS dbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks (``make own-checks DBE_VARIANT=r17b PAIR_VARIANT=r17b``)
+all passed, on r17b and on the pair built on its views. The pair's
+two-instance margins across the abutment are +0.394 ns of hold at the fast
+corner and +4.35 ns of setup at the slow corner.
+
+Not done: r17b is not a release build. Its ECO was run on a copy of r17's
+routed database and finished by hand (the SDC copy above), so the release
+run (``make signoff`` from a clean checkout, both levels) is still to be
+made. The pair's whole ``signoff`` run on the r17b views was not made in
+this session.

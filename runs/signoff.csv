@@ -2,19 +2,19 @@ name,figure,value
 dbe,bench_sample_rate_msps,140.02
 dbe,bench_workload_end_ns,256491
 dbe,bench_workload_start_ns,109008
-dbe,cell_area_um2,1.11031e+06
+dbe,cell_area_um2,1.07657e+06
 dbe,core_area_um2,2.8309e+06
 dbe,die_area_um2,2.98185e+06
-dbe,excepted_endpoints,8001
+dbe,excepted_endpoints,7995
 dbe,exceptions,17
-dbe,hold_slack_ns,0.033619
+dbe,hold_slack_ns,0.030201
 dbe,max_delays_ns,7.142
 dbe,period_ns,7.142
-dbe,power_mw,69.7005
-dbe,setup_slack_ns,-1.18238
+dbe,power_mw,64.9564
+dbe,setup_slack_ns,0.121715
 dbe,synth_cells,64878
-dbe,timed_endpoints,34996
-dbe,wire_length_um,5.82236e+06
+dbe,timed_endpoints,34993
+dbe,wire_length_um,5.68179e+06
 dbe_pair,bench_pair_sample_rate_msps,280.03
 dbe_pair,bench_sample_rate_msps,140.02
 dbe_pair,bench_workload_end_ns,270453

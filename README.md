@@ -18,17 +18,14 @@ is open to every cell.
 
 ## Status
 
-Not signed off yet. The RTL is frozen (see below). r17 is the first run of
-every stage from an empty build folder (`make signoff`), and r17b is its
-routed database through the ECO in rounds, which judges each round on a
-fresh extraction (runs/r17-clean-build.rst). The whole `signoff` run of
-`dbe` on r17b has passed every check but DRC, which was still running when
-these figures were written: setup, hold, antenna and electrical limits are
-met, and LVS, IR drop, power, equivalence, gate-level simulation and
-mutants pass. Every own check passes on r17b and on `dbe_pair` built on its
-views, the clock tree at every corner and mode and the two-instance check
-among them. `dbe_pair` has not yet had a whole `signoff` run on the r17b
-views, and its `levels` check needs a `dbe` run that says PASS.
+`dbe` is signed off on run r17b: its whole `signoff` run says SIGNOFF
+PASS, and every own check passes. `dbe_pair` is not signed off yet. The
+RTL is frozen (see below). r17 is the first run of every stage from an
+empty build folder (`make signoff`), and r17b is its routed database
+through the ECO in rounds, which judges each round on a fresh extraction
+(runs/r17-clean-build.rst). Every own check passes on `dbe_pair` built on
+the r17b views, the two-instance check among them, but the pair has had
+no whole `signoff` run on them, and release 1.0 has not been built.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,8 +33,8 @@ views, and its `levels` check needs a `dbe` run that says PASS.
 | bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the reset runs) | r17b signoff; pair bench of commit 9379231 |
 | bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`) | r17b signoff `gatesim` |
 | integrator saturation at 2^48 − 1 | bit-exact | 64 sums, 12 saturations, 3 exactly at the limit | `make integrator-test` |
-| line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`) | signoff `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (`dbe`) | r17b signoff `mutants` |
+| line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`) | r17b signoff `coverage`; pair r15 signoff |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 control (95%) (`dbe`) | r17b signoff `mutants` |
 | final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | r17b signoff |
 | `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.122 ns in func, +2.648 ns in shift (r15: −1.182 ns) | r17b signoff `slack` |
 | hold at the fast corner | no violation | +0.030 ns in func and in shift | r17b signoff `slack` |
@@ -47,16 +44,19 @@ views, and its `levels` check needs a `dbe` run that says PASS.
 | clock insertion delay, skew (own script, extracted, every corner and mode) | at most 2.7 ns, 0.6 ns | 2.465 ns and 0.553 ns at slow, 1.649 and 0.436 typical, 1.170 and 0.344 fast (r15: 2.756 and 0.748 at slow) | r17b own `clock_tree` |
 | clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | 0.347 and 0.206 ns at slow | r17b own `clock_tree` |
 | routing | no overflow, clean | global route 48 overflows after 10 iterations, detailed route 0 markers, 0 antenna nets | r17, r17b signoff `routing`, `antenna` |
+| power at 140 MHz on the workload | – | 64.96 mW, 17.4 mW of it in the clock network (r15: 69.7 mW) | r17b signoff `power` |
 | static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.13% on VDD and 0.10% on VSS in `dbe`; 0.062% in `dbe_pair` (r15) | r17b signoff `ir`, r15 pair signoff |
-| DRC, LVS | clean | LVS clean; DRC running; r15 clean (862 rules) | r17b, r15 signoff |
+| DRC, LVS | clean | 0 DRC markers, LVS clean, the kit SRAMs as checked black boxes | r17b signoff `drc`, `lvs` |
 | two-instance model against flat timing | within 100 ps at every corner | 0.053 ns at slow, 0.031 typical, 0.017 fast (r15: 0.103 at slow) | r17b views, own `two_instance` |
 | `dbe_pair` timing on the models | no violation | setup +0.377 ns, hold +0.129 ns | r15 pair signoff `slack` |
 
 The RTL is the frozen one of commit 1ff5725. r17 ran the flow of commit
 9379231 with the ECO of commit 265446f. r17b took r17's routed database
 through the ECO of commit 66ca369 (commit 3a4225a only ends a round that
-changes nothing), and its views and sign-off run were made with the
-configuration of commit 9699d26. The run records in runs/ give the commands
+changes nothing). Its views were written from commit 3a4225a, with
+only run records and the pending list changed in the working tree, and its
+sign-off run read the configuration of commit 9699d26, whose pending list
+names no `dbe` check. The run records in runs/ give the commands
 and report lines behind each figure.
 
 ## RTL freeze
@@ -104,10 +104,10 @@ Closed:
   grid and clock balance, two-instance at three corners. All pass on r17b
   and the pair on its views.
 
+- `dbe` signed off: SIGNOFF PASS on r17b, 29 checks passed, none open
+  (build/signoff/dbe-r17b-2, figures in runs/signoff.csv).
+
 Open:
-- No whole `signoff` run of `dbe` has said SIGNOFF PASS yet. The run on
-  r17b had passed every other check when these figures were written, and
-  its DRC was still running.
 - `dbe_pair`: its `levels` check waits for a `dbe` run that says PASS
   (signoff/pending), and it has had no whole `signoff` run on the r17b
   views. Its DRC alone took hours on earlier views.
