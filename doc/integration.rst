@@ -78,7 +78,9 @@ Each model is written from the final layout with its extracted parasitics,
 in an OpenROAD session that holds its corner alone, because with several
 corners loaded the fast model would get the slow corner's clock-to-output.
 Like every other view, each model names in its first line the run and the
-commit that wrote it (the GDS does so in its library name).
+commit that wrote it. The GDS is the final stage's own, unchanged, so that
+a level above can match it with the block's sign-off run, and its run and
+commit are in ``dbe.gds.txt`` beside it.
 
 The specification counts the chained and ADC port budgets from the mean
 clock arrival at the block's registers, and the block's own sign-off keeps

@@ -49,7 +49,7 @@ DBE_VIEWS_CORNER = $(DBE_VIEWS_SESSION) VIEWS_CORNER=$(1) VIEWS_LIBS="$$$$$(2)" 
   $(DBE_VIEWS_OPENROAD) $(DBE_VIEWS_SCRIPTS)/timing_model.tcl
 
 # The GDS of the final stage is the flow's own. Any other stage is streamed here from its DEF, with the
-# technology's LEF paths taken from the DEF's folder. Either way the run and commit go into its library name.
+# technology's LEF paths taken from the DEF's folder. Either way the run and commit go into dbe.gds.txt.
 DBE_VIEWS_STREAM = if [ -f $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).gds ]; then \
     cp $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).gds $(DBE_VIEWS_DIR)/dbe.gds; \
   else \

@@ -1,5 +1,5 @@
 # Run and commit of each view, written at the top of the file
-# Run as 'tclsh stamp.tcl RUN FILE...'. A GDS carries them in its library name. The abutment models are not
+# Run as 'tclsh stamp.tcl RUN FILE...'. A GDS gets them in a text file of its own. The abutment models are not
 # hand-off views, and their first line says so.
 
 lassign $argv run
@@ -24,32 +24,14 @@ foreach path $files {
   }
   set kind [file extension $path]
 
-  # Library name of a GDS
-  # The name record follows the header and the library's dates, so only the first records are rewritten.
+  # A GDS beside its file
+  # The GDS must stay byte for byte the one that sign-off checked, since a level above finds the block's
+  # sign-off run by its GDS. Run and commit go into a text file next to it.
   if {$kind eq ".gds"} {
-    set input [open $path rb]
-    set head [read $input 4]
-    binary scan $head SuSu length type
-    set records {}
-    while {$type != 0x0206} {
-      append records $head [read $input [expr {$length - 4}]]
-      if {[string length $records] > 1024 || [eof $input]} {
-        puts stderr "stamp.tcl: $path has no library name record"
-        exit 1
-      }
-      set head [read $input 4]
-      binary scan $head SuSu length type
-    }
-    read $input [expr {$length - 4}]
-    set name [string map {" " _ , ""} "dbe $made"]
-    set padded $name[expr {[string length $name] % 2 ? "\0" : ""}]
-    set output [open $path.stamp wb]
-    puts -nonewline $output $records[binary format SuSu [expr {[string length $padded] + 4}] 0x0206]$padded
-    fcopy $input $output
-    close $input
+    set output [open $path.txt w]
+    puts $output "[file tail $path]: dbe hand-off view, $made"
     close $output
-    file rename -force $path.stamp $path
-    puts "stamp.tcl: [file tail $path] is library $name"
+    puts "stamp.tcl: [file tail $path].txt written"
     continue
   }
 
