@@ -22,9 +22,9 @@ drives the south pins of the bottom copy and takes the north pins of the
 top copy. All other signal pins of a copy are on its west edge.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
-chip routes nothing across a copy below TopMetal2. The pair on the r15
-views passes the kit's DRC (862 rules) and LVS with ``dbe`` as a checked
-black box, abutment included.
+chip routes nothing across a copy below TopMetal2. The pair on the r17b
+views passes the kit's DRC and LVS with ``dbe`` as a checked black box,
+abutment included, and its whole sign-off run says SIGNOFF PASS.
 
 Hand-off views
 --------------
@@ -295,12 +295,12 @@ drops add.
      - run
    * - ``dbe``
      - 2.5%
-     - 0.101% on VDD (1.21 mV), 0.092% on VSS
-     - r15 sign-off
+     - 0.13% on VDD (1.51 mV), 0.10% on VSS
+     - r17b sign-off
    * - chip grid, ``dbe_pair`` standing in
      - 0.5%
      - 0.062% (0.75 mV)
-     - pair on the r15 views
+     - pair on the r17b views
 
 Both figures take ideal supplies at the level's own pins, TopMetal1 for
 ``dbe`` and TopMetal2 for the pair. The chip's path from its pads to the
@@ -309,10 +309,10 @@ TopMetal2 grid therefore has to fit into the 0.5% together with that grid.
 Power
 -----
 
-One copy takes 69.7 mW at 140 MHz on the testbench workload, which keeps
-every channel busy (r15 sign-off, typical corner). Of that, 20.5 mW is in
+One copy takes 65.0 mW at 140 MHz on the testbench workload, which keeps
+every channel busy (r17b sign-off, typical corner). Of that, 17.4 mW is in
 the clock network, 7.3 mW in the SRAMs and 0.02 mW is leakage. A column of
-four takes about 279 mW. The activity comes from a simulation without cell
+four takes about 260 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 What the views leave out
@@ -320,9 +320,9 @@ What the views leave out
 
 - Power. The timing models carry none, so a power analysis of the chip
   takes the figure above, as the pair's sign-off does.
-- The block's own paths. r15 misses setup by 1.182 ns on 10 paths of lane
-  0 at the slow corner and is not signed off (*Foyaite-DBE*, section
-  *Status*). No arc of the models shows it.
+- The block's own paths. They are signed off with the block (r17b: setup
+  +0.122 ns at the slow corner, hold +0.030 ns at the fast corner), and no
+  arc of the models shows them.
 - The block's wiring on the signal pins' nets. The abstract gives no
   partial metal area, and that wiring can be long (a median of about 300 µm
   from an input pin to its farthest cell), so the chip's antenna ratio at

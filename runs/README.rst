@@ -346,3 +346,19 @@ means the run did not reach that figure. Each run has a record of its own.
      - 48 after 10 iterations
      - 0 router markers; 0 antenna nets; 0 kit deck markers
      - 1,076,567
+   * - r18
+     - r17's clock tree with the clock nets at double spacing, route, ECO stopped in its third round (RSZ-0074) (runs/r18-clock-spacing.rst); failed, rule left off
+     - +0.047 after the route's repair; +0.026 routed, −0.298 in the ECO's third round (flow's extraction)
+     - −0.595 in the third round
+     - +0.081 after the route's repair; +0.009 routed, +0.036 later
+     - 30 after 10 iterations
+     - 0 router markers
+     - –
+   * - pair on r17b
+     - ``dbe_pair`` on the r17b views, final, whole signoff run: SIGNOFF PASS (runs/r17-clean-build.rst)
+     - +1.517 (signoff, on the abutment models)
+     - 0.0
+     - +0.068 (signoff)
+     - –
+     - 0 kit deck markers
+     - 3,767 (pair level only)

@@ -183,5 +183,34 @@ corner and +4.35 ns of setup at the slow corner.
 Not done: r17b is not a release build. Its ECO was run on a copy of r17's
 routed database and finished by hand (the SDC copy above), so the release
 run (``make signoff`` from a clean checkout, both levels) is still to be
-made. The pair's whole ``signoff`` run on the r17b views was not made in
-this session.
+made.
+
+The pair on the r17b views
+--------------------------
+
+The pair was built on the r17b views and put through the own checks, which
+passed (above). Its first ``signoff`` run ended ``lvs`` with::
+
+    error inside/dbe: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+although dbe's run had passed. The views' ``dbe.gds`` carried the run and
+commit in its library name, so its bytes were not those of the
+``6_final.gds`` that dbe's sign-off had checked (sha256 4b63a0fc… against
+1a1d12ef…), and the pair could not find that run. Its DRC then checked
+inside dbe and reported 5,632 ``metal1_pin_Offgrid`` markers inside the
+kit SRAMs, as on r14c. Since commit 5d71617 the GDS view is copied
+unchanged and ``dbe.gds.txt`` names its run and commit. With the GDS view
+copied again and the pair's final stage run on it, the pair's whole run
+passed, DRC in 505 s::
+
+    signoff run signoff/dbe_pair.toml -D variant=r17b -D views=build/views/dbe/r17b -j 8 --record --out build/signoff/pair-r17b
+    PASS  lvs          10 of 10 items passed, 391 s
+    PASS  drc          3 of 3 items passed, 505 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS dbe_pair: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup +1.517 ns at the slow corner, hold +0.068 ns at the fast
+corner (in shift), IR drop 0.062%, 130.1 mW for the two copies, line and
+branch coverage 99.0% and 98.2%, mutants 93.3% and 80% of the control
+ones. The pending row ``dbe_pair:levels`` was removed before this run,
+which leaves signoff/pending empty.

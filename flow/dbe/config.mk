@@ -73,9 +73,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Margins of the repair on the routed estimate, from the slack that r14 lost to extraction
 export DBE_ROUTE_SETUP_MARGIN = 0.05
 export DBE_ROUTE_HOLD_MARGIN = 0.08
-# Clock nets at twice the spacing on Metal2 to Metal5 (global_route_stage.tcl), off until a whole run with
-# it has been judged. On r17's tree the global-route estimate with it read 0.172 ns of worst clock slew
-# instead of 0.256 ns, and the latest clk sink 0.107 ns earlier.
+# Clock nets at twice the spacing on Metal2 to Metal5 (global_route_stage.tcl), off. On r17's tree it cut
+# the worst clock slew on the global-route estimate from 0.256 to 0.172 ns, but in r18 the routed setup
+# slack fell from +0.313 to +0.026 ns, since the data nets around the clock nets detour.
 export DBE_CLOCK_NDR ?= 0
 
 # One antenna round after detailed routing: the first clears about a thousand violations, and the ECO

@@ -1,0 +1,84 @@
+r18: clock nets at double spacing (failed)
+==========================================
+
+The clock tree of r17b meets its slew limit at the slow corner with 3 ps
+to spare (0.347 of 0.35 ns at ``clk_hub_gates_3/A``), and review finding 4
+asks for routing priority on the clock nets. r18 tries twice the spacing
+on Metal2 to Metal5 for all 1,750 clock nets, set before global routing
+(``DBE_CLOCK_NDR=1``, commit c185081), on r17's clock tree.
+
+Global route first
+------------------
+
+Two global routes of r17's ``4_cts.odb``, with and without the rule, were
+compared on the global-route estimate before any repair (a scratch script,
+not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without
+     - with double spacing
+   * - overflow after 10 iterations
+     - 51
+     - 30
+   * - worst slew on a clock net, slow corner
+     - 0.256 ns
+     - 0.172 ns
+   * - latest ``clk`` sink
+     - 2.308 ns
+     - 2.201 ns
+   * - setup WNS, hold WNS before repair
+     - −0.017, −0.122 ns
+     - −0.133, −0.030 ns
+
+Clock slew and insertion improved, setup became worse by about 0.1 ns.
+
+Whole route and ECO
+-------------------
+
+::
+
+    make -o synth -o floorplan -o place -o cts route eco final DBE_VARIANT=r18 DBE_CLOCK_NDR=1
+
+The route stage's repair reached setup +0.047 ns and hold +0.081 ns on
+the estimate (r17: +0.056 and +0.060), with 30 overflows. The detailed
+router started from 35,609 markers (r17: 27,134) and reached 0, and the
+stage took 83 minutes beside two sign-off runs (r17: 36 minutes).
+
+The ECO's rounds read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - extraction at its start
+     - repair
+   * - 1
+     - setup +0.026, hold +0.009 ns; 46 antenna nets; 3 capacitance misses
+     - 35 buffers in 29 nets, 3 nets split at the driver, 3 hold buffers, 117 nets routed again; antenna nets 7, then 0
+   * - 2
+     - setup −0.049, hold +0.036 ns
+     - setup repair, one cell resized, 6 nets routed again
+   * - 3
+     - setup −0.298 ns (TNS −0.595 ns), hold +0.036 ns; 1 electrical miss
+     - stopped in ``repair_design``
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_lane_array/u_table/g_entry\[16\].field\[2\]$_DFF_P_/Q' ... found route to 2 pins, expected 3
+
+So the routed setup slack of r18 fell from r17's +0.313 ns to +0.026 ns,
+and the ECO's setup repair on it made setup worse after the reroute. The
+double spacing takes tracks from the data nets around the clock nets,
+which then detour. The rule stays off (``DBE_CLOCK_NDR ?= 0``), and r17b's
+tree, which meets every clock limit, stands.
+
+A fault of the ECO came out as well: ``repair_design`` in a round after
+the first stopped with RSZ-0074, because the resizer then builds its trees
+from the global routes of the earlier rounds' incremental routing. r17b
+never reached it, since its later rounds had no electrical miss. It is
+listed as open.
+
+Not done: no final stage, views or clock check of r18.

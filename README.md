@@ -18,22 +18,21 @@ is open to every cell.
 
 ## Status
 
-`dbe` is signed off on run r17b: its whole `signoff` run says SIGNOFF
-PASS, and every own check passes. `dbe_pair` is not signed off yet. The
-RTL is frozen (see below). r17 is the first run of every stage from an
-empty build folder (`make signoff`), and r17b is its routed database
-through the ECO in rounds, which judges each round on a fresh extraction
-(runs/r17-clean-build.rst). Every own check passes on `dbe_pair` built on
-the r17b views, the two-instance check among them, but the pair has had
-no whole `signoff` run on them, and release 1.0 has not been built.
+Both levels are signed off on run r17b: the whole `signoff` run of `dbe`
+and that of `dbe_pair` on its views each say SIGNOFF PASS, and every own
+check passes. The RTL is frozen (see below). r17 is the first run of every
+stage from an empty build folder (`make signoff`), and r17b is its routed
+database through the ECO in rounds, which judges each round on a fresh
+extraction (runs/r17-clean-build.rst). Release 1.0, the same from a clean
+checkout in one `make signoff`, has not been built yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 | r17b signoff `bench` |
-| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the reset runs) | r17b signoff; pair bench of commit 9379231 |
+| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the reset runs) | r17b signoff, both levels |
 | bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`) | r17b signoff `gatesim` |
 | integrator saturation at 2^48 − 1 | bit-exact | 64 sums, 12 saturations, 3 exactly at the limit | `make integrator-test` |
-| line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`) | r17b signoff `coverage`; pair r15 signoff |
+| line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`) | r17b signoff `coverage`, both levels |
 | mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 control (95%) (`dbe`) | r17b signoff `mutants` |
 | final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | r17b signoff |
 | `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.122 ns in func, +2.648 ns in shift (r15: −1.182 ns) | r17b signoff `slack` |
@@ -45,10 +44,11 @@ no whole `signoff` run on them, and release 1.0 has not been built.
 | clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | 0.347 and 0.206 ns at slow | r17b own `clock_tree` |
 | routing | no overflow, clean | global route 48 overflows after 10 iterations, detailed route 0 markers, 0 antenna nets | r17, r17b signoff `routing`, `antenna` |
 | power at 140 MHz on the workload | – | 64.96 mW, 17.4 mW of it in the clock network (r15: 69.7 mW) | r17b signoff `power` |
-| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.13% on VDD and 0.10% on VSS in `dbe`; 0.062% in `dbe_pair` (r15) | r17b signoff `ir`, r15 pair signoff |
-| DRC, LVS | clean | 0 DRC markers, LVS clean, the kit SRAMs as checked black boxes | r17b signoff `drc`, `lvs` |
+| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.13% on VDD and 0.10% on VSS in `dbe`; 0.062% in `dbe_pair` | r17b signoff `ir`, both levels |
+| DRC, LVS | clean | 0 DRC markers, LVS clean, with the kit SRAMs as the kit's black boxes in `dbe` and `dbe` as a checked black box in the pair | r17b signoff `drc`, `lvs`, both levels |
 | two-instance model against flat timing | within 100 ps at every corner | 0.053 ns at slow, 0.031 typical, 0.017 fast (r15: 0.103 at slow) | r17b views, own `two_instance` |
-| `dbe_pair` timing on the models | no violation | setup +0.377 ns, hold +0.129 ns | r15 pair signoff `slack` |
+| `dbe_pair` timing on the models | no violation | setup +1.517 ns, hold +0.068 ns | pair on r17b, signoff `slack` |
+| verdict | SIGNOFF PASS | PASS for `dbe` (29 checks) and `dbe_pair` (30 checks) | r17b, pair on r17b |
 
 The RTL is the frozen one of commit 1ff5725. r17 ran the flow of commit
 9379231 with the ECO of commit 265446f. r17b took r17's routed database
@@ -56,8 +56,10 @@ through the ECO of commit 66ca369 (commit 3a4225a only ends a round that
 changes nothing). Its views were written from commit 3a4225a, with
 only run records and the pending list changed in the working tree, and its
 sign-off run read the configuration of commit 9699d26, whose pending list
-names no `dbe` check. The run records in runs/ give the commands
-and report lines behind each figure.
+names no `dbe` check. The GDS view was copied again unchanged at commit
+5d71617, the pair's final stage run on it, and the pair's sign-off run read
+the configuration of that commit with an empty pending list. The run
+records in runs/ give the commands and report lines behind each figure.
 
 ## RTL freeze
 
@@ -104,25 +106,30 @@ Closed:
   grid and clock balance, two-instance at three corners. All pass on r17b
   and the pair on its views.
 
-- `dbe` signed off: SIGNOFF PASS on r17b, 29 checks passed, none open
-  (build/signoff/dbe-r17b-2, figures in runs/signoff.csv).
+- Both levels signed off on r17b: SIGNOFF PASS for `dbe` (29 checks
+  passed, none open) and for `dbe_pair` on the r17b views (30 checks
+  passed, `levels` among them), figures in runs/signoff.csv. The hand-off
+  GDS is now the final stage's own, byte for byte, so that the pair finds
+  `dbe`'s passing run for its `lvs` and `levels`. signoff/pending is empty.
 
 Open:
-- `dbe_pair`: its `levels` check waits for a `dbe` run that says PASS
-  (signoff/pending), and it has had no whole `signoff` run on the r17b
-  views. Its DRC alone took hours on earlier views.
 - The pair is signed off on abutment models, whose `clk` arcs count from
   the mean register arrival like the pair's chained budgets, because the
   sign-off command's mean arrival at a level above leaves out the
   registers inside blocks. The hand-off models count from the clock pins
   and are held to flat timing by the two-instance check.
-- Clock nets have no spacing of their own in the flow as committed. The
-  option `DBE_CLOCK_NDR=1` gives them double spacing, and run r18 judges
-  it (on r17's tree it cut the worst clock slew on the global-route
-  estimate from 0.256 to 0.172 ns). The clock-path slew of r17b is 3 ps
-  inside its 0.35 ns limit at the slow corner.
+- Clock nets have no spacing of their own. Double spacing (option
+  `DBE_CLOCK_NDR=1`) cut the worst clock slew on the global-route
+  estimate from 0.256 to 0.172 ns, but in r18 it took the routed setup
+  slack from +0.313 to +0.026 ns, and it stays off
+  (runs/r18-clock-spacing.rst). The clock-path slew of r17b is 3 ps inside
+  its 0.35 ns limit at the slow corner.
+- The ECO's `repair_design` stops with RSZ-0074 in a round after the
+  first (seen in r18), where the resizer builds its trees from the earlier
+  rounds' global routes. r17b's later rounds needed no electrical repair.
 - Release 1.0 (a `make signoff` from a clean checkout, both levels PASS)
-  has not been run.
+  has not been run. r17b's ECO ran on a copy of r17's routed database and
+  its last line, the SDC copy, was done by hand.
 - Two mutants of `dbe` and six of `dbe_pair` survive that no legal
   stimulus reaches (tests/cases/README.rst).
 - The kit's own SRAM layouts have Metal1 pin shapes off the 5 nm grid,
