@@ -214,3 +214,7 @@ corner (in shift), IR drop 0.062%, 130.1 mW for the two copies, line and
 branch coverage 99.0% and 98.2%, mutants 93.3% and 80% of the control
 ones. The pending row ``dbe_pair:levels`` was removed before this run,
 which leaves signoff/pending empty.
+
+The own checks were run again on the pair's new final stage (``make
+own-checks DBE_VARIANT=r17b PAIR_VARIANT=r17b CHECKS_BUILD=build/own-checks-r17b-2``)
+and all passed, with the same figures.

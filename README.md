@@ -99,8 +99,8 @@ Closed:
 - Hand-off views: abstract LEF, Liberty at three corners with arcs from the
   clock pins, netlist, SDC, SPEF, GDS, each naming its run and commit, and
   abutment models for the pair's own sign-off.
-- CI through global placement: a clean clone of commit 265446f with an
-  empty HOME passed in 769 s beside the flow runs.
+- CI through global placement: a clean clone of commit 7a849e7 with an
+  empty HOME passed in 737 s.
 - The own checks: floorplan, scan flush, four-state, clock tree at every
   corner and mode with the SDC's slew limits, TopMetal2 spacing, the pair's
   grid and clock balance, two-instance at three corners. All pass on r17b
@@ -153,8 +153,8 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make signoff` | both levels to GDS, a whole `signoff` run of each, then the own checks |
 
 CI runs `make ci` with twelve `signoff` jobs. A clean clone of commit
-265446f with an empty HOME passed in 769 s, beside a placement run of the
-flow.
+7a849e7 with an empty HOME passed in 737 s (265446f: 769 s, beside a
+placement run of the flow).
 
 Build results go to build/, which may be a link to a cache folder.
 
