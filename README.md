@@ -73,6 +73,11 @@ RTL change cites the report, review finding or failing test that needs it.
 ## What is closed and what is open
 
 Closed:
+- Both levels signed off on r17b: SIGNOFF PASS for `dbe` (29 checks
+  passed, none open) and for `dbe_pair` on the r17b views (30 checks
+  passed, `levels` among them), figures in runs/signoff.csv. The hand-off
+  GDS is now the final stage's own, byte for byte, so that the pair finds
+  `dbe`'s passing run for its `lvs` and `levels`. signoff/pending is empty.
 - The specification (doc/interface.rst) with the plan (doc/plan.rst), the
   review table (doc/design_review.rst, rows F3 to F8 for the open channel
   and the cells at their pins) and the integration notes
@@ -105,12 +110,6 @@ Closed:
   corner and mode with the SDC's slew limits, TopMetal2 spacing, the pair's
   grid and clock balance, two-instance at three corners. All pass on r17b
   and the pair on its views.
-
-- Both levels signed off on r17b: SIGNOFF PASS for `dbe` (29 checks
-  passed, none open) and for `dbe_pair` on the r17b views (30 checks
-  passed, `levels` among them), figures in runs/signoff.csv. The hand-off
-  GDS is now the final stage's own, byte for byte, so that the pair finds
-  `dbe`'s passing run for its `lvs` and `levels`. signoff/pending is empty.
 
 Open:
 - The pair is signed off on abutment models, whose `clk` arcs count from
