@@ -266,7 +266,9 @@ for {set round 1} {$round <= $last_round} {incr round} {
   # setup, then hold with setup guarded. The electrical repair works to the Liberty limits here: with the
   # placement's margins it changed 5,327 nets of r14, whose incremental global route then ran for over 40
   # minutes. The reroute keeps the route stage's ten congestion rounds.
-  if {$electrical > 0} {
+  # In a later round repair_design builds its trees from the earlier rounds' global routes, and on r18 it
+  # stopped there (RSZ-0074, a route to 2 of a net's 3 pins). A later round splits the overloaded nets alone.
+  if {$electrical > 0 && $round == 1} {
     repair_design
   }
   if {$setup_miss} {
