@@ -123,9 +123,13 @@ Open:
   slack from +0.313 to +0.026 ns, and it stays off
   (runs/r18-clock-spacing.rst). The clock-path slew of r17b is 3 ps inside
   its 0.35 ns limit at the slow corner.
-- The ECO's `repair_design` stops with RSZ-0074 in a round after the
-  first (seen in r18), where the resizer builds its trees from the earlier
-  rounds' global routes. r17b's later rounds needed no electrical repair.
+- The ECO's `repair_design` stopped with RSZ-0074 in a round after the
+  first (r18), where the resizer builds its trees from the earlier
+  rounds' global routes. Since commit 21cac43 it runs in the first round
+  only, and later rounds split overloaded nets at their drivers (r18b went
+  past that point). A slew miss in a later round is then left to the
+  report. r17b, signed off with the ECO before that change, needed no
+  electrical repair after its first round.
 - Release 1.0 (a `make signoff` from a clean checkout, both levels PASS)
   has not been run. r17b's ECO ran on a copy of r17's routed database and
   its last line, the SDC copy, was done by hand.
