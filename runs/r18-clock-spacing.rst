@@ -78,7 +78,17 @@ tree, which meets every clock limit, stands.
 A fault of the ECO came out as well: ``repair_design`` in a round after
 the first stopped with RSZ-0074, because the resizer then builds its trees
 from the global routes of the earlier rounds' incremental routing. r17b
-never reached it, since its later rounds had no electrical miss. It is
-listed as open.
+never reached it, since its later rounds had no electrical miss. Commit
+21cac43 runs ``repair_design`` in the first round only and lets a later
+round split overloaded nets at their drivers. r18b, r18's routed database
+through that ECO, passed the point where r18 stopped::
+
+    [INFO FLW-0967] Round 3: 1 capacitance and slew violations on the extracted database
+    [INFO FLW-0969] 0 nets over their capacitance limit split at the driver
+    [INFO FLW-0960] Setup WNS 0.154 ns, TNS 0.000 ns, hold WNS 0.036 ns, TNS 0.000 ns
+
+The one miss of that round was a slew miss, which the split does not
+treat, so a later round leaves a slew miss to its report. r18b's run had
+not finished when this record was written.
 
 Not done: no final stage, views or clock check of r18.
