@@ -88,7 +88,16 @@ through that ECO, passed the point where r18 stopped::
     [INFO FLW-0960] Setup WNS 0.154 ns, TNS 0.000 ns, hold WNS 0.036 ns, TNS 0.000 ns
 
 The one miss of that round was a slew miss, which the split does not
-treat, so a later round leaves a slew miss to its report. r18b's run had
-not finished when this record was written.
+treat, so a later round leaves a slew miss to its report. In r18b the
+reroute of round 3 cleared it, and the fourth extraction found nothing
+left::
+
+    [INFO FLW-0960] Setup WNS 0.188 ns, TNS 0.000 ns, hold WNS 0.036 ns, TNS 0.000 ns
+    [INFO FLW-0961] Round 4: no timing, electrical or antenna violation, nothing to change
+
+So with the ECO of commit 21cac43 the double spacing ends at setup
++0.188 ns and hold +0.036 ns on the flow's extraction, against r17b's
++0.122 and +0.025 ns. r18b had no final stage, views, clock check or
+sign-off run, so the rule stays off until a whole run judges it.
 
 Not done: no final stage, views or clock check of r18.

@@ -119,9 +119,11 @@ Open:
   and are held to flat timing by the two-instance check.
 - Clock nets have no spacing of their own. Double spacing (option
   `DBE_CLOCK_NDR=1`) cut the worst clock slew on the global-route
-  estimate from 0.256 to 0.172 ns, but in r18 it took the routed setup
-  slack from +0.313 to +0.026 ns, and it stays off
-  (runs/r18-clock-spacing.rst). The clock-path slew of r17b is 3 ps inside
+  estimate from 0.256 to 0.172 ns. In r18 it took the routed setup slack
+  from +0.313 to +0.026 ns, and its ECO stopped, but r18b, the same
+  routed database through the ECO of commit 21cac43, ended at setup
+  +0.188 ns and hold +0.036 ns on the flow's extraction. It stays off
+  until a whole run with it is judged (runs/r18-clock-spacing.rst). The clock-path slew of r17b is 3 ps inside
   its 0.35 ns limit at the slow corner.
 - The ECO's `repair_design` stopped with RSZ-0074 in a round after the
   first (r18), where the resizer builds its trees from the earlier
