@@ -218,3 +218,10 @@ which leaves signoff/pending empty.
 The own checks were run again on the pair's new final stage (``make
 own-checks DBE_VARIANT=r17b PAIR_VARIANT=r17b CHECKS_BUILD=build/own-checks-r17b-2``)
 and all passed, with the same figures.
+
+The routing layers of the pair on the r17b views are drawn in
+runs/pair-r17b.png by ``scripts/gds_picture.py
+build/flow_pair/results/ihp-sg13g2/dbe_pair/r17b/6_final.gds
+runs/pair-r17b.png --width 900``: the two r17b blocks abutted south to
+north, with the pair's TopMetal2 mesh over both and the port buffers and
+clock feed on the west edge.
