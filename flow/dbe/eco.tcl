@@ -31,6 +31,8 @@ proc misses {{hold_margin 0.0}} {
 }
 
 # Net and placement snapshot, to find what the repair touched
+# A net's wiring counts too. On the release run of commit 4955842 the third round's hold repair changed no
+# pin and no cell, yet left scan_in_buffer_3_out without its wires, and the ECO ended with that net open.
 proc snapshot {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -42,9 +44,22 @@ proc snapshot {} {
     foreach iterm [$net getITerms] {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
-    dict set state net:[$net getName] [lsort $pins]
+    dict set state net:[$net getName] [list [lsort $pins] [expr {[$net getWire] ne "NULL"}]]
   }
   return $state
+}
+
+# Signal nets with two or more pins and no wires
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
 }
 
 # Detailed routing of whatever has no wires
@@ -311,6 +326,11 @@ for {set round 1} {$round <= $last_round} {incr round} {
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$stem.sdc
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+set unwired [unwired_nets]
+if {[llength $unwired] > 0} {
+  utl::error FLW 973 "[llength $unwired] nets have no wires after the ECO: [lrange $unwired 0 9]"
+}
 
 if {$changed_any} {
   filler_placement $::env(FILL_CELLS)
