@@ -363,10 +363,10 @@ means the run did not reach that figure. Each run has a record of its own.
      - 0 kit deck markers
      - 3,767 (pair level only)
    * - r18b
-     - r18's routed database through the ECO of commit 21cac43 (runs/r18-clock-spacing.rst); no final stage
-     - +0.026 routed, +0.188 after the ECO (flow's extraction)
+     - r18's routed database through the ECO of commit 21cac43, final, own clock check, signoff without the RTL checks: 23 of 23 passed (runs/r18-clock-spacing.rst)
+     - +0.026 routed, +0.188 after the ECO (flow's extraction and signoff)
      - 0.0
-     - +0.009 routed, +0.036 after the ECO
+     - +0.009 routed, +0.036 after the ECO (flow's extraction and signoff)
      - 30 after 10 iterations
-     - 0 router markers; 0 antenna nets
-     - –
+     - 0 router markers; 0 antenna nets; 0 kit deck markers
+     - 1,074,500 (signoff, rounded)
