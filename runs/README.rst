@@ -370,3 +370,19 @@ means the run did not reach that figure. Each run has a record of its own.
      - 30 after 10 iterations
      - 0 router markers; 0 antenna nets; 0 kit deck markers
      - 1,074,500 (signoff, rounded)
+   * - release 1.0, first run
+     - ``make signoff`` from a clean checkout of commit 4955842 with an empty build, every stage as r17 and r17b; signoff failed on one net left without wires by the ECO, stopped in the decks (runs/release-1.0.rst)
+     - +0.122 after the ECO (flow's extraction)
+     - 0.0
+     - +0.025 after the ECO (flow's extraction), −0.004 in shift (signoff, the open net)
+     - 48 after 10 iterations
+     - 1 open net (signoff ``routing`` and ``lvs``)
+     - 1,076,567
+   * - release 1.0
+     - commit 43b6c7a in the same checkout: ECO, final, views, pair, both signoff runs and the own checks (runs/release-1.0.rst)
+     - +0.122 (flow's extraction and signoff)
+     - 0.0
+     - +0.025 (flow's extraction), +0.030 (signoff)
+     - 48 after 10 iterations
+     - 0 router markers; 0 antenna nets; 0 kit deck markers
+     - 1,076,567
