@@ -85,7 +85,7 @@ Second run, commit 43b6c7a
 The release checkout was moved to commit 43b6c7a, which changes the ECO
 script alone, and kept its build folder. The stages from synthesis to
 route were found up to date by the content of their inputs, and the ECO
-and every later step ran again. To finish inside the session, the steps
+and every later step ran again. To save about half an hour, the steps
 of ``make signoff`` were run by hand in the same checkout, with the
 ``signoff`` run of ``dbe`` beside the views, the pair's flow and the own
 checks, and the run of ``dbe_pair`` after it::
