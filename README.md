@@ -102,7 +102,8 @@ Closed:
 - Two-instance: model and flat timing within 100 ps at every corner on the
   released views (own `two_instance`).
 - CI through global placement: a clean clone of commit 7a849e7 with an
-  empty HOME passed in 737 s, and the landing of commit 4955842 in 532 s.
+  empty HOME passed in 737 s, the landing of commit 4955842 in 532 s, and
+  a clean clone of commit 1633e85 in 564 s.
 - The own checks: floorplan, scan flush, four-state, clock tree at every
   corner and mode with the SDC's slew limits, TopMetal2 spacing, the pair's
   grid and clock balance, two-instance at three corners.
