@@ -31,10 +31,10 @@ Hand-off views
 
 ``make views`` writes them into ``build/views/dbe/VARIANT/`` from the final
 database, together with the abutment models that only ``dbe_pair`` uses.
-Release 1.0 is variant ``base`` of commit 43b6c7a. Its timing, clock,
-power and IR figures, and those of the two-instance check, equal the ones
-of run r17b that this document quotes, so the examples below stand for
-the released views.
+Release 1.0 is variant ``base`` of commit 58282e7, and each view names
+that commit in its first line. Its timing, clock, power and IR figures,
+and those of the two-instance check, equal the ones of run r17b that this
+document quotes, so the examples below stand for the released views.
 
 .. list-table::
    :header-rows: 1

@@ -378,8 +378,16 @@ means the run did not reach that figure. Each run has a record of its own.
      - 48 after 10 iterations
      - 1 open net (signoff ``routing`` and ``lvs``)
      - 1,076,567
-   * - release 1.0
+   * - release 1.0, second run
      - commit 43b6c7a in the same checkout: ECO, final, views, pair, both signoff runs and the own checks (runs/release-1.0.rst)
+     - +0.122 (flow's extraction and signoff)
+     - 0.0
+     - +0.025 (flow's extraction), +0.030 (signoff)
+     - 48 after 10 iterations
+     - 0 router markers; 0 antenna nets; 0 kit deck markers
+     - 1,076,567
+   * - release 1.0
+     - one ``make signoff`` from a clean checkout of commit 58282e7 with an empty build, 4 h 19 min: SIGNOFF PASS for ``dbe`` and ``dbe_pair``, every own check passes (runs/release-1.0.rst)
      - +0.122 (flow's extraction and signoff)
      - 0.0
      - +0.025 (flow's extraction), +0.030 (signoff)

@@ -1,6 +1,86 @@
 Release 1.0: the whole flow and sign-off from a clean checkout
 ==============================================================
 
+Release 1.0 is commit 58282e7, built and signed off by one ``make signoff``
+in a clean clone, with build/ a link to an empty cache folder and an empty
+HOME. Two earlier runs, described after it, found and fixed an ECO fault.
+The commits between 43b6c7a and 58282e7 change only documents and run
+records, so the release run repeats the second run below to the figure.
+Its views differ from that run's only in the commit named in their first
+line.
+
+Release run, commit 58282e7
+---------------------------
+
+::
+
+    make signoff JOBS=8
+    == make signoff rc=0 at 2026-12-28 00:53:21, 15521 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - synthesis, floorplan
+     - 48 s, 49 s
+     - 64,878 cells in the synthesized netlist (``size``)
+   * - placement
+     - 48 min
+     - –
+   * - clock tree
+     - 3 min
+     - –
+   * - route
+     - 28 min
+     - 0 router markers
+   * - ECO (three rounds and a reporting fourth)
+     - 24 min
+     - setup +0.122, hold +0.025 ns on the flow's extraction, round 3 routed 1 net again
+   * - final
+     - 5 min
+     - 1,076,567 µm² of cells
+   * - views (export, six models, LEF, GDS), ``dbe_pair`` to GDS
+     - 26 min
+     - every view names run ``base`` and commit 58282e7
+   * - ``signoff`` of ``dbe``
+     - 107 min (DRC 6,398 s)
+     - ``SIGNOFF PASS dbe: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+   * - ``signoff`` of ``dbe_pair``
+     - 13 min (DRC 422 s)
+     - ``SIGNOFF PASS dbe_pair: 31 passed; not applicable: frozen, rebuilt, faults``
+   * - own checks
+     - 9 min
+     - ``PASS own-checks``, every check
+
+The whole run took 4 h 19 min. The ECO's rounds printed the same lines as
+the second run's, the third among them::
+
+    [INFO FLW-0962] Round 3: 1 nets routed again
+    [INFO FLW-0960] Setup WNS 0.122 ns, TNS 0.000 ns, hold WNS 0.025 ns, TNS 0.000 ns
+    [WARNING FLW-0971] Violations left after 3 rounds of the ECO
+
+The warning is the flow's own hold margin of 0.030 ns, which one endpoint
+misses by 5 ps on the flow's extraction. Sign-off reads +0.030 ns there.
+Both ``record`` checks passed (18 of 18 and 19 of 19 figures) against
+runs/signoff.csv, which holds r17b's figures. The release's figures are in
+the table at the end of the second run, and the own checks printed::
+
+    clock_report slow shift clk insertion 2.465 ns at u_ddc1/u_cic_q/integrator3_low[5]$_DFF_PN0_/CLK, limit 2.7 ns: PASS
+    clock_report slow shift clk skew 0.553 ns, 2.465 ns at u_ddc1/u_cic_q/integrator3_low[5]$_DFF_PN0_/CLK less 1.912 ns at u_bank2/u_macro/B_CLK, over 6387 register and 11 SRAM clock pins, limit 0.6 ns: PASS
+    clock_report slow shift clk slew 0.347 ns at clk_hub_gates_3/A, limit 0.350 ns from the SDC, 0 of 9743 tree pins over: PASS
+    two_instance slow: 121 chained endpoints, largest difference 0.053 ns (u_dbe1/ring_in_frame setup), 0 failing
+    two_instance typ: 121 chained endpoints, largest difference 0.031 ns (u_dbe1/ring_in_frame setup), 0 failing
+    two_instance fast: 121 chained endpoints, largest difference 0.017 ns (u_dbe1/ring_in_frame setup), 0 failing
+    PASS own-checks: check-final-floorplan check-scan-flush check-fourstate check-clock-tree pair-checks check-tm2-spacing check-pair-grid check-two-instance
+
+The DRC of ``dbe`` took 6,398 s alone, against 5,356 s in the second run
+beside other jobs. Its time was not looked into. The layout pictures
+drawn again from this run's final DEF and the pair's GDS are byte for byte
+the committed runs/final-release-1.0.png and runs/pair-release-1.0.png.
+
+
 First run, commit 4955842 (failed)
 ----------------------------------
 
@@ -166,7 +246,8 @@ The layouts are drawn in runs/final-release-1.0.png (by
 SRAM LEFs) and runs/pair-release-1.0.png (by ``scripts/gds_picture.py``
 from the pair's final GDS, width 900).
 
-Not done: the release was not one uninterrupted ``make signoff``. The
-second run reused the first run's stages up to routing, whose inputs the
-fix does not change, and its steps after the ECO were started by hand in
-a different order than ``make signoff`` gives, with the same commands.
+The second run was not one uninterrupted ``make signoff``. It reused the
+first run's stages up to routing, whose inputs the fix does not change,
+and its steps after the ECO were started by hand in a different order than
+``make signoff`` gives, with the same commands. The release run above
+replaces it as the release's record.

@@ -18,15 +18,14 @@ is open to every cell.
 
 ## Status
 
-Release 1.0 is commit 43b6c7a, and both levels are signed off on it: the
-whole `signoff` run of `dbe` and that of `dbe_pair` on its views each say
-SIGNOFF PASS, and every own check passes. The release was built in a clean
-checkout with an empty build folder. Its first run, at commit 4955842,
-failed sign-off on one net that its ECO had left without wires. Commit
-43b6c7a fixes the ECO, and the same checkout then ran the ECO and every
-later step again, with the stages from synthesis to routing found up to
-date by the content of their inputs (runs/release-1.0.rst). Every figure
-below is from that run, variant `base`.
+Release 1.0 is commit 58282e7, and both levels are signed off on it. One
+`make signoff JOBS=8` in a clean clone, with an empty build folder and an
+empty HOME, built both levels to GDS with the ECO and the views in 4 h 19
+min. The whole `signoff` run of `dbe` and that of `dbe_pair` on its views
+each said SIGNOFF PASS, and every own check passed (runs/release-1.0.rst).
+Every figure below is from that run, variant `base`. An earlier clean run,
+at commit 4955842, failed sign-off on one net that its ECO had left
+without wires, and commit 43b6c7a fixed the ECO.
 
 | target | specification | measured |
 |---|---|---|
@@ -67,20 +66,18 @@ RTL change cites the report, review finding or failing test that needs it.
 
 ## Release 1.0
 
-Commit 43b6c7a. `make views` writes the hand-off views of `dbe` to
+Commit 58282e7. `make views` writes the hand-off views of `dbe` to
 build/views/dbe/base/: GDS, abstract LEF with antenna areas on the signal
 pins, Liberty at slow, typical and fast with arcs from the clock pins,
 netlist, SPEF at the three corners and SDC by mode, each naming its run and
 commit, and the abutment models that only the pair's own sign-off uses.
-doc/integration.rst is the chip team's guide to them. No miss stands. The
-release was not one uninterrupted `make signoff`: its second run reused the
-first run's stages up to routing and ran the remaining steps by hand, with
-the sign-off of `dbe` beside the views (runs/release-1.0.rst).
+doc/integration.rst is the chip team's guide to them. No miss stands.
 
 ## What is closed and what is open
 
 Closed:
-- Both levels signed off on release 1.0: SIGNOFF PASS for `dbe` (30 checks passed, `record` among them)
+- Both levels signed off on release 1.0 by one `make signoff` from a clean
+  checkout: SIGNOFF PASS for `dbe` (30 checks passed, `record` among them)
   and for `dbe_pair` on its views (31 checks passed), with `levels`
   among them. signoff/pending is empty.
 - The specification (doc/interface.rst) with the plan (doc/plan.rst), the
@@ -103,15 +100,12 @@ Closed:
   released views (own `two_instance`).
 - CI through global placement: a clean clone of commit 7a849e7 with an
   empty HOME passed in 737 s, the landing of commit 4955842 in 532 s, and
-  a clean clone of commit 1633e85 in 564 s.
+  a clean clone of the release commit 58282e7 in 573 s.
 - The own checks: floorplan, scan flush, four-state, clock tree at every
   corner and mode with the SDC's slew limits, TopMetal2 spacing, the pair's
   grid and clock balance, two-instance at three corners.
 
 Open:
-- The release's second run reused the stages up to routing of its first
-  run, whose inputs the fix did not change, and ran the steps after them by
-  hand rather than by one `make signoff`.
 - The clock-path slew of the release is 3 ps inside its 0.35 ns limit at
   the slow corner. Double spacing on the clock nets (option
   `DBE_CLOCK_NDR=1`) gave 0.218 ns on r18b, with setup +0.188 ns, hold
@@ -153,14 +147,15 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make own-checks` | the project's own checks on the final data |
 | `make signoff` | both levels to GDS, a whole `signoff` run of each, then the own checks |
 
-`make signoff JOBS=8` from an empty build takes about four hours here: 2 h
-20 min to both GDS and the views, 1.5 hours for the sign-off of `dbe`
-(mostly the kit's DRC) and a quarter of an hour for the rest
+`make signoff JOBS=8` from an empty build took 4 h 19 min here for the
+release: 1 h 45 min to the final database of `dbe`, 26 min for the views
+and the pair's layout, 1 h 47 min for the sign-off of `dbe` (mostly the
+kit's DRC) and 22 min for the pair's sign-off and the own checks
 (runs/release-1.0.rst).
 
-CI runs `make ci` with twelve `signoff` jobs. A clean clone of commit
-7a849e7 with an empty HOME passed in 737 s (265446f: 769 s, beside a
-placement run of the flow).
+CI runs `make ci` with twelve `signoff` jobs. A clean clone of the
+release commit 58282e7 with an empty HOME passed in 573 s (7a849e7: 737 s,
+265446f: 769 s beside a placement run of the flow).
 
 Build results go to build/, which may be a link to a cache folder.
 
