@@ -7,8 +7,8 @@ HOME. Two earlier runs, described after it, found and fixed an ECO fault.
 The commits between 43b6c7a and 58282e7 change only documents and run
 records, so the release run repeats the second run below to the figure.
 Its views differ from that run's only in the commit named in their first
-line, the date in the SPEF headers and the GDS's time stamps (same size,
-2,400 bytes apart).
+line, the date in the SPEF headers and the GDS time stamps (the library
+record and 399 structure records, compared record by record).
 
 Release run, commit 58282e7
 ---------------------------
