@@ -22,11 +22,11 @@ DBE_SYNTH_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RTL)
 DBE_FLOORPLAN_INPUTS = $(DBE_CONFIG) $(DBE_SDC) $(DBE_RESULTS)/1_synth.odb $(DBE_RESULTS)/1_synth.sdc \
   $(addprefix $(DBE_HOOKS)/,tracks.tcl routing_layers.tcl scan_replace.tcl supply_bands.tcl floorplan.tcl macros_fixed.tcl rows.tcl pdn.tcl)
 DBE_PLACE_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb \
-  $(addprefix $(DBE_HOOKS)/,global_place_post.tcl port_cells.tcl capture_flops.tcl scan_stitch.tcl supplies.tcl place_repair.tcl)
+  $(addprefix $(DBE_HOOKS)/,global_place_post.tcl port_cells.tcl capture_flops.tcl tie_cells.tcl scan_stitch.tcl supplies.tcl place_repair.tcl)
 DBE_PLACE_GLOBAL_INPUTS = $(DBE_CONFIG) $(DBE_HOOKS)/wire_rc.tcl $(DBE_SDC) $(DBE_RESULTS)/2_floorplan.odb \
-  $(addprefix $(DBE_HOOKS)/,global_place_post.tcl port_cells.tcl capture_flops.tcl scan_stitch.tcl)
+  $(addprefix $(DBE_HOOKS)/,global_place_post.tcl port_cells.tcl capture_flops.tcl tie_cells.tcl scan_stitch.tcl)
 DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb \
-  $(addprefix $(DBE_HOOKS)/,cts.tcl clock_balance.tcl cts_repair.tcl)
+  $(addprefix $(DBE_HOOKS)/,cts.tcl clock_rule.tcl clock_balance.tcl cts_repair.tcl)
 DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl \
   $(DBE_HOOKS)/global_route_stage.tcl $(DBE_HOOKS)/detail_route_pre.tcl
 DBE_ECO_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/5_route.odb $(DBE_HOOKS)/eco.tcl $(DBE_HOOKS)/extract.tcl

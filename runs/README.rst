@@ -394,3 +394,11 @@ means the run did not reach that figure. Each run has a record of its own.
      - 48 after 10 iterations
      - 0 router markers; 0 antenna nets; 0 kit deck markers
      - 1,076,567
+   * - r19
+     - clock tree stage with the changes toward release 1.1: tie cells at their loads, placement repair margin 0.2 ns, long clock nets at double spacing (runs/r19-toward-release-1.1.rst); not routed
+     - +0.243 after the placement repair (placement estimate)
+     - 0.0
+     - –
+     - –
+     - –
+     - –

@@ -3,6 +3,8 @@
 # Seen to fail on r15 with DBE_CLOCK_EXTRA_SDC=tests/cases/clock_tree_tight_slew.sdc (clk and ring_in_clk
 # over the tightened limit in all six sessions), on a copy of the slow SPEF without the clk port net (1 of
 # 2052 tree nets without parasitics), with a SPEF path that does not exist and with DBE_CLOCK_ODB unset.
+# The insertion and skew limits hold for every clock, and clk also has the tighter targets of the current
+# release, which are reported as MET or MISSED and do not decide the verdict.
 
 set corners {slow typ fast}
 set modes {func shift}
@@ -21,12 +23,16 @@ proc setting {name} {
 # loaded SDC cannot be taken back and one Liberty set per session keeps the corners' delays apart.
 if {[setting DBE_CLOCK_CORNER] eq ""} {
   set missed {}
+  set short {}
   foreach corner $corners {
     foreach mode $modes {
       set ::env(DBE_CLOCK_CORNER) $corner
       set ::env(DBE_CLOCK_MODE) $mode
       set status [catch {exec openroad -no_init -no_splash -threads 4 -exit $script 2>@1} output]
       puts $output
+      foreach line [lsearch -all -inline [split $output \n] "* target *: MISSED"] {
+        lappend short $line
+      }
       set verdict [lsearch -inline [split $output \n] "clock_report $corner $mode: *"]
       if {$status || ![string match "*: PASS*" $verdict]} {
         if {$verdict eq ""} {
@@ -37,6 +43,7 @@ if {[setting DBE_CLOCK_CORNER] eq ""} {
     }
   }
   set sessions [expr {[llength $corners] * [llength $modes]}]
+  puts "clock_report targets: [llength $short] release targets missed over $sessions sessions"
   if {[llength $missed]} {
     puts "clock_report: FAIL ([llength $missed] of $sessions corner and mode sessions: [join $missed {, }])"
     exit 1
@@ -49,9 +56,9 @@ if {[setting DBE_CLOCK_CORNER] eq ""} {
 set corner $::env(DBE_CLOCK_CORNER)
 set mode [setting DBE_CLOCK_MODE]
 set tag "clock_report $corner $mode"
-set judged clk
 set insertion_limit 2.7
 set skew_limit 0.6
+array set targets {clk {slew 0.30 skew 0.50 insertion 2.45}}
 
 proc give_up {message} {
   puts "$::tag: FAIL ($message)"
@@ -239,8 +246,23 @@ proc report {clock figure verdict text} {
   }
 }
 
+# Release target of a clock's figure
+proc target {clock figure value} {
+  global tag targets missed_targets
+  if {![info exists targets($clock)] || ![dict exists $targets($clock) $figure]} {
+    return
+  }
+  set aim [dict get $targets($clock) $figure]
+  set verdict [expr {$value > $aim ? "MISSED" : "MET"}]
+  if {$verdict eq "MISSED"} {
+    incr missed_targets
+  }
+  puts [format "%s %s target %s %.3f ns, target %.2f ns: %s" $tag $clock $figure $value $aim $verdict]
+}
+
 set misses 0
 set figures 0
+set missed_targets 0
 set nets 0
 set failed [catch {
   foreach clock [lmap object [all_clocks] {get_name $object}] {
@@ -294,7 +316,6 @@ set failed [catch {
         set latest [list $time [get_full_name $pin]]
       }
     }
-    set verdict [expr {$clock in $judged ? "PASS" : "REPORTED"}]
     if {$latest eq ""} {
       if {[$bterm getIoType] eq "INPUT"} {
         give_up "clock $clock reaches no register or SRAM"
@@ -303,7 +324,8 @@ set failed [catch {
       if {$time eq ""} {
         give_up "no arrival of $clock at its port"
       }
-      report $clock insertion $verdict [format "%.3f ns at port %s, forwarded with no sinks" $time $port]
+      report $clock insertion [expr {$time > $insertion_limit ? "FAIL" : "PASS"}] [format "%.3f ns at port %s,\
+        forwarded with no sinks, limit %s ns" $time $port $insertion_limit]
     } else {
       # The walk must find every register and SRAM clock pin that the timer clocks from this clock.
       set timer [llength [all_registers -clock $clock -clock_pins]]
@@ -312,17 +334,13 @@ set failed [catch {
         report $clock sinks FAIL "$found register and SRAM clock pins in the walk, $timer in the timer"
       }
       set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-      set insertion_verdict $verdict
-      set skew_verdict $verdict
-      set limits {}
-      if {$clock in $judged} {
-        set insertion_verdict [expr {[lindex $latest 0] > $insertion_limit ? "FAIL" : "PASS"}]
-        set skew_verdict [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
-        set limits [list ", limit $insertion_limit ns" ", limit $skew_limit ns"]
-      }
-      report $clock insertion $insertion_verdict [format "%.3f ns at %s%s" {*}$latest [lindex $limits 0]]
-      report $clock skew $skew_verdict [format "%.3f ns, %.3f ns at %s less %.3f ns at %s, over %d register and\
-        %d SRAM clock pins%s" $skew {*}$latest {*}$earliest $count(register) $count(sram) [lindex $limits 1]]
+      report $clock insertion [expr {[lindex $latest 0] > $insertion_limit ? "FAIL" : "PASS"}] \
+        [format "%.3f ns at %s, limit %s ns" {*}$latest $insertion_limit]
+      report $clock skew [expr {$skew > $skew_limit ? "FAIL" : "PASS"}] [format "%.3f ns, %.3f ns at %s less %.3f\
+        ns at %s, over %d register and %d SRAM clock pins, limit %s ns" $skew {*}$latest {*}$earliest \
+        $count(register) $count(sram) $skew_limit]
+      target $clock insertion [lindex $latest 0]
+      target $clock skew $skew
     }
 
     # Slew at every pin of the tree
@@ -350,6 +368,7 @@ set failed [catch {
     set pins [expr {[llength $tree_pins] + [llength $sinks]}]
     report $clock slew [expr {$over ? "FAIL" : "PASS"}] [format "%.3f ns at %s, limit %.3f ns from the SDC,\
       %d of %d tree pins over" [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] $over $pins]
+    target $clock slew [lindex $worst 0]
   }
 } message]
 if {$failed} {
@@ -360,5 +379,5 @@ if {$misses} {
   puts "$tag: FAIL ($misses of $figures figures missed, $nets tree nets)"
   exit 1
 }
-puts "$tag: PASS ($figures figures, $nets tree nets, all with parasitics)"
+puts "$tag: PASS ($figures figures, $nets tree nets, all with parasitics; $missed_targets release targets missed)"
 exit 0

@@ -73,10 +73,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Margins of the repair on the routed estimate, from the slack that r14 lost to extraction
 export DBE_ROUTE_SETUP_MARGIN = 0.05
 export DBE_ROUTE_HOLD_MARGIN = 0.08
-# Clock nets at twice the spacing on Metal2 to Metal5 (global_route_stage.tcl), off. On r17's tree it cut
-# the worst clock slew on the global-route estimate from 0.256 to 0.172 ns, but in r18 the routed setup
-# slack fell from +0.313 to +0.026 ns, since the data nets around the clock nets detour.
-export DBE_CLOCK_NDR ?= 0
 
 # One antenna round after detailed routing: the first clears about a thousand violations, and the ECO
 # stage repairs what is left together with timing, so that each reroute serves both.
@@ -108,6 +104,8 @@ export PRE_RESIZE_TCL = $(DBE_FLOW_DIR)/repair_cells.tcl
 export SLEW_MARGIN = 65
 export CAP_MARGIN = 25
 export POST_DETAIL_PLACE_TCL = $(DBE_FLOW_DIR)/place_repair.tcl
+# Setup margin of the repair after detailed placement (place_repair.tcl)
+export DBE_PLACE_SETUP_MARGIN = 0.2
 
 # The detailed placer's improvement pass finds the legal placement beside the upright SRAMs illegal and
 # stops (bad optional access), so only legalization runs.
@@ -119,4 +117,8 @@ export ENABLE_DPO = 0
 export PRE_CTS_TCL = $(DBE_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DBE_FLOW_DIR)/cts_repair.tcl
+# Clock wire capacitance of the tree stage's estimates with the long clock nets at double spacing
+# (clock_rule.tcl): the fitted 1.793E-04 pF/um less a quarter for the coupling that the spacing removes. It is
+# an estimate until an extraction of a routed tree with the rule calibrates it.
+export DBE_CLOCK_RULE_CAPACITANCE = 1.35E-04
 export HOLD_SLACK_MARGIN = 0.03

@@ -3,6 +3,7 @@
 # before the repair that the clock tree stage skips.
 set ::clock_tree_built 1
 read_sdc $::env(DBE_SDC_FILE)
+source $::env(DBE_FLOW_DIR)/clock_rule.tcl
 source $::env(DBE_FLOW_DIR)/clock_balance.tcl
 source $::env(DBE_FLOW_DIR)/repair_cells.tcl
 estimate_parasitics -placement

@@ -281,10 +281,13 @@ for {set round 1} {$round <= $last_round} {incr round} {
   # setup, then hold with setup guarded. The electrical repair works to the Liberty limits here: with the
   # placement's margins it changed 5,327 nets of r14, whose incremental global route then ran for over 40
   # minutes. The reroute keeps the route stage's ten congestion rounds.
-  # In a later round repair_design builds its trees from the earlier rounds' global routes, and on r18 it
-  # stopped there (RSZ-0074, a route to 2 of a net's 3 pins). A later round splits the overloaded nets alone.
-  if {$electrical > 0 && $round == 1} {
+  # repair_design plans its buffers on Steiner trees here. On the global routes it stopped in the third
+  # round of r18 (RSZ-0074, a route to 2 of a net's 3 pins), since the incremental routes that the earlier
+  # rounds left no longer matched the nets that their repairs and diodes changed.
+  if {$electrical > 0} {
+    est::set_parasitics_src placement
     repair_design
+    est::set_parasitics_src global_routing
   }
   if {$setup_miss} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
@@ -294,8 +297,11 @@ for {set round 1} {$round <= $last_round} {incr round} {
     split_overloaded_nets
   }
   misses
+  # Hold is repaired to 20 ps past the margin that counts a miss. In the third round of the release 1.0 ECO
+  # an endpoint 5 ps under the margin on the extraction read as met on the repair's own estimate, so no
+  # buffer went in and the ECO ended on FLW-0971.
   if {$timing_miss} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0.0
+    repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.020}] -setup_margin 0.0
   }
   legalize_changed $before
   check_placement -verbose

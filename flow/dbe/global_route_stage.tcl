@@ -10,19 +10,7 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(DBE_FLOW_DIR)/global_route.tcl
 source $::env(DBE_FLOW_DIR)/repair_cells.tcl
 
-# Clock nets at double spacing
-if {$::env(DBE_CLOCK_NDR)} {
-  create_ndr -name clock_spacing -spacing {Metal2:Metal5 *2}
-  set spaced 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      assign_ndr -ndr clock_spacing -net [$net getName]
-      incr spaced
-    }
-  }
-  utl::info FLW 973 "$spaced clock nets routed at double spacing"
-}
-
+# The clock nets keep the spacing rule of the clock tree stage (clock_rule.tcl).
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 

@@ -5,7 +5,10 @@
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(DBE_FLOW_DIR)/repair_cells.tcl
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+# The repair works to a margin, because the paths that it leaves at zero slack keep their weak drivers
+# through every later stage. In the release 1.0 layout the worst path at sign-off (+0.122 ns) spent 1.41 ns
+# in its first two stages, a flop and a buf_2 each driving over 140 fF, and no later repair reached it.
+repair_timing -setup -setup_margin $::env(DBE_PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 source $::env(DBE_FLOW_DIR)/supplies.tcl

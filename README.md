@@ -55,6 +55,32 @@ The RTL is the frozen one of commit 1ff5725. The figures equal those of
 r17b, the earlier signed-off run on a copy of the same routed database, to
 the last digit that the reports give.
 
+## Work toward release 1.1
+
+Release 1.0 stands on commit 58282e7, and every figure above is from it.
+Main has since taken flow and check changes that have run only through
+the clock tree stage (runs/r19-toward-release-1.1.rst), so a build of main
+is not signed off:
+
+- tie cells moved next to their loads after global placement, since
+  SRAM BIST and mode pins had tie wires up to 565 µm along the pin faces,
+  where the global-route overflow sat;
+- the placement's setup repair works to a 0.2 ns margin (r19: +0.243 ns
+  after placement, against +0.021 ns for the release 1.0 placement);
+- every clock net whose pins span more than 80 µm gets double spacing from
+  the clock tree stage on (771 of 1,358 on r19), replacing the route-stage
+  option `DBE_CLOCK_NDR`;
+- the ECO runs `repair_design` in every round, with its buffers planned on
+  Steiner trees instead of the incremental global routes that stopped it
+  on r18, and repairs hold to 20 ps past the margin that counts a miss;
+- the own clock check holds every clock to the 2.7 ns and 0.6 ns limits
+  and reports release 1.1's targets for `clk` (slew 0.30 ns, skew 0.50 ns,
+  insertion 2.45 ns) as met or missed.
+
+None of these has been through a route, the ECO or sign-off yet. The
+clock check's new failing case (tests/cases/clock_tree_ring_over.sdc) has
+not been run either.
+
 ## RTL freeze
 
 The RTL is frozen as of commit 1ff5725: `LANES` = 4, 64,885 cells and
@@ -106,13 +132,17 @@ Closed:
   grid and clock balance, two-instance at three corners.
 
 Open:
+- Release 1.1 (see above): the global-route overflow, the clock tree's
+  pad count with the spacing rule (r19 has 418 pads where the release had
+  392), the ECO's later rounds and the hold margin, the worst path's
+  drivers and the record file are not yet shown on a routed run.
 - The clock-path slew of the release is 3 ps inside its 0.35 ns limit at
   the slow corner. Double spacing on the clock nets (option
   `DBE_CLOCK_NDR=1`) gave 0.218 ns on r18b, with setup +0.188 ns, hold
   +0.036 ns, insertion 2.201 ns and skew 0.380 ns at slow, and r18b passed
   the 23 layout, timing and deck checks of `signoff` (runs/r18-clock-spacing.rst).
-  It is still off, since r18b is a copy of r18's routed database through a
-  later ECO and no whole `make signoff` has run with it.
+  Main now applies the spacing to the long clock nets only, from the clock
+  tree stage on, which no routed run has measured yet.
 - In a later round of the ECO, `repair_design` stopped with RSZ-0074 on
   r18, so it runs in the first round only, and later rounds split
   overloaded nets at their drivers. A slew miss in a later round is left
