@@ -184,7 +184,8 @@ kit's DRC) and 22 min for the pair's sign-off and the own checks
 (runs/release-1.0.rst).
 
 CI runs `make ci` with twelve `signoff` jobs. A clean clone of the
-release commit 58282e7 with an empty HOME passed in 573 s (7a849e7: 737 s,
+release commit 58282e7 with an empty HOME passed in 573 s, and one of
+commit 5f6f18e in 552 s (7a849e7: 737 s,
 265446f: 769 s beside a placement run of the flow).
 
 Build results go to build/, which may be a link to a cache folder.
