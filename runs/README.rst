@@ -396,9 +396,9 @@ means the run did not reach that figure. Each run has a record of its own.
      - 1,076,567
    * - r19
      - clock tree stage with the changes toward release 1.1: tie cells at their loads, placement repair margin 0.2 ns, long clock nets at double spacing (runs/r19-toward-release-1.1.rst); not routed
-     - +0.243 after the placement repair (placement estimate)
+     - +0.243 after the placement repair (placement estimate); −0.180 on the global-route probe before repair
      - 0.0
-     - –
-     - –
+     - −0.031 (global-route probe)
+     - 5 after 10 iterations (probe)
      - –
      - –

@@ -86,9 +86,47 @@ count grew, so a uniform wire estimate does not make the pads shrink as
 finding 7 asks. The balance must see the spaced and the default nets
 apart. This is open.
 
+Global route probe
+------------------
+
+One global route of r19's ``4_cts.odb`` with the rule, by a scratch
+script (the route stage's settings and ten congestion rounds, parasitics
+from the global routes, no repair, 8 threads), against the r18 record's
+table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, before any repair
+     - release 1.0 tree (r17), no rule
+     - r18, rule on all clock nets
+     - r19, rule on spans over 80 µm
+   * - overflow after 10 iterations
+     - 51
+     - 30
+     - 5
+   * - worst slew on a clock net, slow
+     - 0.256 ns
+     - 0.172 ns
+     - 0.340 ns at ``u_ddc1/u_gate_quadrature/clock_driver/A``
+   * - latest ``clk`` sink, skew
+     - 2.308 ns, –
+     - 2.201 ns, –
+     - 2.373 ns, 0.554 ns
+   * - setup WNS, hold WNS
+     - −0.017, −0.122 ns
+     - −0.133, −0.030 ns
+     - −0.180, −0.031 ns
+
+The overflow fell from 51 to 5, which points to the moved tie cells. The
+clock figures are worse than either earlier tree: the worst slew sits at
+the input of a clock gate's driver, and the 418 pads that the lowered
+estimate asked for keep the skew at 0.554 ns. The tree stage's estimate
+and the balance need rework before r19 is routed.
+
 Not run
 -------
 
-Global route, detailed route, the ECO with its new rounds, extraction,
+Detailed route, the ECO with its new rounds, extraction,
 the own clock check with its new limits and targets (and its failing
 case ``tests/cases/clock_tree_ring_over.sdc``), and sign-off.
