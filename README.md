@@ -64,12 +64,15 @@ is not signed off:
 
 - tie cells moved next to their loads after global placement, since
   SRAM BIST and mode pins had tie wires up to 565 µm along the pin faces,
-  where the global-route overflow sat;
+  where the global-route overflow sat (a global-route probe of r19 ends
+  with 5 overflows after 10 iterations, release 1.0 with 48);
 - the placement's setup repair works to a 0.2 ns margin (r19: +0.243 ns
   after placement, against +0.021 ns for the release 1.0 placement);
 - every clock net whose pins span more than 80 µm gets double spacing from
   the clock tree stage on (771 of 1,358 on r19), replacing the route-stage
-  option `DBE_CLOCK_NDR`;
+  option `DBE_CLOCK_NDR`; on r19's global-route estimate the tree is worse
+  than release 1.0's (clock slew 0.340 ns, skew 0.554 ns), so the tree
+  stage needs rework before a route;
 - the ECO runs `repair_design` in every round, with its buffers planned on
   Steiner trees instead of the incremental global routes that stopped it
   on r18, and repairs hold to 20 ps past the margin that counts a miss;
@@ -77,7 +80,7 @@ is not signed off:
   and reports release 1.1's targets for `clk` (slew 0.30 ns, skew 0.50 ns,
   insertion 2.45 ns) as met or missed.
 
-None of these has been through a route, the ECO or sign-off yet. The
+None of these has been through a detailed route, the ECO or sign-off yet. The
 clock check's new failing case (tests/cases/clock_tree_ring_over.sdc) has
 not been run either.
 
