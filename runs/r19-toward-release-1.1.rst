@@ -27,6 +27,11 @@ front of the pin edge for an SRAM pin) after global placement. The same
 probe after the move found no load farther than 30 µm. Whether this
 removes the global-route overflow has not been measured yet.
 
+.. image:: place-r19.png
+
+r19's placement (``3_place.odb``, drawn by ``scripts/layout_picture.py``):
+the tie cells stand in single rows in front of the SRAM pin edges.
+
 Placement repair margin
 -----------------------
 
