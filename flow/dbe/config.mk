@@ -117,8 +117,11 @@ export ENABLE_DPO = 0
 export PRE_CTS_TCL = $(DBE_FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DBE_FLOW_DIR)/cts_repair.tcl
-# Clock wire capacitance of the tree stage's estimates with the long clock nets at double spacing
-# (clock_rule.tcl): the fitted 1.793E-04 pF/um less a quarter for the coupling that the spacing removes. It is
-# an estimate until an extraction of a routed tree with the rule calibrates it.
-export DBE_CLOCK_RULE_CAPACITANCE = 1.35E-04
+# Clock nets at double spacing (clock_rule.tcl): the nets whose pins span more than DBE_CLOCK_RULE_SPAN um
+# (0: every clock net), and with DBE_CLOCK_RULE_GATES = 1 the nets from each clock gate to its driver. On the
+# global-route estimate of r19c this gave the lowest clock slew of the trials (runs/r19-toward-release-1.1.rst)
+# with 907 of 1,358 clock nets spaced. DBE_CLOCK_RULE_CAPACITANCE, when set, is the clock wire capacitance of
+# the tree stage's estimates; it is unset, since one value cannot serve spaced and default nets together.
+export DBE_CLOCK_RULE_SPAN = 80
+export DBE_CLOCK_RULE_GATES = 1
 export HOLD_SLACK_MARGIN = 0.03

@@ -1,0 +1,171 @@
+r19c: which clock nets get the spacing
+======================================
+
+r19's clock tree, with double spacing on the clock nets whose pins span
+more than 80 µm and a lowered clock wire estimate in the tree stage, came
+out worse on the global-route estimate than release 1.0's tree
+(runs/r19-toward-release-1.1.rst). This record finds why, tries three
+choices of nets on the same placement (r19's ``3_place.odb``), and
+routes the best one.
+
+Where the slew sits
+-------------------
+
+A scratch probe (global route with the route stage's settings and ten
+congestion rounds, parasitics from the global routes, slow corner, no
+repair, 5 or 6 threads) printed the fifteen worst slews on clock pins
+with the global-route length of their nets. Without any rule (r19's tree
+built again without it, called r19q here) the worst pins lie on the long
+nets of the upper tree::
+
+    PROBE slew 0.327558 clock_pad_6/A clk_hub_gates_out sg13g2_buf_16 0
+    [INFO GRT-0237] Net clk_hub_gates_out global route wire length: 3038.40um
+    PROBE slew 0.209262 u_delay_line/u_port_gate/clock_5/A u_delay_line/u_port_gate/clock_driver_out sg13g2_buf_16 0
+    [INFO GRT-0237] Net u_delay_line/u_port_gate/clock_driver_out global route wire length: 1735.20um
+
+With the rule on the nets that span more than 80 µm (r19), those nets
+came down to 0.17 ns, but the worst pin moved to the input of a clock
+gate's driver::
+
+    PROBE slew 0.340013 u_ddc1/u_gate_quadrature/clock_driver/A u_ddc1/clk_quadrature sg13g2_slgcp_1 0
+    [INFO GRT-0237] Net u_ddc1/clk_quadrature global route wire length: 244.80um
+
+The pins of that net lie 22 µm apart on the placement (the driver, a
+``buf_16`` with 16 fF of input, sits one row above the gate's output).
+On the placement estimate its slew was 0.146 ns with and without the
+rule. The global router took it round for 245 µm: the gate stands beside
+the centre channel, where the tree's spaced trunks run, and the short net
+without a rule gave way to them. The clock gate (``sg13g2_slgcp_1``, the
+kit's only one with a test enable) is the weakest driver of the tree, so
+a detour costs the most slew there. The next four worst pins of r19 were
+gate-to-driver nets too (``u_delay_line/g_hold[0]``, 0.202 ns, 101 µm;
+``u_config/decim_clk``, 0.182 ns, 72 µm).
+
+Three trials
+------------
+
+Each trial rebuilt the clock tree stage from r19's placement with one
+setting changed (``make -o synth -o floorplan -o place cts``), and went
+through the same probe.
+
+``DBE_CLOCK_RULE_SPAN`` and ``DBE_CLOCK_RULE_GATES`` are new settings of
+``flow/dbe/clock_rule.tcl``; ``DBE_CLOCK_RULE_CAPACITANCE`` is now
+optional.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route probe, slow
+     - r19q: no rule
+     - r19: spans over 80 µm, clock C 1.35E-04
+     - r19a: all nets, clock C 1.35E-04
+     - r19b: all nets, fitted clock C
+     - r19c: spans over 80 µm and gate outputs, fitted clock C
+   * - clock nets at double spacing
+     - 0 of 1,358
+     - 771
+     - 1,358
+     - 1,358
+     - 907
+   * - pad buffers of the balance
+     - 392
+     - 418
+     - 418
+     - 392
+     - 392
+   * - overflow after 10 iterations
+     - 2
+     - 5
+     - 5
+     - 4
+     - 5
+   * - worst clock-pin slew
+     - 0.328 ns
+     - 0.340 ns
+     - 0.191 ns
+     - 0.196 ns
+     - 0.178 ns
+   * - ``clk`` latest register, skew
+     - 2.277, 0.408 ns
+     - 2.373, 0.554 ns
+     - 2.143, 0.394 ns
+     - 2.164, 0.327 ns
+     - 2.185, 0.341 ns
+   * - setup WNS, hold WNS before repair
+     - −0.159, −0.056 ns
+     - −0.180, −0.031 ns
+     - −0.020, −0.005 ns
+     - −0.131, −0.030 ns
+     - −0.052, −0.020 ns
+
+All figures are on the global-route estimate, not extracted. The counts
+of spaced nets are taken before the balance adds its pads; the pads' own
+short output nets keep the default rule in every trial.
+
+- Overflow: the tie cells moved at placement (r19) took it from release
+  1.0's 48 to 2 to 5 in every trial. The last ones are not yet read.
+- The gate outputs: with the rule on them (r19c) no gate-to-driver net
+  is among the worst, and r19c has the lowest worst slew of the trials,
+  with 451 fewer spaced nets than r19a and r19b.
+- The lowered clock wire estimate (r19, r19a) gave 418 pads instead of
+  392 and a wider skew than the fitted one (r19a against r19b). One value
+  for all clock wires does not describe a tree with spaced and default
+  nets, and with all nets spaced it still widened the skew, so it is now
+  unset.
+
+r19c's choice (``DBE_CLOCK_RULE_SPAN = 80``, ``DBE_CLOCK_RULE_GATES =
+1``, no clock estimate of its own) is the default in
+``flow/dbe/config.mk``.
+
+Finding 7 (pads) with the rule
+------------------------------
+
+With the fitted estimate the balance aims at the same latest register
+(2.131 ns on the placement estimate) with 392 pads of 0.147 ns, as
+without the rule. The spacing makes the long branches faster only once
+routed, which the placement estimate of the balance does not see, so the
+pads do not shrink with it. The lowered estimate, which should have shown
+it, gave more pads. This stays open.
+
+Finding 6 (worst path at its start)
+-----------------------------------
+
+On r19c's ``4_cts.odb`` (placement estimate, slow) the release's worst
+path, ``u_ddc3/sample[1]`` to ``u_ddc3/u_mixer/in_phase[14]``, has +0.595
+ns of slack (release 1.0: +0.122 ns at sign-off), and
+``u_ddc3/sample[1]`` to ``in_phase[16]`` +0.585 ns. The sample flop is
+still ``sdfrbpq_2`` with 203 fF and 0.532 ns of slew at its output: the
+repair with its 0.2 ns margin had no reason to size it, since the path is
+no longer near the worst. The worst setup slack of the stage was +0.015
+ns.
+
+Overflow left after the tie-cell move
+-------------------------------------
+
+r19c's route stage ended its global route with 5 overflows after ten
+congestion rounds (release 1.0: 48), all horizontal and all in gcells of
+capacity 0 over ``u_bank3``'s SRAM at the east edge (x 1,965 to 2,052 µm,
+y 820 to 871 µm), on two nets::
+
+    violation type: Horizontal congestion
+        srcs: net:u_lane_array/g_lane\[3\].u_lane/digit_one\[0\]
+        comment: capacity:0 usage:1 overflow:1
+        bbox = (2044.8000, 820.8000) - (2052.0000, 828.0000) on Layer -
+
+Both are scan connections: ``digit_one[0]`` of lane 3 (y 460 µm) feeds
+the scan input of ``u_table/g_entry[59].field[2]`` (y 909 µm), and
+``g_entry[58].field[4]`` (y 916 µm) that of lane 3's ``digit_one_n[1]``
+(y 372 µm), all at x 1,901 to 1,921 µm, in the column in front of
+``u_bank3``'s west pin face. Each is a scan chain's turn at the east end
+of its band (``flow/dbe/scan_stitch.tcl``: east along the lower half,
+back west along the upper half), which there spans about 450 µm beside
+the pin face, and the router takes a stretch of it over the SRAM.
+
+A probe with thirty congestion rounds in place of ten ended with no
+overflow after twelve, but setup fell from −0.052 to −0.737 ns (TNS
+−6.489 ns) before repair: the first net was taken round the SRAM, and
+``digit_one[0]`` then drove 321 fF at a 2.013 ns slew. So more rounds are
+no cure. The cure is at the chain turns beside the SRAM pin faces, in the
+scan stitch, which changes placement; it was not run in this session, and
+finding 3 stays open with 5 overflows. The detailed router clears them, as
+it cleared release 1.0's 48.
