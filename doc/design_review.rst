@@ -240,3 +240,63 @@ is in the README.
      - lesser
      - The reason is measured again on the open-channel placement.
      - run r16c tile utilization
+
+Review of release 1.0
+---------------------
+
+Release 1.0 met every limit of the specification, and was then read again
+for margin where a chip team would look first. Each finding below has a run
+or a check; the README says which are closed. Release 1.1's own margins
+(``clk`` clock-path slew at most 0.30 ns, skew at most 0.50 ns, insertion
+at most 2.45 ns at every corner and mode) are reported by
+``check-clock-tree`` and do not enter the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - finding
+     - change
+     - run or check
+   * - R1
+     - The clock-path slew left 3 ps to its limit at the slow corner; double
+       spacing on every clock net fixed it but made the data nets beside the
+       short leaf nets detour.
+     - Double spacing from the clock tree stage on the clock nets whose pins
+       span more than 80 µm and on every clock gate's output net
+       (``DBE_CLOCK_RULE_SPAN``, ``DBE_CLOCK_RULE_GATES``).
+     - global-route trials r19, r19a to r19c; route r19c
+   * - R2
+     - The ECO repaired slew and capacitance in its first round only, since a
+       later ``repair_design`` stopped on stale incremental routes.
+     - ``repair_design`` in every round with a miss, planned on Steiner
+       trees.
+     - ECO of r19c
+   * - R3
+     - Global route ended with 48 overflows.
+     - Tie cells next to their loads after global placement; the 5 overflows
+       left sit over ``u_bank3`` on scan chain turns beside its pin face.
+     - r19c route stage (5 overflows)
+   * - R4
+     - The ECO ended on FLW-0971, one endpoint 5 ps under its hold margin.
+     - Hold repair aims 20 ps past the margin that counts a miss.
+     - ECO of r19c
+   * - R5
+     - The ``record`` check compared later runs with r17b's figures.
+     - Both levels recorded after the release run.
+     - release 1.1 run
+   * - R6
+     - The worst setup path started with a weak driver on a heavy net.
+     - Placement repair works to a 0.2 ns setup margin.
+     - r19 placement; r19c's clock tree stage (that path +0.595 ns)
+   * - R7
+     - The clock tree balances with 392 pad buffers, up to four in series.
+     - Not changed: the pads follow the placement estimate, which does not see
+       the spacing.
+     - r19, r19a to r19c (pad counts)
+   * - R8
+     - The clock check held only ``clk`` to the insertion and skew limits.
+     - Every clock is held to them; ``clk`` also gets release 1.1's margins.
+     - ``check-clock-tree``, failing case
+       tests/cases/clock_tree_ring_over.sdc

@@ -402,3 +402,19 @@ means the run did not reach that figure. Each run has a record of its own.
      - 5 after 10 iterations (probe)
      - –
      - –
+   * - r19a, r19b
+     - r19's placement, clock tree stage again with every clock net at double spacing, with (r19a) and without (r19b) a lowered clock wire estimate; global-route probe only (runs/r19c-clock-net-choice.rst)
+     - −0.020 (r19a), −0.131 (r19b) on the global-route probe before repair
+     - –
+     - −0.005 (r19a), −0.030 (r19b) (probe)
+     - 5, 4 after 10 iterations (probe)
+     - –
+     - –
+   * - r19c
+     - r19's placement, clock rule on spans over 80 µm and on clock-gate outputs, route, ECO (two rounds, no warning), final, own clock check (every release 1.1 target met), signoff layout, deck and timing checks (runs/r19c-clock-net-choice.rst)
+     - +0.095 (flow's extraction, scan_en free), +0.369 (signoff)
+     - 0.0
+     - +0.049 (flow's extraction and signoff)
+     - 5 after 10 iterations
+     - 0 router markers; 0 antenna nets
+     - 1,629,902 (design area of the flow's report, with the SRAMs)

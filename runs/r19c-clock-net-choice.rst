@@ -169,3 +169,120 @@ no cure. The cure is at the chain turns beside the SRAM pin faces, in the
 scan stitch, which changes placement; it was not run in this session, and
 finding 3 stays open with 5 overflows. The detailed router clears them, as
 it cleared release 1.0's 48.
+
+Route, ECO and final of r19c
+----------------------------
+
+::
+
+    make -o synth -o floorplan -o place -o cts route DBE_VARIANT=r19c
+    make -o synth -o floorplan -o place -o cts -o route eco final views-export DBE_VARIANT=r19c
+
+The clock tree stage had run with ``DBE_CLOCK_RULE_SPAN=80
+DBE_CLOCK_RULE_GATES=1 DBE_CLOCK_RULE_CAPACITANCE=`` on the command line,
+which are now the defaults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - r19c
+     - release 1.0
+   * - global route: overflow after 10 iterations
+     - 5
+     - 48
+   * - repair on the global-route estimate: setup, hold
+     - +0.050, +0.080 ns
+     - –
+   * - detailed route: first markers, last
+     - 31,783, 0 (r18: 35,609; r17: 27,134)
+     - 0
+   * - route stage (12 threads)
+     - 3,198 s
+     - 28 min
+   * - ECO round 1 (extraction)
+     - setup +0.101, hold +0.010 ns; 40 antenna nets; 0 capacitance and
+       slew misses; 14 hold buffers, 68 nets routed again, antenna nets 4,
+       1, 0 after three reroutes
+     - –
+   * - ECO round 2 (extraction)
+     - setup +0.095, hold +0.049 ns; nothing left (FLW-0961)
+     - round 3: hold +0.025, FLW-0971
+   * - ECO, final
+     - 1,572 s, 307 s
+     - 24 min, 5 min
+
+The ECO ended without a warning (finding 4): its hold repair aimed 20 ps
+past the 0.030 ns margin and the second extraction read +0.049 ns. It had
+no capacitance or slew miss in either round, so ``repair_design`` in a
+later round (finding 2) was not exercised here; no RSZ-0074 came up.
+
+The flow's setup figure (+0.095 ns) is on the flow's constraints, which
+leave ``scan_en`` free: its worst endpoint is the test-enable pin of a
+clock gate (``u_ddc2/g_step[4].u_gate/u_cell/SCE``, a scratch report on
+the ECO's last extraction). Sign-off holds ``scan_en`` by case analysis in
+both modes, and reads +0.369 ns (below).
+
+Clock check and sign-off of r19c
+--------------------------------
+
+::
+
+    make check-clock-tree DBE_VARIANT=r19c CHECKS_BUILD=build/own-checks-r19c
+    signoff run signoff/dbe.toml --only gatesim,logic,layout,decks,timing -j 3 -D variant=r19c --out build/signoff/dbe-r19c
+
+``check-clock-tree`` passed all six corner and mode sessions, with no
+release target missed::
+
+    clock_report slow func clk insertion 2.112 ns at u_ddc1/u_cic_q/integrator3_low[11]$_DFF_PN0_/CLK, limit 2.7 ns: PASS
+    clock_report slow func clk skew 0.352 ns, 2.112 ns at u_ddc1/u_cic_q/integrator3_low[11]$_DFF_PN0_/CLK less 1.760 ns at u_bank2/u_macro/B_CLK, over 6387 register and 11 SRAM clock pins, limit 0.6 ns: PASS
+    clock_report slow func clk slew 0.224 ns at clk_hub_gates_3/A, limit 0.350 ns from the SDC, 0 of 9743 tree pins over: PASS
+    clock_report slow func ring_in_clk insertion 1.614 ns at u_reset_ring_sync/u_sync/q$_DFF_PN0_/CLK, limit 2.7 ns: PASS
+    clock_report slow func ring_in_clk skew 0.155 ns, 1.614 ns at u_reset_ring_sync/u_sync/q$_DFF_PN0_/CLK less 1.459 ns at u_ring_if/u_receiver/ring_out_frame$_DFF_PN0_/CLK, over 182 register and 0 SRAM clock pins, limit 0.6 ns: PASS
+    clock_report targets: 0 release targets missed over 6 sessions
+    clock_report: PASS (6 corner and mode sessions)
+
+The check's new failing case (finding 8) ran on the same layout with
+``DBE_CLOCK_EXTRA_SDC=tests/cases/clock_tree_ring_over.sdc`` and failed
+as it should, on ``ring_in_clk`` alone (insertion, skew and slew at slow
+and typical, slew alone at fast, where the late branch reads 2.193 ns and
+0.533 ns)::
+
+    clock_report slow func ring_in_clk insertion 3.816 ns at u_ring_if/u_receiver/remaining[6]$_DFFE_PN0P_/CLK, limit 2.7 ns: FAIL
+    clock_report slow func ring_in_clk skew 1.357 ns, 3.816 ns at u_ring_if/u_receiver/remaining[6]$_DFFE_PN0P_/CLK less 2.459 ns at u_ring_if/u_receiver/ring_out_frame$_DFF_PN0_/CLK, over 182 register and 0 SRAM clock pins, limit 0.6 ns: FAIL
+    clock_report slow func: FAIL (3 of 8 figures missed, 1750 tree nets)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - r19c
+     - release 1.1 target
+   * - ``clk`` clock-path slew, slow / typical / fast
+     - 0.347 ns at ``clk_hub_gates_3/A`` (slow)
+     - 0.224 / 0.168 / 0.135 ns, all at ``clk_hub_gates_3/A``
+     - 0.30 ns
+   * - ``clk`` skew, slow / typical / fast
+     - 0.553 / 0.436 / 0.344 ns
+     - 0.352 / 0.261 / 0.191 ns
+     - 0.50 ns
+   * - ``clk`` insertion, slow / typical / fast
+     - 2.465 / 1.649 / 1.170 ns
+     - 2.112 / 1.372 / 0.947 ns
+     - 2.45 ns
+   * - ``ring_in_clk`` insertion, skew, slow
+     - 1.850, 0.243 ns
+     - 1.614, 0.155 ns
+     - 2.7, 0.6 ns (limits)
+   * - setup, func, slow (signoff)
+     - +0.122 ns
+     - +0.369 ns, ``u_config/run_start`` to ``u_ddc1/u_sine_cosine/minus_sine[8]``
+     - +0.122 ns or more
+   * - hold, fast (signoff)
+     - +0.030 ns
+     - +0.049 ns, ``u_ring_if/word_data[39]`` to ``u_calib/u_macro/A_DIN[39]``
+     - +0.030 ns or more
+
+The setup and hold figures are the worst of the timing check's endpoint
+tables (``timing/func/*/sta.tsv``) of the sign-off run above.

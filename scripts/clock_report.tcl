@@ -3,6 +3,8 @@
 # Seen to fail on r15 with DBE_CLOCK_EXTRA_SDC=tests/cases/clock_tree_tight_slew.sdc (clk and ring_in_clk
 # over the tightened limit in all six sessions), on a copy of the slow SPEF without the clk port net (1 of
 # 2052 tree nets without parasitics), with a SPEF path that does not exist and with DBE_CLOCK_ODB unset.
+# Seen to fail on r19c with DBE_CLOCK_EXTRA_SDC=tests/cases/clock_tree_ring_over.sdc (ring_in_clk over the
+# insertion and skew limits at slow and typical, and over its slew limit in all six sessions).
 # The insertion and skew limits hold for every clock, and clk also has the tighter targets of the current
 # release, which are reported as MET or MISSED and do not decide the verdict.
 

@@ -58,31 +58,37 @@ the last digit that the reports give.
 ## Work toward release 1.1
 
 Release 1.0 stands on commit 58282e7, and every figure above is from it.
-Main has since taken flow and check changes that have run only through
-the clock tree stage (runs/r19-toward-release-1.1.rst), so a build of main
-is not signed off:
+Main has since taken flow and check changes that have run once through the
+whole flow as run r19c (runs/r19c-clock-net-choice.rst), from a cached
+synthesis, floorplan and placement and with its clock settings given on
+the command line, which are now the defaults. r19c has been through the
+layout, deck and timing checks of `signoff` but not through one whole
+`make signoff` from a clean checkout, so a build of main is not signed off:
 
 - tie cells moved next to their loads after global placement, since
   SRAM BIST and mode pins had tie wires up to 565 µm along the pin faces,
-  where the global-route overflow sat (a global-route probe of r19 ends
-  with 5 overflows after 10 iterations, release 1.0 with 48);
+  where the global-route overflow sat: r19c's global route ends with 5
+  overflows after 10 iterations (release 1.0: 48), all over `u_bank3` on
+  scan chain turns beside its pin face;
 - the placement's setup repair works to a 0.2 ns margin (r19: +0.243 ns
   after placement, against +0.021 ns for the release 1.0 placement);
-- every clock net whose pins span more than 80 µm gets double spacing from
-  the clock tree stage on (771 of 1,358 on r19), replacing the route-stage
-  option `DBE_CLOCK_NDR`; on r19's global-route estimate the tree is worse
-  than release 1.0's (clock slew 0.340 ns, skew 0.554 ns), so the tree
-  stage needs rework before a route;
-- the ECO runs `repair_design` in every round, with its buffers planned on
-  Steiner trees instead of the incremental global routes that stopped it
-  on r18, and repairs hold to 20 ps past the margin that counts a miss;
+- double spacing from the clock tree stage on the clock nets whose pins
+  span more than 80 µm and on every clock gate's output net (907 of 1,358
+  clock nets), replacing the route-stage option `DBE_CLOCK_NDR`. On r19c's
+  final layout `clk` has 0.224 ns of clock-path slew, 0.352 ns of skew and
+  2.112 ns of insertion at the slow corner (release 1.0: 0.347, 0.553 and
+  2.465 ns), every release 1.1 target met at every corner and mode;
+- the ECO runs `repair_design` in every round with a miss, with its
+  buffers planned on Steiner trees, and repairs hold to 20 ps past the
+  margin that counts a miss: r19c's ECO ended after two rounds with no
+  warning, hold +0.049 ns on the flow's extraction;
 - the own clock check holds every clock to the 2.7 ns and 0.6 ns limits
   and reports release 1.1's targets for `clk` (slew 0.30 ns, skew 0.50 ns,
-  insertion 2.45 ns) as met or missed.
+  insertion 2.45 ns) as met or missed; its new failing case
+  (tests/cases/clock_tree_ring_over.sdc) fails it on r19c, as it should.
 
-None of these has been through a detailed route, the ECO or sign-off yet. The
-clock check's new failing case (tests/cases/clock_tree_ring_over.sdc) has
-not been run either.
+r19c's sign-off timing: setup +0.369 ns (func, slow), hold +0.049 ns
+(fast), against release 1.0's +0.122 and +0.030 ns.
 
 ## RTL freeze
 
@@ -135,21 +141,14 @@ Closed:
   grid and clock balance, two-instance at three corners.
 
 Open:
-- Release 1.1 (see above): the global-route overflow, the clock tree's
-  pad count with the spacing rule (r19 has 418 pads where the release had
-  392), the ECO's later rounds and the hold margin, the worst path's
-  drivers and the record file are not yet shown on a routed run.
-- The clock-path slew of the release is 3 ps inside its 0.35 ns limit at
-  the slow corner. Double spacing on the clock nets (option
-  `DBE_CLOCK_NDR=1`) gave 0.218 ns on r18b, with setup +0.188 ns, hold
-  +0.036 ns, insertion 2.201 ns and skew 0.380 ns at slow, and r18b passed
-  the 23 layout, timing and deck checks of `signoff` (runs/r18-clock-spacing.rst).
-  Main now applies the spacing to the long clock nets only, from the clock
-  tree stage on, which no routed run has measured yet.
-- In a later round of the ECO, `repair_design` stopped with RSZ-0074 on
-  r18, so it runs in the first round only, and later rounds split
-  overloaded nets at their drivers. A slew miss in a later round is left
-  to the report.
+- Release 1.1 (see above): no whole `make signoff` from a clean checkout
+  of main has run. Still open on r19c: 5 global-route overflows over
+  `u_bank3` (scan chain turns beside its pin face; thirty congestion
+  rounds removed them but cost 0.69 ns of setup), the clock tree's 392 pad
+  buffers, which the spacing did not reduce, and `repair_design` in a
+  later ECO round, which r19c did not need.
+- The clock-path slew of release 1.0 is 3 ps inside its 0.35 ns limit at
+  the slow corner (0.224 ns on r19c, see above).
 - The pair is signed off on abutment models, whose `clk` arcs count from
   the mean register arrival like the pair's chained budgets, because the
   sign-off command's mean arrival at a level above leaves out the
