@@ -417,4 +417,4 @@ means the run did not reach that figure. Each run has a record of its own.
      - +0.049 (flow's extraction and signoff)
      - 5 after 10 iterations
      - 0 router markers; 0 antenna nets
-     - 1,629,902 (design area of the flow's report, with the SRAMs)
+     - 1,073,007 (standard cells without fill in 6_final.odb, own count)

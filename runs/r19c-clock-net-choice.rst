@@ -127,6 +127,12 @@ routed, which the placement estimate of the balance does not see, so the
 pads do not shrink with it. The lowered estimate, which should have shown
 it, gave more pads. This stays open.
 
+On r19c's final layout, the sign-off power check's instance table
+(``power/instances.tsv`` of the sign-off run below, grouped by its
+``clocks.log``) sums to 63.96 mW on the workload, of which the 1,748 clock
+network cells take 16.61 mW and the 392 pads (``sg13g2_buf_4``) 1.73 mW.
+Release 1.0's clock network took 17.42 of 64.96 mW.
+
 Finding 6 (worst path at its start)
 -----------------------------------
 
@@ -286,3 +292,28 @@ and typical, slew alone at fast, where the late branch reads 2.193 ns and
 
 The setup and hold figures are the worst of the timing check's endpoint
 tables (``timing/func/*/sta.tsv``) of the sign-off run above.
+
+Views, pair and own checks of r19c
+----------------------------------
+
+::
+
+    make -o synth -o floorplan -o place -o cts -o route -o eco -o final views pair-final DBE_VARIANT=r19c PAIR_VARIANT=r19c
+    make own-checks DBE_VARIANT=r19c PAIR_VARIANT=r19c CHECKS_BUILD=build/own-checks-r19c
+
+Every own check passed (``PASS own-checks: check-final-floorplan
+check-scan-flush check-fourstate check-clock-tree pair-checks
+check-tm2-spacing check-pair-grid check-two-instance``). The pair built on
+r19c's views, and two-instance timing of the hand-off models against flat
+timing read::
+
+    two_instance slow: 121 chained endpoints, largest difference 0.052 ns (u_dbe1/ring_in_frame setup), 0 failing
+    two_instance typ: 121 chained endpoints, largest difference 0.029 ns (u_dbe1/ring_in_frame setup), 0 failing
+    two_instance fast: 121 chained endpoints, largest difference 0.016 ns (u_dbe1/ring_in_frame setup), 0 failing
+
+(release 1.0: 0.053, 0.031 and 0.017 ns).
+
+.. image:: final-r19c.png
+
+r19c's final placement (``build/views/dbe/r19c/dbe.def``, drawn by
+``scripts/layout_picture.py``), cells coloured by module.
