@@ -411,10 +411,18 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - –
    * - r19c
-     - r19's placement, clock rule on spans over 80 µm and on clock-gate outputs, route, ECO (two rounds, no warning), final, own clock check (every release 1.1 target met), signoff layout, deck and timing checks (runs/r19c-clock-net-choice.rst)
+     - r19's placement, clock rule on spans over 80 µm and on clock-gate outputs, route, ECO (two rounds, no warning), final, views, pair, every own check passes (every release 1.1 clock target met), 23 signoff checks pass, RTL checks and record not run (runs/r19c-clock-net-choice.rst)
      - +0.095 (flow's extraction, scan_en free), +0.369 (signoff)
      - 0.0
      - +0.049 (flow's extraction and signoff)
      - 5 after 10 iterations
-     - 0 router markers; 0 antenna nets
-     - 1,073,007 (standard cells without fill in 6_final.odb, own count)
+     - 0 router markers; 0 antenna nets; 0 kit deck markers (signoff ``drc``)
+     - 1,073,007 (own count; signoff: 1.073e+06)
+   * - r19e
+     - scratch copy of r19c's routed database through the ECO with a slew limit of 1.2 ns added: ``repair_design`` in every round without RSZ-0074, misses 281, 94, 96, 96, ends on FLW-0971 (runs/r19c-clock-net-choice.rst)
+     - +0.115 (flow's extraction)
+     - 0.0
+     - +0.031 (flow's extraction)
+     - –
+     - –
+     - –

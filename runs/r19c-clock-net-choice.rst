@@ -293,6 +293,28 @@ and typical, slew alone at fast, where the late branch reads 2.193 ns and
 The setup and hold figures are the worst of the timing check's endpoint
 tables (``timing/func/*/sta.tsv``) of the sign-off run above.
 
+The sign-off run ended::
+
+    figures: die_area_um2=2.9819e+06 core_area_um2=2.8309e+06 cell_area_um2=1.073e+06 wire_length_um=5.3563e+06 power_mw=63.962 period_ns=7.142 setup_slack_ns=0.36926 hold_slack_ns=0.049239 timed_endpoints=34992 exceptions=17 excepted_endpoints=7994 max_delays_ns=7.142
+    SIGNOFF FAIL dbe (not signed off): 20 passed; failed: gatesim, size, equiv; not applicable: frozen; not run: lock, design, bench, coverage, mutants, rebuilt, levels, goals, faults, record
+
+The three failures were of the run's set-up, not of the layout: r19c's
+folder had been filled by hand from r19's without the synthesized netlist
+(``error run: files.synth: there is no file
+build/flow/results/ihp-sg13g2/dbe/r19c/1_2_yosys.v``). With r19's netlist
+copied in (the same synthesis: ``1_synth.odb`` is identical), the three
+ran again on their own::
+
+    signoff run signoff/dbe.toml --only size,equiv,gatesim -j 3 -D variant=r19c --out build/signoff/dbe-r19c-synth
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  equiv        6 of 6 items passed, 58 s
+    PASS  gatesim      24 of 24 items passed, 500 s
+
+So 23 checks passed on r19c, ``drc`` among them (3 of 3 items, 7,196 s)
+and ``lvs``. The RTL checks (bench, coverage, mutants) and ``record`` were
+not run, and no whole ``make signoff`` has run on these settings, so r19c
+is not signed off.
+
 Views, pair and own checks of r19c
 ----------------------------------
 
@@ -317,3 +339,45 @@ timing read::
 
 r19c's final placement (``build/views/dbe/r19c/dbe.def``, drawn by
 ``scripts/layout_picture.py``), cells coloured by module.
+
+ECO rounds with electrical misses (r19e, scratch)
+-------------------------------------------------
+
+r19c's ECO found no capacitance or slew miss, so ``repair_design`` in a
+later round (finding 2) was not exercised there, and r18's routed
+database, where it stopped, no longer exists. r19e is a scratch copy of
+r19c's ``5_route.odb`` whose ``5_route.sdc`` has one more line,
+``set_max_transition 1.2 [current_design]`` (tighter than the Liberty
+limits), run through ``flow/dbe/eco.tcl`` by the flow's ``run`` target at
+12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - misses on the extraction
+     - ``repair_design`` (on its placement estimate)
+   * - 1
+     - 281
+     - 76 slew, 30 fanout found; 54 resized (19 returned for lack of
+       room), 49 buffers in 105 nets; 456 nets routed again
+   * - 2
+     - 94
+     - 29 slew, 3 fanout found; 18 resized (all returned), 4 buffers in 32
+       nets; 8 nets routed again
+   * - 3
+     - 96
+     - 28 slew, 1 fanout found; 18 resized, 1 buffer in 29 nets; 2 nets
+       routed again
+   * - 4
+     - 96
+     - none: ``[WARNING FLW-0971] Violations left after 3 rounds of the ECO``
+
+``repair_design`` ran in every round and never stopped with RSZ-0074, so
+the fault that ended r18's ECO is gone. But a later round does not repair
+every miss: the repair re-estimates the nets from placement, where it sees
+about a third of the misses that the extraction counts, and the cells that
+it resizes in the crowded rows go back to their size. Finding 2 stays
+open on that point: a later round needs the extracted parasitics for the
+nets that miss, or a repair of its own at the driver, as the capacitance
+split already has.

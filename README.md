@@ -79,7 +79,8 @@ layout, deck and timing checks of `signoff` but not through one whole
   2.112 ns of insertion at the slow corner (release 1.0: 0.347, 0.553 and
   2.465 ns), every release 1.1 target met at every corner and mode;
 - the ECO runs `repair_design` in every round with a miss, with its
-  buffers planned on Steiner trees, and repairs hold to 20 ps past the
+  buffers planned on Steiner trees (no RSZ-0074 on r19e, but later rounds
+  leave misses, see Open), and repairs hold to 20 ps past the
   margin that counts a miss: r19c's ECO ended after two rounds with no
   warning, hold +0.049 ns on the flow's extraction;
 - the own clock check holds every clock to the 2.7 ns and 0.6 ns limits
@@ -87,8 +88,13 @@ layout, deck and timing checks of `signoff` but not through one whole
   insertion 2.45 ns) as met or missed; its new failing case
   (tests/cases/clock_tree_ring_over.sdc) fails it on r19c, as it should.
 
-r19c's sign-off timing: setup +0.369 ns (func, slow), hold +0.049 ns
-(fast), against release 1.0's +0.122 and +0.030 ns.
+On r19c, 23 checks of `signoff` passed (layout, decks with `drc` and
+`lvs`, timing; the RTL checks and `record` were not run): setup +0.369 ns
+(func, slow), hold +0.049 ns (fast), against release 1.0's +0.122 and
++0.030 ns; 63.96 mW. Every own check passed on r19c and the pair built on
+its views, two-instance 0.052 / 0.029 / 0.016 ns at slow / typical / fast.
+These figures are from commit 3b34f63's flow (the settings of r19c) and
+the runs named; they are no sign-off.
 
 ## RTL freeze
 
@@ -145,8 +151,10 @@ Open:
   of main has run. Still open on r19c: 5 global-route overflows over
   `u_bank3` (scan chain turns beside its pin face; thirty congestion
   rounds removed them but cost 0.69 ns of setup), the clock tree's 392 pad
-  buffers, which the spacing did not reduce, and `repair_design` in a
-  later ECO round, which r19c did not need.
+  buffers, which the spacing did not reduce, and the ECO's later rounds:
+  on a scratch copy of r19c with a tighter slew limit (r19e),
+  `repair_design` ran in every round without RSZ-0074 but left 96 of 281
+  misses, since it judges them on placement estimates.
 - The clock-path slew of release 1.0 is 3 ps inside its 0.35 ns limit at
   the slow corner (0.224 ns on r19c, see above).
 - The pair is signed off on abutment models, whose `clk` arcs count from
