@@ -93,8 +93,8 @@ On r19c, 23 checks of `signoff` passed (layout, decks with `drc` and
 (func, slow), hold +0.049 ns (fast), against release 1.0's +0.122 and
 +0.030 ns; 63.96 mW. Every own check passed on r19c and the pair built on
 its views, two-instance 0.052 / 0.029 / 0.016 ns at slow / typical / fast.
-These figures are from commit 3b34f63's flow (the settings of r19c) and
-the runs named; they are no sign-off.
+These figures come from the runs named, on the flow of commit ea7b1a1
+(r19c's settings, unchanged since); they are no sign-off.
 
 ## RTL freeze
 
