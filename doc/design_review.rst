@@ -271,8 +271,8 @@ at most 2.45 ns at every corner and mode) are reported by
      - The ECO repaired slew and capacitance in its first round only, since a
        later ``repair_design`` stopped on stale incremental routes.
      - ``repair_design`` in every round with a miss, planned on Steiner
-       trees. It no longer stops, but judges the misses on placement
-       estimates and leaves part of them (open).
+       trees. It no longer stops, but its later rounds mostly resize cells
+       that have no room to grow, so part of the misses stay (open).
      - r19e (scratch ECO with a 1.2 ns slew limit: 281, 94, 96 misses)
    * - R3
      - Global route ended with 48 overflows.

@@ -375,9 +375,11 @@ limits), run through ``flow/dbe/eco.tcl`` by the flow's ``run`` target at
 
 ``repair_design`` ran in every round and never stopped with RSZ-0074, so
 the fault that ended r18's ECO is gone. But a later round does not repair
-every miss: the repair re-estimates the nets from placement, where it sees
-about a third of the misses that the extraction counts, and the cells that
-it resizes in the crowded rows go back to their size. Finding 2 stays
-open on that point: a later round needs the extracted parasitics for the
-nets that miss, or a repair of its own at the driver, as the capacitance
-split already has.
+every miss. The extraction's count is of pins and the repair's of
+drivers, so the two counts do not compare directly; what the log does show
+is that in rounds 2 and 3 the repair mostly resized (18 cells each time)
+and inserted 4 and 1 buffers, and that every resized cell went back to
+its size for lack of room beside it (``keep_sizes_that_fit``), so those
+misses stayed. Finding 2 stays open on that point: a later round needs a
+repair that does not rest on resizing in full rows, such as a buffer at
+the driver, as the capacitance split already has.

@@ -154,7 +154,8 @@ Open:
   buffers, which the spacing did not reduce, and the ECO's later rounds:
   on a scratch copy of r19c with a tighter slew limit (r19e),
   `repair_design` ran in every round without RSZ-0074 but left 96 of 281
-  misses, since it judges them on placement estimates.
+  misses, since its later rounds mostly resized cells that had no room to
+  grow and went back to their size.
 - The clock-path slew of release 1.0 is 3 ps inside its 0.35 ns limit at
   the slow corner (0.224 ns on r19c, see above).
 - The pair is signed off on abutment models, whose `clk` arcs count from
