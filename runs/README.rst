@@ -426,3 +426,11 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - –
      - –
+   * - r19f
+     - as r19e with ``repair_design`` on the extracted parasitics (``est::set_parasitics_src detailed_routing``): stopped in round 2 with RSZ-0074, as r18 did; failed, not kept (runs/r19c-clock-net-choice.rst)
+     - +0.209 (flow's extraction, round 2)
+     - 0.0
+     - +0.031 (flow's extraction, round 2)
+     - –
+     - –
+     - –

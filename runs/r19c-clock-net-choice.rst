@@ -383,3 +383,17 @@ its size for lack of room beside it (``keep_sizes_that_fit``), so those
 misses stayed. Finding 2 stays open on that point: a later round needs a
 repair that does not rest on resizing in full rows, such as a buffer at
 the driver, as the capacitance split already has.
+
+r19f (scratch, failed) took the same copy through ``eco.tcl`` with
+``est::set_parasitics_src detailed_routing`` in place of ``placement``
+around ``repair_design``, so that the repair would judge the nets on the
+extracted parasitics. Round 1 read the same 281 misses and inserted 66
+buffers in 105 nets (57 cells resized, 21 returned); round 2 read 80
+misses and then stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_lane_array/g_lane\[1\].u_lane/digit_negative_n\[0\]$_DFF_P_/Q' and net 'u_lane_array/g_lane\[1\].u_lane/digit_negative_n\[0\]' at grid (1602000, 198000): found route to 2 pins, expected 3
+
+So with that source the repair builds its trees from the stale
+incremental global routes again, as on r18, and ``placement`` stays the
+source of ``flow/dbe/eco.tcl``.
+
