@@ -400,6 +400,5 @@ source of ``flow/dbe/eco.tcl``.
 A fault seen in these two scratch runs: the incremental global route
 after an ECO round with overflow wrote its congestion report (the 5
 overflows over ``u_bank3``) to a file with a garbled name in the folder
-that the run started from, not to ``eco_congestion.rpt``, three times
-(19:07, 19:30, 20:21). The files were removed by hand. Its cause is not
+that the run started from, not to ``eco_congestion.rpt``, three times. The files were removed by hand. Its cause is not
 yet read; a release run may leave such files in the checkout.

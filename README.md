@@ -156,6 +156,9 @@ Open:
   `repair_design` ran in every round without RSZ-0074 but left 96 of 281
   misses, since its later rounds mostly resized cells that had no room to
   grow and went back to their size.
+- The ECO's incremental global route, in a round that leaves overflow,
+  wrote its congestion report under a garbled file name in the folder
+  that the run started from (scratch runs r19e, r19f); cause not read.
 - The clock-path slew of release 1.0 is 3 ps inside its 0.35 ns limit at
   the slow corner (0.224 ns on r19c, see above).
 - The pair is signed off on abutment models, whose `clk` arcs count from
