@@ -335,6 +335,20 @@ timing read::
 
 (release 1.0: 0.053, 0.031 and 0.017 ns).
 
+The pair's layout, deck and timing checks ran as well::
+
+    signoff run signoff/dbe_pair.toml --only gatesim,logic,layout,decks,timing -j 2 -D variant=r19c -D views=build/views/dbe/r19c --out build/signoff/pair-r19c
+
+Every check that ended passed (slack, corners, electrical, sdc, ir,
+gatesim, routing, power and the rest), except ``lvs``::
+
+    ERROR lvs          10 of 11 items passed, 258 s
+            error inside/dbe: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+which follows from r19c's ``dbe`` not being signed off (the release
+order signs off ``dbe`` first). The pair's ``drc`` had not ended when this
+record was written, so the run has no verdict.
+
 .. image:: final-r19c.png
 
 r19c's final placement (``build/views/dbe/r19c/dbe.def``, drawn by
