@@ -93,6 +93,9 @@ On r19c, 23 checks of `signoff` passed (layout, decks with `drc` and
 (func, slow), hold +0.049 ns (fast), against release 1.0's +0.122 and
 +0.030 ns; 63.96 mW. Every own check passed on r19c and the pair built on
 its views, two-instance 0.052 / 0.029 / 0.016 ns at slow / typical / fast.
+The pair's `signoff` checks on those views passed where they ended, but
+for `lvs`, which wants `dbe` signed off first, and `drc`, which had not
+ended when this was written.
 These figures come from the runs named, on the flow of commit ea7b1a1
 (r19c's settings, unchanged since); they are no sign-off.
 
@@ -141,7 +144,8 @@ Closed:
   released views (own `two_instance`).
 - CI through global placement: a clean clone of commit 7a849e7 with an
   empty HOME passed in 737 s, the landing of commit 4955842 in 532 s, and
-  a clean clone of the release commit 58282e7 in 573 s.
+  a clean clone of the release commit 58282e7 in 573 s; on main, a clean
+  clone of commit ea7b1a1 passed in 719 s.
 - The own checks: floorplan, scan flush, four-state, clock tree at every
   corner and mode with the SDC's slew limits, TopMetal2 spacing, the pair's
   grid and clock balance, two-instance at three corners.
