@@ -77,9 +77,12 @@ is in the README.
    * - DR9
      - A ring reset during the capture of the held word wrote zeros or a mix.
      - serious
-     - The held word has no reset; the word is written whole or dropped.
+     - The held word has no reset. The ring reset enters ``clk`` through a
+       two-flop synchronizer without a clear, so the capture and the
+       handshake see it only at a ``clk`` edge, and the word is written
+       whole or dropped.
      - ``ring_reset``, ``clk_reset`` (reset in each ring cycle of a
-       crossing)
+       crossing), ``make check-reset-crossing``
    * - DR10
      - The lane array was costed at half its size, and the lane channel would
        have started over 100% full.

@@ -23,7 +23,7 @@ CHECKS_PAIR_GDS ?= $(CHECKS_PAIR_RESULTS)/6_final.gds
 CHECKS_PAIR_TOP ?= dbe_pair
 CHECKS_PAIR_SDC ?= $(DBE_ROOT)/constraints/dbe_pair_func.sdc
 
-OWN_CHECKS = check-final-floorplan check-scan-flush check-fourstate check-clock-tree pair-checks check-tm2-spacing check-pair-grid check-two-instance
+OWN_CHECKS = check-final-floorplan check-scan-flush check-fourstate check-reset-crossing check-clock-tree pair-checks check-tm2-spacing check-pair-grid check-two-instance
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -51,6 +51,19 @@ check-fourstate:
 	@bash $(DBE_ROOT)/scripts/fourstate.sh --build $(CHECKS_BUILD)/fourstate/rtl
 	@test -f $(CHECKS_DBE_NETLIST) || { echo "FAIL $@: missing $(CHECKS_DBE_NETLIST)"; exit 1; }
 	@bash $(DBE_ROOT)/scripts/fourstate.sh --build $(CHECKS_BUILD)/fourstate/netlist $(CHECKS_DBE_NETLIST)
+
+# Reset crossings of the RTL, then the bad case, which must fail with its two sinks listed
+RESET_CROSSING = $(PYTHON_EXE) $(DBE_ROOT)/scripts/reset_crossing.py --reset rst_n=clk --reset ring_rst_n=ring_in_clk
+
+check-reset-crossing:
+	@cd $(DBE_ROOT) && $(RESET_CROSSING) --build $(CHECKS_BUILD)/reset_crossing/rtl
+	@mkdir -p $(CHECKS_BUILD)/reset_crossing
+	@cd $(DBE_ROOT) && if $(RESET_CROSSING) --files tests/cases/reset_crossing_bad.sv --top reset_crossing_bad \
+	  --build $(CHECKS_BUILD)/reset_crossing/bad > $(CHECKS_BUILD)/reset_crossing/bad.log 2>&1; then \
+	  echo "FAIL $@: the bad case passed"; exit 1; fi
+	@test "$$(grep -c '^  clk: ' $(CHECKS_BUILD)/reset_crossing/bad.log)" = 2 || \
+	  { cat $(CHECKS_BUILD)/reset_crossing/bad.log; echo "FAIL $@: the bad case did not list exactly its two sinks"; exit 1; }
+	@echo "PASS $@: the bad case fails with word_valid and the word gate's enable listed"
 
 # Clock trees at every corner and mode on the final layout and the views' SPEF
 # The flow's settings are written into the check's own folder, so that no run's objects change. Only a

@@ -942,7 +942,7 @@ class _Simulation:
         word.arrival = first + 2
         reset_time = self._ring_reset_after(i)
         if reset_time is not None and reset_time <= time.clk_time(first + 3):
-            if reset_time <= time.clk_time(first + 1):
+            if reset_time <= time.clk_time(first):
                 word.state = "cancelled"
                 self.warn(f"word of ring edge {i} is dropped by the ring reset during its crossing")
                 return

@@ -164,11 +164,15 @@ module dbe #(
         .rst_n_sync (rst_n_ring)
     );
 
-    reset_sync u_ring_reset_clk_sync (
-        .clk        (clk),
-        .rst_n      (ring_rst_n),
-        .test_mode  (test_mode),
-        .rst_n_sync (ring_rst_n_clk)
+    // The clk side uses the ring reset only in synchronous logic, so it takes the
+    // port through a plain two-flop synchronizer that the ring reset never clears.
+    synchronizer #(
+        .WIDTH (1)
+    ) u_ring_reset_clk_sync (
+        .clk   (clk),
+        .rst_n (rst_n_i),
+        .d     (ring_rst_n),
+        .q     (ring_rst_n_clk)
     );
 
     // ADC port registers and sample stream

@@ -40,6 +40,7 @@ module ring_if #(
     logic        dropped_toggle;
     logic        truncated_toggle;
     logic [1:0]  event_level;
+    logic [1:0]  event_delayed;
     logic [1:0]  event_last;
     logic        waiting;
     logic        capture;
@@ -94,8 +95,9 @@ module ring_if #(
     );
 
     // Handshake in clk
-    // A ring reset returns the handshake to idle at once, while a word already
-    // copied is still written. word_busy holds off the next copy until then.
+    // ring_rst_n_clk is the ring reset through a two-flop synchronizer. It returns
+    // the handshake to idle, while a word already copied is still written and
+    // word_busy holds off the next copy until then.
     assign capture = request_seen & !waiting & !acknowledge & !word_busy & ring_rst_n_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -137,16 +139,21 @@ module ring_if #(
     end
 
     // Events
+    // A ring reset clears the toggles, which must not count as events. The
+    // toggles take one stage more than the reset's synchronizer, so the mask is
+    // in place before a cleared toggle gets through, even with one stage of
+    // each resolving a cycle late.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            event_delayed <= 2'b00;
             event_last <= 2'b00;
         end else begin
-            event_last <= event_level;
+            event_delayed <= event_level;
+            event_last <= event_delayed;
         end
     end
 
-    // A ring reset clears the toggles, which must not count as events
-    assign ring_dropped = (event_level[0] ^ event_last[0]) & ring_rst_n_clk;
-    assign frame_truncated = (event_level[1] ^ event_last[1]) & ring_rst_n_clk;
+    assign ring_dropped = (event_delayed[0] ^ event_last[0]) & ring_rst_n_clk;
+    assign frame_truncated = (event_delayed[1] ^ event_last[1]) & ring_rst_n_clk;
 
 endmodule

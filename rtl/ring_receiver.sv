@@ -55,6 +55,8 @@ module ring_receiver #(
     logic        free;
     logic        hand_over;
     logic        truncated;
+    logic        request_last;
+    logic        receiver_rst_n;
     logic        held_clk;
 
     // Field width: the header, then words of the target's width
@@ -159,11 +161,12 @@ module ring_receiver #(
     end
 
     // Receiver state, also cleared while the clk domain is in reset
-    always_ff @(posedge ring_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            armed <= 1'b0;
-            taken <= 1'b0;
-        end else if (!core_rst_n) begin
+    // core_rst_n is rst_n asserted asynchronously and released on ring_clk, so
+    // it may only clear flops, as rst_n does.
+    assign receiver_rst_n = rst_n & core_rst_n;
+
+    always_ff @(posedge ring_clk or negedge receiver_rst_n) begin
+        if (!receiver_rst_n) begin
             armed <= 1'b0;
             taken <= 1'b0;
         end else begin
@@ -175,17 +178,16 @@ module ring_receiver #(
     end
 
     // Handshake request and events
-    assign free = !request & !acknowledge;
+    // A reset clears request at once. free must not rise with it, or a word
+    // ending at that edge could reload the held word while clk may still take
+    // it, so request_last keeps free low until the next edge.
+    assign free = !request & !request_last & !acknowledge;
     assign hand_over = word_end & taken & free;
     assign truncated = !ring_in_frame & armed
                      & (((phase == HEADER) & (bit_index != 6'd0)) | ((phase == WORDS) & taken));
 
-    always_ff @(posedge ring_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            request <= 1'b0;
-            dropped_toggle <= 1'b0;
-            truncated_toggle <= 1'b0;
-        end else if (!core_rst_n) begin
+    always_ff @(posedge ring_clk or negedge receiver_rst_n) begin
+        if (!receiver_rst_n) begin
             request <= 1'b0;
             dropped_toggle <= 1'b0;
             truncated_toggle <= 1'b0;
@@ -198,6 +200,10 @@ module ring_receiver #(
             dropped_toggle <= dropped_toggle ^ (word_end & taken & !free);
             truncated_toggle <= truncated_toggle ^ truncated;
         end
+    end
+
+    always_ff @(posedge ring_clk) begin
+        request_last <= request;
     end
 
     // Held word

@@ -55,7 +55,7 @@ reason = "the word is held in the ring domain while its request crosses, and clk
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in every domain that it clears"
+reason = "each reset clears its own domain and, through a reset synchronizer on ring_in_clk, the ring receiver, asserted asynchronously and released on that clock; ring_rst_n reaches clk only through a plain two-flop synchronizer that only rst_n clears"
 
 [power]
 workload = "test=workload"
