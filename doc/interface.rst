@@ -58,7 +58,7 @@ Ports
    * - ``ring_in_clk``, ``ring_out_clk``
      - in, out
      - 1
-     - ring clock, 25 MHz, asynchronous to ``clk``; forwarded
+     - ring clock, 25 MHz at most, asynchronous to ``clk``; forwarded
    * - ``ring_in_data``, ``ring_out_data``
      - in, out
      - 1
@@ -264,8 +264,8 @@ driven on ``fp_out``. Because a word and a strobe take the same three cycles
 through every instance, slot *k* is the same slot all along the chain. An
 instance sends the words of channels 0 to 3 in slots *b* to *b* + 3 and its
 status word in slot *b* + 4, with *b* the slot base (0 to 63) in effect after
-the closing strobe, and kind and channel as above. The position field is the
-position in effect after the closing strobe.
+the closing strobe. The kind of a channel word is the view of its footprint.
+The position field is the position in effect after the closing strobe.
 
 A word that arrives with ``ro_in_valid`` = 1 always passes. If it arrives in
 one of this instance's slots, this instance's own word is dropped and the
@@ -307,7 +307,7 @@ Status flags
      - ``write_refused``
      - sticky
      - a decimation or schedule write while running, a decimation below
-       32, or a view of 3
+       32, or a view setting of 3
    * - 18
      - ``coef_refused``
      - sticky
@@ -331,9 +331,16 @@ Status flags
 
 Footprint flags describe the reported footprint. Sticky flags collect
 events since they were last reported. When the status word is merged into
-the chain, the sticky flags that it carried are cleared, and an event in
-that same cycle is kept for the next status word. If the status word is
-dropped, the sticky flags stay.
+the chain, the sticky flags that it carried are cleared. The status word's
+cycle is the one in which its slot is sampled on ``ro_in_*``. Strobes and
+collisions count in the cycle in which they are sampled, so an ignored
+strobe in that cycle or later is kept for the next status word, and an
+earlier one goes into this one. A collision in slots *b* to *b* + 3 goes
+into this status word, and a collision of the status word itself into the
+next. An event caused by a ring word or a pass reaches the flags a few cycles
+after its cause, so one within four cycles of the status word's cycle may go
+to either status word, but never to both. If the status word is dropped,
+the sticky flags stay.
 
 Starting and stopping
 ---------------------
@@ -381,7 +388,9 @@ and then count + 1 words of the target's width, each least significant bit
 first, at consecutive addresses (modulo 256). Bits after the last word, up to
 the end of the frame, are ignored. The forwarded copy is the same frame with
 hop decreased by 1 (modulo 8). An instance takes a frame whose hop is 0 or
-whose broadcast bit is 1.
+whose broadcast bit is 1. Between frames ``ring_in_clk`` may stop low once
+``ring_in_frame`` has been low for three ring cycles, and start again at any
+time.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +401,8 @@ whose broadcast bit is 1.
      - content
    * - 0
      - 8
-     - 0 run (bit 0), 1 coefficient set (2:0), 2 view (1:0), 3 slot base
-       (5:0), 4 position (1:0)
+     - 0 run (bit 0), 1 coefficient set (2:0), 2 view (1:0, with 0 scene,
+       1 hot load and 2 cold sky), 3 slot base (5:0), 4 position (1:0)
      - control registers; other addresses ignored
    * - 1
      - 24
@@ -435,9 +444,10 @@ Each completed word crosses to ``clk`` in a four-phase handshake, with the
 word held in the ring domain. A word that completes while the previous one is
 still crossing is dropped and sets ``ring_dropped``. A frame whose
 ``ring_in_frame`` falls in the middle of a word drops that word and sets
-``frame_truncated``. Words that are 8 bits long or longer always finish
-crossing before the next one completes, unless they wait for a memory (see
-below), so a well-formed frame drops no word.
+``frame_truncated``. Every word, including one that waits for a memory
+(see below), finishes crossing before the next word completes, whether that
+is in the same frame or in a following one, so well-formed frames drop no
+word.
 
 Coefficient writes
 ^^^^^^^^^^^^^^^^^^
@@ -445,15 +455,22 @@ Coefficient writes
 While the array is stopped, a coefficient word is written at once. While it
 runs, a write to the set in effect, or to the set in effect before the last
 strobe that changed it, is refused and sets ``coef_refused``. Any other write
-waits for the next idle schedule entry. If 64 entries pass without one, the
-write is refused and sets ``coef_refused``. Either way the word's handshake
-then completes, so a full table never blocks the ring.
+waits for the next schedule entry that carries no pass. If the next 64
+entries all carry a pass, the write is refused and sets ``coef_refused``.
+Either way the word's handshake then completes, so a full table never blocks
+the ring. A write that is still waiting when the sequencer stops is written
+at once.
+
+A write is judged when it arrives. One that is still waiting when a strobe
+puts its set in effect is written at its entry as usual, and the passes
+before that entry read the older word. A set's words must therefore end at
+least 1 µs before the strobe that puts the set in effect.
 
 Calibration writes
 ^^^^^^^^^^^^^^^^^^
 
 A calibration word is written at once, except while the calibrator reads the
-terms of a footprint (from 320 to at most 520 cycles after the strobe), when
+terms of a footprint (from 320 to at most 437 cycles after the strobe), when
 it waits until the reads are done.
 
 Reset values
@@ -487,22 +504,26 @@ Resets
 is asserted asynchronously and released through a two-flop synchronizer of
 its clock, so the logic leaves reset at the second rising edge after the
 port rises and inputs are taken from the third edge on. Each reset must stay
-low for at least 160 ns, four ring cycles. With ``test_mode`` = 1 the
-synchronizers are bypassed.
+low for at least four cycles of the ring clock (160 ns at 25 MHz). With
+``test_mode`` = 1 the synchronizers are bypassed.
 
 ``rst_n`` alone sets the ``clk`` domain to the reset values above, stops the
 array, forgets the open footprint and drives the chain outputs to 0. In the
-ring domain it only clears a crossing request, and makes the receiver drop
-the rest of the current frame and wait for ``ring_in_frame`` to be low before
-it takes the next. Forwarding goes on.
+ring domain it clears a crossing request and holds the receiver, which drops
+the rest of the current frame. The receiver takes nothing while ``rst_n`` is
+low, nor after the release until it has sampled ``ring_in_frame`` low at the
+third ring edge or later, so a frame that starts during the reset is dropped
+whole. Forwarding goes on.
 
 ``ring_rst_n`` alone resets the receiver and the forwarder. From the reset
 until ``ring_in_frame`` has been seen low, ``ring_out_frame`` and
 ``ring_out_data`` are 0 and no frame is taken, so a reset in mid-frame never
 makes a false header downstream. A word whose crossing request reached
 ``clk`` before the reset is still written, because the held word has no
-reset. A word whose request did not reach ``clk`` is dropped. The ``clk``
-domain's settings are kept.
+reset. A word whose request did not reach ``clk`` is dropped. A
+``frame_truncated`` or ``ring_dropped`` event that comes less than one ring
+cycle before ``ring_rst_n`` is asserted may be lost. The ``clk`` domain's
+settings are kept.
 
 Where requests meet
 -------------------
@@ -522,7 +543,8 @@ Where requests meet
        before it starts, and a word is rewritten only 256 outputs later
    * - coefficient memory
      - a pass's read and a ring write
-     - the write takes an idle entry, or is refused (see above)
+     - the write takes the next entry without a pass, or is refused (see
+       above)
    * - integrator memory
      - a detection's read and write, and the calibrator's reads
      - detections have fixed cycles and priority, the calibrator takes the
@@ -541,7 +563,7 @@ Where requests meet
      - either strobe, inside the 1 µs window (see above)
    * - status flags
      - an event in the cycle of the status word
-     - kept for the next status word
+     - kept for the next status word (see *Status flags*)
 
 Scan
 ----

@@ -61,10 +61,25 @@ enable on ``scan_en``, so that every gated flop shifts.
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Each
 is asserted asynchronously and released through a two-flop ``reset_sync`` of
-its own domain, bypassed when ``test_mode`` is 1. Each is also synchronized
-into the other domain: ``rst_n`` clears the ring's crossing request and
-makes the receiver skip to the next frame, and ``ring_rst_n`` clears the
-``clk`` side of the handshake.
+its own domain, bypassed when ``test_mode`` is 1. Each also reaches the other
+domain. ``rst_n`` has a second ``reset_sync`` on the ring clock, which clears
+the ring's crossing request and the receiver asynchronously, together with
+the ring reset, so the receiver skips to the next frame. ``ring_rst_n`` enters
+``clk`` only through a plain two-flop synchronizer that the ring reset does
+not clear. Its output stops the capture of a new word and returns the ``clk``
+side of the handshake to idle, so every ``clk`` register and clock gate sees
+the ring reset only at a ``clk`` edge and a word is written whole or not at
+all. A reset that one domain asserts asynchronously never feeds the
+synchronous logic of the other, which ``make check-reset-crossing`` checks on
+the RTL.
+
+The ring reset clears the ring side's event toggles, whose change must not
+count as an event. The toggles cross in three stages, one more than the ring
+reset's synchronizer, so its mask holds before a cleared toggle arrives even
+if each first stage resolves a cycle late. In the ring domain ``free`` also
+waits for the request of the cycle before, so the asynchronous clear of the
+request cannot open the held word's clock gate at the edge where a reset
+falls.
 
 The minimum reset length is four cycles of the slowest clock that a reset
 clears. Both resets reach the ring domain, so both need 4 × 40 ns = 160 ns.
@@ -274,28 +289,41 @@ start at or after *s* + 128, that is before *s* + 192, and the last pass ends
 by *s* + 192 + 30. The calibrator starts at *s* + 320, with 100 cycles to
 spare.
 
-**Calibrator window.** Each channel takes at most 50 cycles (read, 32 steps
-of the multiply, rounding, offset), so the reads end by *s* + 520.
+**Calibrator window.** A channel takes 37 cycles: its integrator request,
+three cycles of read and capture, 32 steps of the multiply and one for the
+offset. Its request waits at most one cycle more, because a detection holds
+the integrator port only in its read and write cycles, three apart, and
+detections come at least eight cycles apart. Channel 3's request is
+therefore granted by *s* + 320 + 1 + 3 × 38 + 1 = *s* + 436, its terms are
+read at *s* + 437, a calibration write that waited follows in the next
+cycle, and the calibrator finishes by *s* + 472.
 
 **Slots.** The first slot is 576 cycles after the strobe leaves the instance,
 after the calibrator has finished, and slots run up to *b* + 4 = 67.
 
 **Shortest footprint.** A strobe must come at least 640 cycles after the
 last accepted one. By then the calibrator has read the buffer that reopens
-(by *s* + 520), and the reopened buffer's written flags can be cleared. The
+(by *s* + 437), and the reopened buffer's written flags can be cleared. The
 next footprint's calibration starts at *s* + 960, after the last slot of
 this one (*s* + 645).
 
-**Ring words.** A handshake takes at most six ring cycles, and every word is
-at least 8 bits, so a word never completes while the previous one crosses. A
-coefficient write waits at most 64 entries (457 ns) and a calibration write
-at most 200 cycles (1.43 µs), both less than their word time less the
-handshake (1.92 µs − 0.24 µs and 2.56 µs − 0.24 µs).
+**Ring words.** A handshake takes at most six ring cycles (0.24 µs), and
+every word is at least 8 bits, so a word never completes while the previous
+one crosses. A word that waits for a memory holds its acknowledge back by the
+wait. A coefficient write waits at most 79 cycles (0.56 µs), the 15 cycles
+from a start strobe to entry 0 and then 64 entries. A calibration write that
+reaches ``clk`` at *s* + 321, just after the calibrator starts, waits the
+longest, 117 cycles (0.84 µs). The next word completes at least 33 ring cycles
+(1.32 µs) after a waiting one, if it is the 8-bit first word of a frame that
+follows after a single low cycle, and 48 or 64 ring cycles later in the same
+frame. The calibration write, the longer wait, has crossed after
+0.84 + 0.24 = 1.08 µs, which leaves a margin of 0.24 µs.
 
 **Setting window.** A ring word applies at a strobe if its last bit comes at
-least 1 µs before it. The crossing takes at most three ring cycles and the
-longest memory wait 1.43 µs, but memory writes do not apply at strobes, so
-1 µs covers every shadow write with margin.
+least 1 µs before it. The crossing takes at most three ring cycles, and a
+coefficient write adds the wait above, together less than 0.7 µs, so 1 µs
+covers every shadow write and the coefficient words of a set that comes into
+effect at the strobe. Calibration writes do not apply at strobes.
 
 Memories
 --------
