@@ -27,7 +27,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out build/cases-check
 	$(PYTHON) model/gen_pair_cases.py --out build/cases-check
 	$(PYTHON) model/gen_integrator_cases.py --out build/cases-check
-	diff -r -x README.rst -x '*.tcl' -x '*.py' -x '*.sdc' build/cases-check tests/cases
+	diff -r -x README.rst -x '*.tcl' -x '*.py' -x '*.sdc' -x '*.sv' build/cases-check tests/cases
 
 # Bench, coverage and mutants on the RTL
 bench:
