@@ -32,7 +32,10 @@ Hand-off views
 ``make views`` writes them into ``build/views/dbe/VARIANT/`` from the final
 database, together with the abutment models that only ``dbe_pair`` uses.
 Release 1.0 is variant ``base`` of commit 58282e7, and each view names
-that commit in its first line. Its timing, clock, power and IR figures,
+that commit in its first line. Its views hold one ``dbe.sdc`` in place of the
+three constraint files below, the flow's constraints, which leave the test
+pins free and time the scan ports at the functional clock, so they are no
+constraints of either mode. Its timing, clock, power and IR figures,
 and those of the two-instance check, equal the ones of run r17b that this
 document quotes, so the examples below stand for the released views.
 
@@ -56,8 +59,14 @@ document quotes, so the examples below stand for the released views.
        with ``clk`` arcs from the registers' mean clock arrival
    * - ``dbe.v``
      - final netlist
-   * - ``dbe.sdc``
-     - the block's functional constraints without ``set_driving_cell``
+   * - ``dbe_func.sdc``, ``dbe_shift.sdc``
+     - the block's constraints in functional and in scan shift mode, each
+       with its mode's case analysis on ``scan_en`` and ``test_mode`` as
+       sign-off reads it, and without ``set_driving_cell``. The timing
+       models are written from ``dbe_func.sdc``.
+   * - ``dbe_abutment.sdc``
+     - not for the chip: the flow's constraints of the abutment models,
+       which time the functional and the shift paths together
    * - ``dbe_slow.spef``, ``dbe_typ.spef``, ``dbe_fast.spef``
      - parasitics from the flow's extraction rules, nominal for typical and
        capacitance scaled by 1.12 and 0.88 for slow and fast
@@ -235,11 +244,13 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and must each stay
-low for at least 160 ns with both clocks running (*Foyaite-DBE interface*,
-section *Resets*). A copy leaves reset at the second rising edge after the
-release and takes inputs from the third. So the chip keeps
-``ring_in_frame`` and ``fp_in`` low for at least three cycles of their
-clocks after the release. The copies above see both later still, and while
+low for at least four ring cycles (160 ns at 25 MHz) with both clocks running
+(*Foyaite-DBE interface*, section *Resets*). A copy leaves reset at the
+second rising edge after the release and takes inputs from the third. So the
+chip keeps ``fp_in`` low up to the second ``clk`` edge after the release, and
+the first strobe may come at the third. It keeps ``ring_in_frame`` low at the
+third ring edge after the release, and the first frame may start at the
+fourth. The copies above see both later still, and while
 ``rst_n`` is low every copy drives ``ro_out_*`` and ``fp_out`` at 0, so no
 copy sees a false word or strobe.
 The coefficients and the calibration terms are not reset, and the ring must

@@ -38,13 +38,18 @@ endef
 DBE_VIEWS_STAMP = $(DBE_VIEWS_SCRIPTS)/stamp.tcl
 DBE_VIEWS_EXPORT_INPUTS = $(DBE_VIEWS_ODB) $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).sdc $(DBE_VIEWS_SCRIPTS)/export.tcl \
   $(DBE_VIEWS_STAMP)
-DBE_VIEWS_MODEL_INPUTS = $(DBE_VIEWS_ODB) $(DBE_VIEWS_DIR)/dbe.sdc $(DBE_VIEWS_DIR)/.export.hash \
-  $(DBE_VIEWS_SCRIPTS)/timing_model.tcl $(DBE_VIEWS_STAMP)
+DBE_VIEWS_SDC_INPUTS = $(DBE_VIEWS_ODB) $(DBE_VIEWS_DIR)/.export.hash $(DBE_ROOT)/constraints/dbe_$(1).sdc \
+  $(DBE_VIEWS_SCRIPTS)/constraints.tcl $(DBE_VIEWS_STAMP)
+DBE_VIEWS_MODEL_INPUTS = $(DBE_VIEWS_ODB) $(DBE_VIEWS_DIR)/dbe_abutment.sdc $(DBE_VIEWS_DIR)/.export.hash \
+  $(DBE_VIEWS_DIR)/dbe_func.sdc $(DBE_VIEWS_DIR)/.sdc-func.hash $(DBE_VIEWS_SCRIPTS)/timing_model.tcl \
+  $(DBE_VIEWS_STAMP)
 DBE_VIEWS_LEF_INPUTS = $(DBE_VIEWS_ODB) $(DBE_VIEWS_ENV) $(DBE_VIEWS_SCRIPTS)/abstract.tcl $(DBE_VIEWS_STAMP)
 DBE_VIEWS_GDS_INPUTS = $(DBE_VIEWS_DIR)/dbe.def $(DBE_VIEWS_DIR)/.export.hash $(DBE_VIEWS_STAMP)
 
 # Environment of each OpenROAD session
 DBE_VIEWS_SESSION = VIEWS_SOURCE=$(DBE_RESULTS)/$(DBE_VIEWS_SOURCE) VIEWS_DIR=$(DBE_VIEWS_DIR) VIEWS_RUN=$(DBE_VARIANT)
+DBE_VIEWS_MODE = $(DBE_VIEWS_SESSION) VIEWS_MODE=$(1) VIEWS_SDC=$(DBE_ROOT)/constraints/dbe_$(1).sdc \
+  VIEWS_LIBS="$$$$SLOW_LIB_FILES" $(DBE_VIEWS_OPENROAD) $(DBE_VIEWS_SCRIPTS)/constraints.tcl
 DBE_VIEWS_CORNER = $(DBE_VIEWS_SESSION) VIEWS_CORNER=$(1) VIEWS_LIBS="$$$$$(2)" VIEWS_MODEL=$(3) \
   $(DBE_VIEWS_OPENROAD) $(DBE_VIEWS_SCRIPTS)/timing_model.tcl
 
@@ -64,6 +69,10 @@ DBE_VIEWS_STREAM = if [ -f $(DBE_RESULTS)/$(DBE_VIEWS_SOURCE).gds ]; then \
 $(eval $(call views_stage,export,$(DBE_VIEWS_EXPORT_INPUTS),$(DBE_VIEWS_SESSION) \
   $(DBE_VIEWS_OPENROAD) $(DBE_VIEWS_SCRIPTS)/export.tcl,$(DBE_VIEWS_DIR)/dbe.v))
 
+# Hand-off constraints by mode, as sign-off reads them
+$(eval $(call views_stage,sdc-func,$(call DBE_VIEWS_SDC_INPUTS,func),$(call DBE_VIEWS_MODE,func),$(DBE_VIEWS_DIR)/dbe_func.sdc))
+$(eval $(call views_stage,sdc-shift,$(call DBE_VIEWS_SDC_INPUTS,shift),$(call DBE_VIEWS_MODE,shift),$(DBE_VIEWS_DIR)/dbe_shift.sdc))
+
 # Hand-off models, from the clock pins, then the abutment models of dbe_pair, from the registers' mean clk
 # arrival. The pair's sign-off counts its chained budgets from that arrival but sees no register inside a
 # copy, so the pair takes the abutment models and the chip takes the hand-off ones.
@@ -82,7 +91,9 @@ $(eval $(call views_stage,gds,$(DBE_VIEWS_GDS_INPUTS),$(DBE_VIEWS_STREAM),$(DBE_
 views-export: $(if $(filter 6_final,$(DBE_VIEWS_SOURCE)),final)
 
 # One session at a time, since each holds the whole block
-views-slow: views-export
+views-sdc-func: views-export
+views-sdc-shift: views-sdc-func
+views-slow: views-sdc-shift
 views-typ: views-slow
 views-fast: views-typ
 views-abutment-slow: views-fast

@@ -24,11 +24,13 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $out/dbe.v
 write_def $out/dbe.def
 
-# Constraints
-# The integrator's driving cells take the place of the flow's, and the timing models must not count a
-# driver into their arcs, so set_driving_cell is left out.
+# Constraints of the abutment models
+# The flow's constraints time the functional and the shift paths together, so the abutment models that
+# dbe_pair is built and signed off with carry both. The pair's drivers take the place of the flow's, and
+# the models must not count a driver into their arcs, so set_driving_cell is left out. The hand-off
+# constraints by mode come from constraints.tcl.
 set input [open $source.sdc]
-set output [open $out/dbe.sdc w]
+set output [open $out/dbe_abutment.sdc w]
 set dropped 0
 foreach line [split [read $input] \n] {
   if {[string match set_driving_cell* $line]} {
@@ -39,7 +41,7 @@ foreach line [split [read $input] \n] {
 }
 close $input
 close $output
-utl::info FLW 930 "dbe.sdc written without $dropped set_driving_cell commands"
+utl::info FLW 930 "dbe_abutment.sdc written without $dropped set_driving_cell commands"
 
 # Parasitics
 # The platform has one set of extraction rules, at nominal RC. The slow and fast corners take its
@@ -69,5 +71,5 @@ if {$routed} {
 }
 
 # Run and commit in each file
-set written [concat $out/dbe.v $out/dbe.def $out/dbe.sdc [lsort [glob -nocomplain $out/dbe_*.spef]]]
+set written [concat $out/dbe.v $out/dbe.def $out/dbe_abutment.sdc [lsort [glob -nocomplain $out/dbe_*.spef]]]
 puts [exec tclsh [file dirname [info script]]/stamp.tcl $::env(VIEWS_RUN) {*}$written]

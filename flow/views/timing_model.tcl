@@ -31,19 +31,21 @@ if {[file exists $out/dbe_$corner.spef]} {
 # block. The hand-off model's arcs count from the clock pins, as those of any hard macro do, so the budgets
 # are read here without their reference pins, and the OCV cost of the check arcs below is that of the paths
 # inside. The abutment model reads the block's constraints as they are.
+# The hand-off model is the functional mode's. The abutment model takes the flow's constraints, which
+# also time the shift paths that the pair's chains run through.
 if {$model eq "handoff"} {
-  set file [open $out/dbe.sdc]
+  set file [open $out/dbe_func.sdc]
   set constraints [read $file]
   close $file
   set references [regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $constraints "" constraints]
-  utl::info FLW 986 "dbe.sdc read without its $references reference pins"
+  utl::info FLW 986 "dbe_func.sdc read without its $references reference pins"
   set file [file tempfile constraints_path dbe_model.sdc]
   puts $file $constraints
   close $file
   read_sdc $constraints_path
   file delete $constraints_path
 } else {
-  read_sdc $out/dbe.sdc
+  read_sdc $out/dbe_abutment.sdc
 }
 set_propagated_clock [all_clocks]
 
