@@ -238,7 +238,11 @@ slot, the word from below passes and the upper copy's word is lost and
 flagged.
 
 The ring also passes one register per copy. A frame sent with hop *h* is
-taken by copy *h*, and a broadcast frame by every copy.
+taken by copy *h*, and a broadcast frame by every copy. Because of that
+register, the top copy of four sees the end of a frame three ring cycles
+after the bottom one. A chip that stops ``ring_in_clk`` between frames
+therefore keeps it running until ``ring_in_frame`` has been low for six ring
+cycles at the bottom copy.
 
 Resets
 ------
