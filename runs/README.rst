@@ -434,3 +434,11 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - –
      - –
+   * - r20g
+     - r20's clock tree (commit f9cffcb) through the route stage's global route with 30 congestion rounds in place of 10, repair included; detailed routing stopped in its first iteration to free the cores (runs/r20g-global-route-rounds.rst)
+     - +0.065 (global-route estimate, after repair)
+     - 0.0
+     - +0.080 (estimate)
+     - 0 (r20: 5)
+     - –
+     - –
