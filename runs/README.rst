@@ -435,10 +435,26 @@ means the run did not reach that figure. Each run has a record of its own.
      - –
      - –
    * - r20g
-     - r20's clock tree (commit f9cffcb) through the route stage's global route with 30 congestion rounds in place of 10, repair included; detailed routing stopped in its first iteration to free the cores (runs/r20g-global-route-rounds.rst)
+     - r20's clock tree (commit f9cffcb) through the route stage's global route with 30 congestion rounds in place of 10, repair included; detailed routing at 3 threads not finished (runs/r20g-global-route-rounds.rst)
      - +0.065 (global-route estimate, after repair)
      - 0.0
      - +0.080 (estimate)
      - 0 (r20: 5)
      - –
+     - –
+   * - r20
+     - clean ``make signoff`` of commit f9cffcb, stopped in the route stage after the first detailed-route pass (0 markers) to free the cores for r21; global route as r19c (runs/r20-r21-clean-builds.rst)
+     - +0.050 (global-route estimate, after repair)
+     - 0.0
+     - +0.080 (estimate)
+     - 5
+     - 0 (router)
+     - –
+   * - r21
+     - clean ``make signoff`` of commit 907df22 (ring reset crossing, constraints by mode); in the ECO at this writing (runs/r20-r21-clean-builds.rst)
+     - +0.125 (flow's extraction, ECO round 2)
+     - 0.0
+     - +0.053 (flow's extraction, ECO round 2)
+     - 11
+     - 0 (router)
      - –

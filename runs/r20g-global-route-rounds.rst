@@ -57,9 +57,9 @@ From r20g's log::
 
 So thirty rounds remove the overflow at no cost in slack once the stage's
 own repair has run, and the earlier verdict on the probe was wrong. The
-price is 73 more hold buffers. Detailed routing of r20g was started at 4
-threads and stopped at the first iteration (9,902 markers at 60%), to leave
-the cores to the two clean builds, so the router's convergence, the ECO and
-sign-off on thirty rounds are not shown. The setting is not changed on main,
+price is 73 more hold buffers. Detailed routing of r20g runs at 3 threads
+beside the clean builds (32,209 markers after its first pass, against
+31,362 in r21), and its convergence, the ECO and sign-off on thirty rounds
+are not shown here. The setting is not changed on main,
 because the next release must repeat the clean build whose figures
 runs/signoff.csv records.

@@ -55,15 +55,16 @@ The RTL is the frozen one of commit 1ff5725. The figures equal those of
 r17b, the earlier signed-off run on a copy of the same routed database, to
 the last digit that the reports give.
 
-## Work toward release 1.1
+## Work since release 1.0
 
 Release 1.0 stands on commit 58282e7, and every figure above is from it.
-Main has since taken flow and check changes that have run once through the
-whole flow as run r19c (runs/r19c-clock-net-choice.rst), from a cached
-synthesis, floorplan and placement and with its clock settings given on
-the command line, which are now the defaults. r19c has been through the
-layout, deck and timing checks of `signoff` but not through one whole
-`make signoff` from a clean checkout, so a build of main is not signed off:
+Main has since taken the flow changes toward release 1.1, a change of the
+RTL's reset crossings, hand-off constraints by mode and a closer
+specification. None of it is signed off yet: the clean build of main
+described at the end of this section stopped short of a whole sign-off.
+
+Flow (first run whole as r19c, runs/r19c-clock-net-choice.rst, on the flow
+of commit ea7b1a1, unchanged since):
 
 - tie cells moved next to their loads after global placement, since
   SRAM BIST and mode pins had tie wires up to 565 µm along the pin faces,
@@ -74,18 +75,19 @@ layout, deck and timing checks of `signoff` but not through one whole
   after placement, against +0.021 ns for the release 1.0 placement);
 - double spacing from the clock tree stage on the clock nets whose pins
   span more than 80 µm and on every clock gate's output net (907 of 1,358
-  clock nets), replacing the route-stage option `DBE_CLOCK_NDR`. On r19c's
-  final layout `clk` has 0.224 ns of clock-path slew, 0.352 ns of skew and
-  2.112 ns of insertion at the slow corner (release 1.0: 0.347, 0.553 and
-  2.465 ns), every release 1.1 target met at every corner and mode;
+  clock nets in r19c), replacing the route-stage option `DBE_CLOCK_NDR`.
+  On r19c's final layout `clk` has 0.224 ns of clock-path slew, 0.352 ns
+  of skew and 2.112 ns of insertion at the slow corner (release 1.0:
+  0.347, 0.553 and 2.465 ns), every release 1.1 target met at every corner
+  and mode;
 - the ECO runs `repair_design` in every round with a miss, with its
   buffers planned on Steiner trees (no RSZ-0074 on r19e, but later rounds
-  leave misses, see Open), and repairs hold to 20 ps past the
-  margin that counts a miss: r19c's ECO ended after two rounds with no
-  warning, hold +0.049 ns on the flow's extraction;
+  leave misses, see Open), and repairs hold to 20 ps past the margin that
+  counts a miss: r19c's ECO ended after two rounds with no warning, hold
+  +0.049 ns on the flow's extraction;
 - the own clock check holds every clock to the 2.7 ns and 0.6 ns limits
   and reports release 1.1's targets for `clk` (slew 0.30 ns, skew 0.50 ns,
-  insertion 2.45 ns) as met or missed; its new failing case
+  insertion 2.45 ns) as met or missed; its failing case
   (tests/cases/clock_tree_ring_over.sdc) fails it on r19c, as it should.
 
 On r19c, 23 checks of `signoff` passed (layout, decks with `drc` and
@@ -93,11 +95,49 @@ On r19c, 23 checks of `signoff` passed (layout, decks with `drc` and
 (func, slow), hold +0.049 ns (fast), against release 1.0's +0.122 and
 +0.030 ns; 63.96 mW. Every own check passed on r19c and the pair built on
 its views, two-instance 0.052 / 0.029 / 0.016 ns at slow / typical / fast.
-The pair's `signoff` checks on those views passed where they ended, but
-for `lvs`, which wants `dbe` signed off first, and `drc`, which had not
-ended when this was written.
-These figures come from the runs named, on the flow of commit ea7b1a1
-(r19c's settings, unchanged since); they are no sign-off.
+
+RTL (commit 46d2c80). The `clk` side used the ring reset's reset
+synchronizer, which the port clears at once, as a synchronous term of the
+word capture and the handshake, so a ring reset inside the setup window of
+the capture edge could write a word twice or a word of mixed bits. The ring
+receiver used its copy of `rst_n` the same way. The ring reset now enters
+`clk` through a plain two-flop synchronizer that only `rst_n` clears, the
+flag toggles cross in one more stage than that synchronizer, the receiver
+is cleared asynchronously by both resets, and the held word's clock gate
+cannot open at the edge where a reset clears the request (doc/plan.rst,
+*Clocks, resets and modes*). A new own check, `make check-reset-crossing`
+(scripts/reset_crossing.py, in CI and the own checks), lists every register
+input and clock-gate enable of one domain that depends through logic on a
+reset that the other domain asserts asynchronously. It lists 11 on the RTL
+of commit f9cffcb, the 2 of its bad case in tests/cases, and none now. On
+this RTL `make verify` passed: bench 16 of 16 items, coverage, mutants 29
+of 30 and 20 of 20; the pair's bench and coverage passed; `signoff`'s
+`crossings` check passed on a clean clone's global placement.
+
+Views (commit 907df22). `make views` writes `dbe_func.sdc` and
+`dbe_shift.sdc`, each read with its mode set as `signoff` reads it, and
+the hand-off models from `dbe_func.sdc`. Release 1.0's views carry one
+`dbe.sdc`, the flow's constraints, which leave the test pins free and so
+are the constraints of neither mode.
+
+Specification (commit e3c1657 and later). doc/interface.rst and
+doc/integration.rst now settle twelve points that a reader had to guess
+(the view codes as the channel word's kind, which schedule entry a waiting
+coefficient write takes, the cycle of the status word, the first access
+after a reset, stopping the ring clock, the ring clock's range and the
+reset lengths in ring cycles, and the real bound of a calibration write's
+wait, with its derivation in doc/plan.rst).
+
+Clean builds (runs/r20-r21-clean-builds.rst). r20 built commit f9cffcb
+and r21 commit 907df22, each by `make signoff JOBS=8` from a fresh clone
+with an empty build folder and HOME. r20 reproduced r19c through its
+global route and was stopped in its route stage to leave the cores to
+r21. r21's route ended with 0 markers, and its ECO's second round read
+setup +0.125 ns and hold +0.053 ns on the flow's extraction. Neither
+build can be signed off as committed, because runs/signoff.csv still
+holds r17b's figures, and the flow changes moved setup slack and wire
+length beyond the `record` check's 2%. The record is to be written from
+r21's final database before the next clean build.
 
 ## RTL freeze
 
@@ -113,9 +153,10 @@ RTL change cites the report, review finding or failing test that needs it.
 Commit 58282e7. `make views` writes the hand-off views of `dbe` to
 build/views/dbe/base/: GDS, abstract LEF with antenna areas on the signal
 pins, Liberty at slow, typical and fast with arcs from the clock pins,
-netlist, SPEF at the three corners and SDC by mode, each naming its run and
-commit, and the abutment models that only the pair's own sign-off uses.
-doc/integration.rst is the chip team's guide to them. No miss stands.
+netlist, SPEF at the three corners and the flow's SDC (`dbe.sdc`), each
+naming its run and commit, and the abutment models that only the pair's own
+sign-off uses. doc/integration.rst is the chip team's guide to them. On
+main, `make views` writes the constraints by mode instead (see above).
 
 ## What is closed and what is open
 
@@ -146,15 +187,23 @@ Closed:
   empty HOME passed in 737 s, the landing of commit 4955842 in 532 s, and
   a clean clone of the release commit 58282e7 in 573 s; on main, a clean
   clone of commit ea7b1a1 passed in 719 s.
-- The own checks: floorplan, scan flush, four-state, clock tree at every
-  corner and mode with the SDC's slew limits, TopMetal2 spacing, the pair's
-  grid and clock balance, two-instance at three corners.
+- The own checks: floorplan, scan flush, four-state, reset crossings,
+  clock tree at every corner and mode with the SDC's slew limits,
+  TopMetal2 spacing, the pair's grid and clock balance, two-instance at
+  three corners.
+- On main: the ring reset's crossing into `clk` and the receiver's reset
+  (design review DR9), checked by `make check-reset-crossing`; hand-off
+  constraints by mode; the twelve specification points above.
 
 Open:
-- Release 1.1 (see above): no whole `make signoff` from a clean checkout
-  of main has run. Still open on r19c: 5 global-route overflows over
+- Sign-off of main (see above): the ring reset change and the flow
+  changes since release 1.0 are not yet signed off, and release 1.0's
+  views still carry the flow's constraints as `dbe.sdc`. Still open on
+  r19c: 5 global-route overflows over
   `u_bank3` (scan chain turns beside its pin face; thirty congestion
-  rounds removed them but cost 0.69 ns of setup), the clock tree's 392 pad
+  rounds remove them at no cost in slack once the route stage's repair
+  has run, r20g in runs/r20g-global-route-rounds.rst, but that setting has
+  not been through detailed routing and sign-off), the clock tree's 392 pad
   buffers, which the spacing did not reduce, and the ECO's later rounds:
   on a scratch copy of r19c with a tighter slew limit (r19e),
   `repair_design` ran in every round without RSZ-0074 but left 96 of 281
@@ -170,11 +219,14 @@ Open:
   sign-off command's mean arrival at a level above leaves out the
   registers inside blocks. The hand-off models count from the clock pins
   and are held to flat timing by the two-instance check.
-- runs/signoff.csv holds r17b's figures, which the release's `record`
-  check compared with its own; the release runs were not made with
-  `--record`.
-- Two mutants of `dbe` and six of `dbe_pair` survive that no legal
-  stimulus reaches (tests/cases/README.rst).
+- runs/signoff.csv holds r17b's figures, which release 1.0's `record`
+  check compared with its own. The flow changes since moved setup slack
+  and wire length by more than the check's 2%, so a clean build of main
+  fails `record` until the file is written again from a build of the
+  present flow.
+- One mutant of `dbe` (29 of 30 caught on the present RTL) and six of
+  `dbe_pair` (its last run, on the RTL before the ring reset change)
+  survive that no legal stimulus reaches (tests/cases/README.rst).
 - The kit's own SRAM layouts have Metal1 pin shapes off the 5 nm grid,
   which no run checks now, since the SRAMs are black boxes everywhere.
 
@@ -187,12 +239,13 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, cases against the model, the integrator test, bench with coverage and mutants, the flow of `dbe` through global placement with its checks, and `signoff --early` on that database and on the synthesized `dbe_pair` |
+| `make ci` | the test command: model self-test, cases against the model, the integrator test, the reset crossing check, bench with coverage and mutants, the flow of `dbe` through global placement with its checks, and `signoff --early` on that database and on the synthesized `dbe_pair` |
 | `make verify` | bench, coverage and mutants through `signoff` |
 | `make cases` | regenerate tests/cases/ from the model |
 | `make synth` … `make final` | flow stages of `dbe` (synth, floorplan, place, cts, route, eco, final), each redone only when the content of its inputs changes |
 | `make views`, `make pair-final` | hand-off views of `dbe`, and `dbe_pair` to GDS on them |
 | `make own-checks` | the project's own checks on the final data |
+| `make check-reset-crossing` | the RTL's reset crossings (scripts/reset_crossing.py), and its bad case, which must fail |
 | `make signoff` | both levels to GDS, a whole `signoff` run of each, then the own checks |
 
 `make signoff JOBS=8` from an empty build took 4 h 19 min here for the
