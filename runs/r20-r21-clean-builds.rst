@@ -81,10 +81,14 @@ r21
    * - ECO, round 2
      -
      - setup −0.106 ns, TNS −0.197 ns, hold +0.053 ns on the extracted
-       database, 1 antenna violation
+       database, 1 antenna violation; after repair setup +0.125 ns, hold
+       +0.053 ns, 4 nets routed again, and the antenna violation still
+       there after two reroutes
 
 The ECO's first round shows the fault of finding 2 in a new form. The 33
 fanout misses are new against r19c, which had none. The nets have not been
 read yet; the 1,094 antenna diodes of r21's route, each a load on its net,
 are the first suspect. ``repair_design`` buffered them without regard to
-timing, which took 0.2 ns of setup. The run was still in its ECO when this record was written.
+timing, which took 0.2 ns of setup. The run was still in its ECO's second round, rerouting for that antenna
+violation, when this record was written (09:07 on its machine clock, 4 h
+44 min after its start).
