@@ -72,24 +72,6 @@ proc eco_route {} {
     -verbose 1
 }
 
-# Antenna diodes, port nets included
-# The repair steps keep every port net untouchable (repair_cells.tcl), and repair_antennas stops with ODB-0373
-# when it would put a diode on such a net. A diode is no delay cell, so the port nets are opened for it alone.
-proc diodes {} {
-  set port_nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
-      lappend port_nets [$net getName]
-      unset_dont_touch [get_nets [$net getName]]
-    }
-  }
-  set inserted [repair_antennas]
-  foreach name $port_nets {
-    set_dont_touch [get_nets $name]
-  }
-  return $inserted
-}
-
 # Legalization that moves only what the repair added or resized
 # On r15 a legalization of every cell moved 406 cells, up to 35.5 um: the tie cells in front of u_bank0
 # and the lane-0 cells around the 38 resized ones, in the crowded corner of lane 0 beside that SRAM. 804 of
@@ -214,20 +196,135 @@ proc split_overloaded_nets {} {
   utl::info FLW 969 "$split nets over their capacitance limit split at the driver"
 }
 
-# Diodes and reroutes until no antenna violation is left
+# Violating nets and their violating pins in a check_antennas report
+proc antenna_violations {report} {
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set violating {}
+  set net ""
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "$report: a violation outside a net and pin"
+      }
+      dict set violating $net $pin 1
+    }
+  }
+  return $violating
+}
+
+# Diodes on every violating net, port nets included
+# The repair steps keep every port net untouchable (repair_cells.tcl), and repair_antennas stops with ODB-0373
+# when it would put a diode on such a net. A diode is no delay cell, so the port nets are opened for it alone.
+# The nets listed in the report are remembered as having had their diodes.
+set ::diode_nets {}
+proc diodes {report} {
+  foreach name [dict keys [antenna_violations $report]] {
+    dict set ::diode_nets $name 1
+  }
+  set port_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      lappend port_nets [$net getName]
+      unset_dont_touch [get_nets [$net getName]]
+    }
+  }
+  set inserted [repair_antennas]
+  foreach name $port_nets {
+    set_dont_touch [get_nets $name]
+  }
+  return $inserted
+}
+
+# Buffers beside the drivers of nets that diodes did not mend
+# On r21 the ECO's reroute left u_delay_line/g_hold[3].tag[1] with 250 um of Metal2 up to a scan input,
+# joined to its driver only through Metal4. The router joined each of the five diodes beside that input
+# through Metal3, so none of them counted for the Metal2 wire, and the violation outlived every pass. A
+# buffer beside the driver takes over the violating inputs and the net's diodes, so the long wire hangs on
+# the buffer's output, and the rest of the net keeps its timing. The changed nets lose their wires.
+proc antenna_buffers {violating} {
+  set block [ord::get_db_block]
+  set before [snapshot]
+  set buffered 0
+  dict for {name pins} $violating {
+    set db_net [$block findNet $name]
+    set driver ""
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL" && ![$db_net isDoNotTouch]} {
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+    }
+    if {$driver eq ""} {
+      utl::warn FLW 974 "$name breaks the antenna rule and is no signal net with a driver that may be buffered"
+      continue
+    }
+    # Pins are taken from the net, since get_pins escapes the report's names once more.
+    set loads {}
+    set found 0
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set inst [$iterm getInst]
+      if {[dict exists $pins [$inst getName]/[[$iterm getMTerm] getName]]} {
+        lappend loads $pin
+        incr found
+      } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend loads $pin
+      }
+    }
+    if {$found != [dict size $pins]} {
+      utl::error FLW 976 "$name: $found of the [dict size $pins] violating pins in the antenna report are on the net"
+    }
+    set box [[$driver getInst] getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $name] -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_antenna
+    incr buffered
+  }
+  legalize_changed $before
+  foreach name [changed_nets $before] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 975 "$buffered nets that diodes did not mend buffered at their drivers"
+  return $buffered
+}
+
+# Diodes, buffers and reroutes until no antenna violation is left
 # A reroute also moves neighbouring wires. On r17 the ECO's second diode round cleared its 13 nets, and its
 # reroute left a new violation on a net that no round had listed (u_ddc2/u_rounding/clamped[16], Metal4).
-# The diodes go in between incremental global-route calls. Without them the router refused the guides of r15
-# as congested (DRT-0352).
+# So each pass gives the nets new to the list their diodes, and a buffer to those that had them. The diodes
+# go in between incremental global-route calls. Without them the router refused the guides of r15 as
+# congested (DRT-0352).
 proc antenna_rounds {round} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_${round}_${pass}.log]
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set report $::env(REPORTS_DIR)/eco_antennas_${round}_${pass}.log
+    set violations [check_antennas -report_file $report]
     utl::info FLW 964 "Round $round: $violations antenna violations after reroute $pass"
     if {$violations == 0} {
       return 0
     }
+    set violating [antenna_violations $report]
+    set repeated [dict filter $violating script {name pins} {dict exists $::diode_nets $name}]
     global_route -start_incremental
-    set inserted [diodes]
+    set inserted 0
+    if {[dict size $repeated] > 0} {
+      incr inserted [antenna_buffers $repeated]
+    }
+    if {[dict size $repeated] < [dict size $violating]} {
+      incr inserted [diodes $report]
+    }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_antennas.rpt \
       -congestion_iterations 10 -allow_congestion
     if {!$inserted} {
@@ -251,7 +348,8 @@ for {set round 1} {$round <= $last_round} {incr round} {
   extract $stem
   set timing_miss [misses $::env(HOLD_SLACK_MARGIN)]
   set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0.0}]
-  set violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_${round}_0.log]
+  set report $::env(REPORTS_DIR)/eco_antennas_${round}_0.log
+  set violations [check_antennas -report_file $report]
   utl::info FLW 963 "Round $round: $violations antenna violations on the extracted database"
   # The route stage's diodes add load, and on r16d two flop outputs ended over the 300 fF limit (330.6 fF at
   # u_config/decim_m1[6]) with timing met. The fanout count is left out, since it crashes on this database.
@@ -274,7 +372,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
 
   # Diodes on the routed wires first, so that one reroute serves them and the timing repair
   if {$violations > 0} {
-    diodes
+    diodes $report
   }
 
   # Slew and capacitance first, since the long nets that miss them also carry the worst setup paths, then
