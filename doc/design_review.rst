@@ -78,9 +78,9 @@ is in the README.
      - A ring reset during the capture of the held word wrote zeros or a mix.
      - serious
      - The held word has no reset. The ring reset enters ``clk`` through a
-       two-flop synchronizer without a clear, so the capture and the
-       handshake see it only at a ``clk`` edge, and the word is written
-       whole or dropped.
+       plain two-flop synchronizer that only ``rst_n`` clears, so the
+       capture and the handshake see it only at a ``clk`` edge, and the
+       word is written whole or dropped.
      - ``ring_reset``, ``clk_reset`` (reset in each ring cycle of a
        crossing), ``make check-reset-crossing``
    * - DR10

@@ -96,23 +96,19 @@ On r19c, 23 checks of `signoff` passed (layout, decks with `drc` and
 +0.030 ns; 63.96 mW. Every own check passed on r19c and the pair built on
 its views, two-instance 0.052 / 0.029 / 0.016 ns at slow / typical / fast.
 
-RTL (commit 46d2c80). The `clk` side used the ring reset's reset
-synchronizer, which the port clears at once, as a synchronous term of the
-word capture and the handshake, so a ring reset inside the setup window of
-the capture edge could write a word twice or a word of mixed bits. The ring
-receiver used its copy of `rst_n` the same way. The ring reset now enters
-`clk` through a plain two-flop synchronizer that only `rst_n` clears, the
-flag toggles cross in one more stage than that synchronizer, the receiver
-is cleared asynchronously by both resets, and the held word's clock gate
-cannot open at the edge where a reset clears the request (doc/plan.rst,
-*Clocks, resets and modes*). A new own check, `make check-reset-crossing`
-(scripts/reset_crossing.py, in CI and the own checks), lists every register
-input and clock-gate enable of one domain that depends through logic on a
-reset that the other domain asserts asynchronously. It lists 11 on the RTL
-of commit f9cffcb, the 2 of its bad case in tests/cases, and none now. On
-this RTL `make verify` passed: bench 16 of 16 items, coverage, mutants 29
-of 30 and 20 of 20; the pair's bench and coverage passed; `signoff`'s
-`crossings` check passed on a clean clone's global placement.
+RTL (commit 46d2c80). The ring reset enters `clk` through a plain
+two-flop synchronizer that only `rst_n` clears, the flag toggles cross in
+one more stage than that synchronizer, the ring receiver is cleared
+asynchronously by both resets, and the held word's clock gate cannot open
+at the edge where a reset clears the request (doc/plan.rst, *Clocks,
+resets and modes*). `make check-reset-crossing` (scripts/reset_crossing.py,
+in CI and the own checks) lists every register input and clock-gate enable
+of one domain that depends through logic on a reset that the other domain
+asserts asynchronously, and fails on any. It lists none on this RTL and
+the 2 of its bad case in tests/cases. On this RTL `make verify` passed:
+bench 16 of 16 items, coverage, mutants 29 of 30 and 20 of 20; the pair's
+bench and coverage passed; `signoff`'s `crossings` check passed on a
+clean clone's global placement.
 
 Views (commit 907df22). `make views` writes `dbe_func.sdc` and
 `dbe_shift.sdc`, each read with its mode set as `signoff` reads it, and
