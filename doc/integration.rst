@@ -22,22 +22,24 @@ drives the south pins of the bottom copy and takes the north pins of the
 top copy. All other signal pins of a copy are on its west edge.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
-chip routes nothing across a copy below TopMetal2. The pair on the r17b
-views passes the kit's DRC and LVS with ``dbe`` as a checked black box,
-abutment included, and its whole sign-off run says SIGNOFF PASS.
+chip routes nothing across a copy below TopMetal2. The pair on the r21
+views (and before them on the r17b views of release 1.0) passes the kit's
+DRC and LVS with ``dbe`` as a checked black box, abutment included, and its
+whole sign-off run says SIGNOFF PASS.
 
 Hand-off views
 --------------
 
 ``make views`` writes them into ``build/views/dbe/VARIANT/`` from the final
 database, together with the abutment models that only ``dbe_pair`` uses.
-Release 1.0 is variant ``base`` of commit 58282e7, and each view names
-that commit in its first line. Its views hold one ``dbe.sdc`` in place of the
+Each view names its run and commit in its first line. The present views
+are variant ``base`` of run r21, commit 18d964f, and hold the constraint
+files below. Release 1.0 is variant ``base`` of commit 58282e7. Its views hold one ``dbe.sdc`` in place of the
 three constraint files below, the flow's constraints, which leave the test
 pins free and time the scan ports at the functional clock, so they are no
 constraints of either mode. Its timing, clock, power and IR figures,
-and those of the two-instance check, equal the ones of run r17b that this
-document quotes, so the examples below stand for the released views.
+and those of the two-instance check, equal the ones of run r17b. The
+examples below name the run that they come from.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +105,7 @@ its ``comment``: the early figure to ``-min`` delays and the late figure to
 ``-max`` delays. Both are the arrivals at the register that the block's own
 constraints take as reference, with the block's 5% OCV.
 
-.. list-table:: Arrival of ``clk`` at the registers after the ``clk`` pin, run r17b
+.. list-table:: Arrival of ``clk`` at the registers after the ``clk`` pin, run r21
    :header-rows: 1
 
    * - corner
@@ -111,17 +113,17 @@ constraints take as reference, with the block's 5% OCV.
      - early
      - late
    * - slow
-     - 2.060 ns
-     - 1.958 ns
-     - 2.164 ns
+     - 1.945 ns
+     - 1.848 ns
+     - 2.042 ns
    * - typical
-     - 1.350 ns
-     - 1.282 ns
-     - 1.417 ns
+     - 1.268 ns
+     - 1.205 ns
+     - 1.332 ns
    * - fast
-     - 0.938 ns
-     - 0.891 ns
-     - 0.985 ns
+     - 0.883 ns
+     - 0.838 ns
+     - 0.927 ns
 
 ``dbe_pair`` is the one such level that we build, and it is built and
 signed off on the abutment models instead. Its chained budgets count from

@@ -451,10 +451,10 @@ means the run did not reach that figure. Each run has a record of its own.
      - 0 (router)
      - –
    * - r21
-     - clean ``make signoff`` of commit 907df22 (ring reset crossing, constraints by mode); in the ECO at this writing (runs/r20-r21-clean-builds.rst)
-     - +0.125 (flow's extraction, ECO round 2)
+     - clean ``make signoff`` of commit 907df22 (ring reset crossing, constraints by mode), ECO and later stages again at commit 18d964f (antenna buffers), views, pair, ``signoff`` by hand with ``--record``: SIGNOFF PASS for ``dbe`` and ``dbe_pair``, every own check passes (runs/r20-r21-clean-builds.rst)
+     - +0.125 (sign-off)
      - 0.0
-     - +0.053 (flow's extraction, ECO round 2)
+     - +0.053 (sign-off)
      - 11
-     - 0 (router)
-     - –
+     - 0 (kit deck)
+     - 1,079,183

@@ -2,33 +2,33 @@ name,figure,value
 dbe,bench_sample_rate_msps,140.02
 dbe,bench_workload_end_ns,256491
 dbe,bench_workload_start_ns,109008
-dbe,cell_area_um2,1.07657e+06
+dbe,cell_area_um2,1.07918e+06
 dbe,core_area_um2,2.8309e+06
 dbe,die_area_um2,2.98185e+06
-dbe,excepted_endpoints,7995
+dbe,excepted_endpoints,7952
 dbe,exceptions,17
-dbe,hold_slack_ns,0.030201
+dbe,hold_slack_ns,0.053203
 dbe,max_delays_ns,7.142
 dbe,period_ns,7.142
-dbe,power_mw,64.9564
-dbe,setup_slack_ns,0.121715
-dbe,synth_cells,64878
-dbe,timed_endpoints,34993
-dbe,wire_length_um,5.68179e+06
+dbe,power_mw,64.4599
+dbe,setup_slack_ns,0.125229
+dbe,synth_cells,64890
+dbe,timed_endpoints,35009
+dbe,wire_length_um,5.5743e+06
 dbe_pair,bench_pair_sample_rate_msps,280.03
 dbe_pair,bench_sample_rate_msps,140.02
 dbe_pair,bench_workload_end_ns,270453
 dbe_pair,bench_workload_start_ns,122971
-dbe_pair,cell_area_um2,3766.69
+dbe_pair,cell_area_um2,3118.95
 dbe_pair,core_area_um2,6.35417e+06
 dbe_pair,die_area_um2,6.39302e+06
 dbe_pair,excepted_endpoints,80
 dbe_pair,exceptions,10
-dbe_pair,hold_slack_ns,0.068496
+dbe_pair,hold_slack_ns,0.159778
 dbe_pair,max_delays_ns,7.142
 dbe_pair,period_ns,7.142
-dbe_pair,power_mw,130.079
-dbe_pair,setup_slack_ns,1.51701
+dbe_pair,power_mw,129.059
+dbe_pair,setup_slack_ns,2.03197
 dbe_pair,synth_cells,0
 dbe_pair,timed_endpoints,412
-dbe_pair,wire_length_um,18699.7
+dbe_pair,wire_length_um,18553.4

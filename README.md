@@ -8,9 +8,9 @@ of four complex MAC lanes, integrates their power per footprint, calibrates
 the sums and merges five words per footprint into a readout chain that passes
 through every instance. A serial control ring loads every setting.
 
-![Final dbe, standard cells coloured by unit](runs/final-release-1.0.png)
+![Final dbe, standard cells coloured by unit](runs/final-r21.png)
 
-Final `dbe` of release 1.0: down-converters in blue, lane array in red, delay
+Final `dbe` of run r21: down-converters in blue, lane array in red, delay
 line in cyan, integrator in green, calibrator in purple, readout in orange,
 configuration in brown, ring interface in pink, SRAMs as yellow outlines.
 Every SRAM stands against a core edge, and the centre channel between them
@@ -18,53 +18,60 @@ is open to every cell.
 
 ## Status
 
-Release 1.0 is commit 58282e7, and both levels are signed off on it. One
-`make signoff JOBS=8` in a clean clone, with an empty build folder and an
-empty HOME, built both levels to GDS with the ECO and the views in 4 h 19
-min. The whole `signoff` run of `dbe` and that of `dbe_pair` on its views
-each said SIGNOFF PASS, and every own check passed (runs/release-1.0.rst).
-Every figure below is from that run, variant `base`. An earlier clean run,
-at commit 4955842, failed sign-off on one net that its ECO had left
-without wires, and commit 43b6c7a fixed the ECO.
+Run r21 built commit 18d964f in a clean clone with an empty build folder
+and an empty HOME, and both levels passed a whole `signoff` run on it:
+SIGNOFF PASS for `dbe` (28 checks passed) and for `dbe_pair` on its views
+(29 checks passed, `levels` among them). Every own check passed
+(runs/r20-r21-clean-builds.rst). The commits since 18d964f change only
+documents, so `make` at this commit finds every stage of r21 up to date.
+Every figure below is from r21, variant `base`.
+
+r21 is not yet the one uninterrupted `make signoff` of the present commit
+that signs the design off. Its `make signoff` was started on commit
+907df22 and was stopped in the ECO, the clone was moved to commit 18d964f
+(a change of the ECO only), and `make final views pair-final` went on from
+the routed database, whose inputs had not changed. The two `signoff` runs
+were then started by hand with `--record`, which wrote runs/signoff.csv,
+and the `lock` check had nothing to compare in that clone. In this checkout
+`signoff run --only lock` passed for both levels. Release 1.0 (commit
+58282e7) is the last release signed off by one `make signoff`.
 
 | target | specification | measured |
 |---|---|---|
 | sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 |
 | bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the reset runs) |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`) |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`), 18 of 18 (`dbe_pair`) |
 | integrator saturation at 2^48 − 1 | bit-exact | 64 sums, 12 saturations, 3 exactly at the limit (`make integrator-test`) |
 | line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`) |
-| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 control (95%) (`dbe`) |
+| mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 control (`dbe`); 29 of 30, 16 of 20 (`dbe_pair`) |
 | final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 |
-| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.122 ns in func, +2.648 ns in shift |
-| hold at the fast corner | no violation | +0.030 ns in func and in shift |
-| slew, capacitance, fanout | Liberty and SDC limits | all within |
+| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.125 ns in func, +2.954 ns in shift |
+| hold at the fast corner | no violation | +0.053 ns in func and in shift |
+| slew, capacitance, fanout | Liberty and SDC limits | all within (worst capacitance 296.3 of 300 fF) |
 | outline | 3:2, fixed at freeze | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm |
-| starting utilization | 53% | 52.95% |
-| clock insertion delay, skew (own script, extracted, every corner and mode) | at most 2.7 ns, 0.6 ns | 2.465 ns and 0.553 ns at slow, 1.649 and 0.436 typical, 1.170 and 0.344 fast |
-| clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | 0.347 and 0.206 ns at slow |
-| routing | no overflow, clean | global route 48 overflows after 10 iterations, detailed route 0 markers, 0 antenna nets |
-| power at 140 MHz on the workload | – | 64.96 mW |
-| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.13% on VDD and 0.10% on VSS in `dbe`; 0.06% on each rail in `dbe_pair` |
-| DRC, LVS | clean | 0 DRC markers (5,356 s), LVS clean, with the kit SRAMs as the kit's black boxes in `dbe` and `dbe` as a checked black box in the pair |
-| two-instance model against flat timing | within 100 ps at every corner | 0.053 ns at slow, 0.031 typical, 0.017 fast |
-| `dbe_pair` timing on the models | no violation | setup +1.517 ns, hold +0.068 ns |
-| verdict | SIGNOFF PASS | PASS for `dbe` (30 checks) and `dbe_pair` (31 checks) |
+| starting utilization | 53% | 52.96% |
+| clock insertion delay, skew (own script, extracted, every corner and mode) | at most 2.7 ns, 0.6 ns | 2.218 ns and 0.309 ns at slow, 1.462 and 0.223 typical, 1.026 and 0.174 fast |
+| clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | 0.217 and 0.121 ns at slow |
+| routing | no overflow, clean | global route 11 overflows on Metal5 after the route stage's repair, detailed route 0 markers, 0 antenna nets |
+| power at 140 MHz on the workload | – | 64.46 mW |
+| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.09% on VDD and on VSS in `dbe`; 0.06% on each rail in `dbe_pair` |
+| DRC, LVS | clean | 0 DRC markers (11,093 s), LVS clean, with the kit SRAMs as the kit's black boxes in `dbe` and `dbe` as a checked black box in the pair |
+| two-instance model against flat timing | within 100 ps at every corner | 0.041 ns at slow, 0.024 typical, 0.013 fast |
+| `dbe_pair` timing on the models | no violation | setup +2.032 ns, hold +0.160 ns |
+| verdict | SIGNOFF PASS | PASS for `dbe` (28 checks) and `dbe_pair` (29 checks), in runs by hand on r21 (see above) |
 
-The RTL is the frozen one of commit 1ff5725. The figures equal those of
-r17b, the earlier signed-off run on a copy of the same routed database, to
-the last digit that the reports give.
+The RTL is the frozen one of commit 1ff5725 with the ring reset crossing
+of commit 46d2c80.
 
 ## Work since release 1.0
 
-Release 1.0 stands on commit 58282e7, and every figure above is from it.
-Main has since taken the flow changes toward release 1.1, a change of the
-RTL's reset crossings, hand-off constraints by mode and a closer
-specification. None of it is signed off yet: the clean build of main
-described at the end of this section stopped short of a whole sign-off.
+Release 1.0 stands on commit 58282e7. Main has since taken the flow
+changes toward release 1.1, a change of the RTL's reset crossings, hand-off
+constraints by mode and a closer specification. Run r21 built all of it
+and passed sign-off at both levels (see Status).
 
 Flow (first run whole as r19c, runs/r19c-clock-net-choice.rst, on the flow
-of commit ea7b1a1, unchanged since):
+of commit ea7b1a1; the ECO changed since, as below):
 
 - tie cells moved next to their loads after global placement, since
   SRAM BIST and mode pins had tie wires up to 565 µm along the pin faces,
@@ -128,12 +135,16 @@ Clean builds (runs/r20-r21-clean-builds.rst). r20 built commit f9cffcb
 and r21 commit 907df22, each by `make signoff JOBS=8` from a fresh clone
 with an empty build folder and HOME. r20 reproduced r19c through its
 global route and was stopped in its route stage to leave the cores to
-r21. r21's route ended with 0 markers, and its ECO's second round read
-setup +0.125 ns and hold +0.053 ns on the flow's extraction. Neither
-build can be signed off as committed, because runs/signoff.csv still
-holds r17b's figures, and the flow changes moved setup slack and wire
-length beyond the `record` check's 2%. The record is to be written from
-r21's final database before the next clean build.
+r21. r21's route ended with 0 markers and 29 antenna violations. One of
+them outlasted two rounds of diodes, because its diodes joined the net on
+the driver's side of 250 µm of Metal2, so the ECO of commit 18d964f puts a
+buffer beside the driver of a net that keeps its violation after diodes,
+and routes up to five times a round. On r21 that took three buffers in a
+chain on the same net and six routes to clear the last violation. The ECO
+then left one setup miss of −0.052 ns on the flow's own constraints, from
+`scan_en` to a clock gate's test enable, which both sign-off modes hold
+constant, and ended on its warning FLW-0971. `signoff` then passed at
+both levels and runs/signoff.csv holds r21's figures.
 
 ## RTL freeze
 
@@ -154,13 +165,44 @@ naming its run and commit, and the abutment models that only the pair's own
 sign-off uses. doc/integration.rst is the chip team's guide to them. On
 main, `make views` writes the constraints by mode instead (see above).
 
+Release 1.0 was signed off by one `make signoff JOBS=8` in a clean clone
+(4 h 19 min, runs/release-1.0.rst), on the RTL of commit 1ff5725:
+
+| target | specification | measured |
+|---|---|---|
+| sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 |
+| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the reset runs) |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`) |
+| integrator saturation at 2^48 − 1 | bit-exact | 64 sums, 12 saturations, 3 exactly at the limit (`make integrator-test`) |
+| line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`) |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30 (93.3%), 19 of 20 control (95%) (`dbe`) |
+| final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 |
+| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.122 ns in func, +2.648 ns in shift |
+| hold at the fast corner | no violation | +0.030 ns in func and in shift |
+| slew, capacitance, fanout | Liberty and SDC limits | all within |
+| outline | 3:2, fixed at freeze | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm |
+| starting utilization | 53% | 52.95% |
+| clock insertion delay, skew (own script, extracted, every corner and mode) | at most 2.7 ns, 0.6 ns | 2.465 ns and 0.553 ns at slow, 1.649 and 0.436 typical, 1.170 and 0.344 fast |
+| clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | 0.347 and 0.206 ns at slow |
+| routing | no overflow, clean | global route 48 overflows after 10 iterations, detailed route 0 markers, 0 antenna nets |
+| power at 140 MHz on the workload | – | 64.96 mW |
+| static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.13% on VDD and 0.10% on VSS in `dbe`; 0.06% on each rail in `dbe_pair` |
+| DRC, LVS | clean | 0 DRC markers (5,356 s), LVS clean, with the kit SRAMs as the kit's black boxes in `dbe` and `dbe` as a checked black box in the pair |
+| two-instance model against flat timing | within 100 ps at every corner | 0.053 ns at slow, 0.031 typical, 0.017 fast |
+| `dbe_pair` timing on the models | no violation | setup +1.517 ns, hold +0.068 ns |
+| verdict | SIGNOFF PASS | PASS for `dbe` (30 checks) and `dbe_pair` (31 checks) |
+
+
 ## What is closed and what is open
 
 Closed:
-- Both levels signed off on release 1.0 by one `make signoff` from a clean
-  checkout: SIGNOFF PASS for `dbe` (30 checks passed, `record` among them)
-  and for `dbe_pair` on its views (31 checks passed), with `levels`
-  among them. signoff/pending is empty.
+- Both levels pass `signoff` on r21, commit 18d964f: SIGNOFF PASS for
+  `dbe` (28 checks) and for `dbe_pair` on its views (29 checks, `levels`
+  among them), every own check passing, from a clean clone's build (see
+  Status for how the run was made). signoff/pending is empty.
+- Release 1.0 (commit 58282e7) signed off by one `make signoff` from a
+  clean checkout: SIGNOFF PASS for `dbe` (30 checks passed, `record`
+  among them) and for `dbe_pair` (31 checks passed).
 - The specification (doc/interface.rst) with the plan (doc/plan.rst), the
   review table (doc/design_review.rst) and the integration notes
   (doc/integration.rst, with the pin table in doc/pins.rst).
@@ -192,37 +234,40 @@ Closed:
   constraints by mode; the twelve specification points above.
 
 Open:
-- Sign-off of main (see above): the ring reset change and the flow
-  changes since release 1.0 are not yet signed off, and release 1.0's
-  views still carry the flow's constraints as `dbe.sdc`. Still open on
-  r19c: 5 global-route overflows over
-  `u_bank3` (scan chain turns beside its pin face; thirty congestion
-  rounds remove them at no cost in slack once the route stage's repair
-  has run, r20g in runs/r20g-global-route-rounds.rst, but that setting has
-  not been through detailed routing and sign-off), the clock tree's 392 pad
-  buffers, which the spacing did not reduce, and the ECO's later rounds:
-  on a scratch copy of r19c with a tighter slew limit (r19e),
-  `repair_design` ran in every round without RSZ-0074 but left 96 of 281
-  misses, since its later rounds mostly resized cells that had no room to
-  grow and went back to their size.
-- The ECO's incremental global route, in a round that leaves overflow,
-  wrote its congestion report under a garbled file name in the folder
-  that the run started from (scratch runs r19e, r19f); cause not read.
+- One uninterrupted `make signoff` of the present commit, which would
+  compare the lock and check r21's record. Every stage is up to date by
+  content, so it runs only the two `signoff` runs and the own checks
+  (about 3 h 40 min here, most of it the kit's DRC of `dbe`).
+- r21's global route: 11 overflows on Metal5 after the route stage's
+  repair (r19c: 5 over `u_bank3`; thirty congestion rounds cleared those
+  in r20g, runs/r20g-global-route-rounds.rst, a setting not yet through
+  detailed routing), and r19c's 392 pad buffers in the clock tree, which
+  the spacing did not reduce (not counted on r21).
+- The ECO on r21 (runs/r20-r21-clean-builds.rst): the antenna buffer goes
+  beside the driver, so the violation moved along a chain of three
+  buffers before it cleared, where a buffer beside the violating pin
+  would follow the cause; a resize that has no room goes back to its size
+  and the slack then read is the estimate of its nets, so rounds 2 and 3
+  repeated each other and the ECO ended on FLW-0971 with −0.052 ns from
+  `scan_en` on the flow's constraints (no path in either sign-off mode).
+  Later rounds mostly resize cells that have no room to grow (r19e: 96 of
+  281 slew misses left on a scratch copy with a tighter limit).
+- The ECO's incremental global route writes its congestion report under a
+  file name that it no longer owns: garbled names in the folder that the
+  run started from (r19e, r19f), and on r21 four of the ECO's antenna
+  reports overwritten; cause not read.
 - The clock-path slew of release 1.0 is 3 ps inside its 0.35 ns limit at
-  the slow corner (0.224 ns on r19c, see above).
+  the slow corner (0.217 ns on r21).
 - The pair is signed off on abutment models, whose `clk` arcs count from
   the mean register arrival like the pair's chained budgets, because the
   sign-off command's mean arrival at a level above leaves out the
   registers inside blocks. The hand-off models count from the clock pins
   and are held to flat timing by the two-instance check.
-- runs/signoff.csv holds r17b's figures, which release 1.0's `record`
-  check compared with its own. The flow changes since moved setup slack
-  and wire length by more than the check's 2%, so a clean build of main
-  fails `record` until the file is written again from a build of the
-  present flow.
-- One mutant of `dbe` (29 of 30 caught on the present RTL) and six of
-  `dbe_pair` (its last run, on the RTL before the ring reset change)
-  survive that no legal stimulus reaches (tests/cases/README.rst).
+- One mutant of `dbe` (29 of 30 caught) and four control mutants of
+  `dbe_pair` survive that no legal stimulus reaches, and one of
+  `dbe_pair` (`test_mode` stuck at 0 in the ring reset's synchronizer)
+  survives because the pair's benches never run in scan mode
+  (tests/cases/README.rst).
 - The kit's own SRAM layouts have Metal1 pin shapes off the 5 nm grid,
   which no run checks now, since the SRAMs are black boxes everywhere.
 
