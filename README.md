@@ -192,7 +192,6 @@ Release 1.0 was signed off by one `make signoff JOBS=8` in a clean clone
 | `dbe_pair` timing on the models | no violation | setup +1.517 ns, hold +0.068 ns |
 | verdict | SIGNOFF PASS | PASS for `dbe` (30 checks) and `dbe_pair` (31 checks) |
 
-
 ## What is closed and what is open
 
 Closed:
@@ -224,7 +223,8 @@ Closed:
 - CI through global placement: a clean clone of commit 7a849e7 with an
   empty HOME passed in 737 s, the landing of commit 4955842 in 532 s, and
   a clean clone of the release commit 58282e7 in 573 s; on main, a clean
-  clone of commit ea7b1a1 passed in 719 s.
+  clone of commit ea7b1a1 passed in 719 s, and one of commit 631aa01 in
+  880 s.
 - The own checks: floorplan, scan flush, four-state, reset crossings,
   clock tree at every corner and mode with the SDC's slew limits,
   TopMetal2 spacing, the pair's grid and clock balance, two-instance at
@@ -293,7 +293,8 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 release: 1 h 45 min to the final database of `dbe`, 26 min for the views
 and the pair's layout, 1 h 47 min for the sign-off of `dbe` (mostly the
 kit's DRC) and 22 min for the pair's sign-off and the own checks
-(runs/release-1.0.rst).
+(runs/release-1.0.rst). On r21 the sign-off of `dbe` took 3 h 5 min with 7 jobs, 11,093 s
+of it the kit's DRC, whose latch-up rules run flat on one thread.
 
 CI runs `make ci` with twelve `signoff` jobs. A clean clone of the
 release commit 58282e7 with an empty HOME passed in 573 s, and one of
