@@ -71,7 +71,7 @@
       "+test=strobes",
       "+test=ring_reset",
       "+test=clk_reset",
-      "+test=both_resets",
+      "+test=both_resets+test_mode_reset",
       "+test=overrun",
       "+test=calibration",
       "+test=chain",

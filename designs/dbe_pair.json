@@ -73,7 +73,8 @@
       "+test=gaps",
       "+test=restart",
       "+test=resets",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=test_mode_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -264,10 +264,11 @@ Open:
   registers inside blocks. The hand-off models count from the clock pins
   and are held to flat timing by the two-instance check.
 - One mutant of `dbe` (29 of 30 caught) and four control mutants of
-  `dbe_pair` survive that no legal stimulus reaches, and one of
-  `dbe_pair` (`test_mode` stuck at 0 in the ring reset's synchronizer)
-  survives because the pair's benches never run in scan mode
-  (tests/cases/README.rst).
+  `dbe_pair` survive that no legal stimulus reaches. The one of `dbe_pair`
+  that r21 left over all modules (`test_mode` stuck at 0 in the ring reset's
+  synchronizer) is caught by the `test_mode_reset` run, which releases both
+  resets with `test_mode` at 1. With that run the pair caught 30 of 30 and
+  16 of 20 (tests/cases/README.rst).
 - The kit's own SRAM layouts have Metal1 pin shapes off the 5 nm grid,
   which no run checks now, since the SRAMs are black boxes everywhere.
 
