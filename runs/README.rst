@@ -458,3 +458,11 @@ means the run did not reach that figure. Each run has a record of its own.
      - 11
      - 0 (kit deck)
      - 1,079,183
+   * - r21s
+     - ``make signoff`` of commit 5f2ce9b on r21's build, every stage up to date: SIGNOFF PASS for ``dbe`` (30 checks, ``lock`` and ``record`` among them) and ``dbe_pair`` (31), every own check passes, 4 h 0 min (runs/r20-r21-clean-builds.rst)
+     - +0.125 (sign-off)
+     - 0.0
+     - +0.053 (sign-off)
+     - 11
+     - 0 (kit deck)
+     - 1,079,183

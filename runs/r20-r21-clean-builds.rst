@@ -219,3 +219,36 @@ A first run of the pair's sign-off beside that of ``dbe`` failed ``lvs``
 ("nothing shows that this macro is clean"), since ``dbe`` had no whole
 run yet, and its DRC then read the whole of both copies. It was stopped
 after 1 h 35 min and started again once ``dbe`` had passed.
+
+Sign-off by make signoff
+------------------------
+
+``make signoff JOBS=8`` of commit 5f2ce9b, in a checkout without local
+changes, with an empty HOME and r21's build folder. Every flow, view and
+pair stage reported itself up to date by content, so the run made the two
+``signoff`` runs and ``make own-checks`` only, without a break, in 4 h 0
+min. Here the checkout has the lock folder beside it, so ``lock`` compared
+the limits, and ``record`` compared the figures with runs/signoff.csv,
+which the runs by hand above had written.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 298 s
+   PASS  lvs          12 of 12 items passed, 1451 s
+   PASS  drc          3 of 3 items passed, 12261 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 857 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dbe_pair: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS two_instance: 0 failures, limit 0.100 ns
+   real    240m21.160s
+
+Every figure equals that of the runs by hand: setup +0.125 ns (func) and
++2.954 ns (shift), hold +0.053 ns, 64.46 mW, cell area 1,079,183 µm², the
+pair's setup +2.032 ns and hold +0.160 ns, two-instance 0.041, 0.024 and
+0.013 ns. The kit's DRC of ``dbe`` took 12,261 s against 11,093 s, again
+set by the latch-up rules on one thread. Every own check passed, with the
+same clock figures (``clk`` at slow: insertion 2.218 ns, skew 0.309 ns,
+slew 0.217 ns), 16 chains flushed and utilization 52.96%.

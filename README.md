@@ -18,32 +18,33 @@ is open to every cell.
 
 ## Status
 
-Run r21 built commit 18d964f in a clean clone with an empty build folder
-and an empty HOME, and both levels passed a whole `signoff` run on it:
-SIGNOFF PASS for `dbe` (28 checks passed) and for `dbe_pair` on its views
-(29 checks passed, `levels` among them). Every own check passed
-(runs/r20-r21-clean-builds.rst). The commits since 18d964f change only
-documents, so `make` at this commit finds every stage of r21 up to date.
-Every figure below is from r21, variant `base`.
+The design is signed off at commit 5f2ce9b. One `make signoff JOBS=8` of
+that commit, in a checkout without local changes, with an empty HOME and
+the build folder of run r21, gave SIGNOFF PASS for `dbe` (30 checks
+passed, `lock` and `record` among them) and for `dbe_pair` (31 checks
+passed, `levels` among them), and every own check passed
+(runs/r20-r21-clean-builds.rst, *Sign-off by make signoff*). Run r21 had
+built the layout from an empty build folder in a clean clone. Its `make
+signoff` was started on commit 907df22 and went on from the routed
+database at commit 18d964f, a change of the ECO only. Every stage was up
+to date by content, so the run made only the two `signoff` runs and the
+own checks, in 4 h 0 min. Every figure below is from that run, variant
+`base`, unless marked otherwise.
 
-r21 is not yet the one uninterrupted `make signoff` of the present commit
-that signs the design off. Its `make signoff` was started on commit
-907df22 and was stopped in the ECO, the clone was moved to commit 18d964f
-(a change of the ECO only), and `make final views pair-final` went on from
-the routed database, whose inputs had not changed. The two `signoff` runs
-were then started by hand with `--record`, which wrote runs/signoff.csv,
-and the `lock` check had nothing to compare in that clone. In this checkout
-`signoff run --only lock` passed for both levels. Release 1.0 (commit
-58282e7) is the last release signed off by one `make signoff`.
+Commit ef54894 adds the `test_mode_reset` bench run and changes no
+design, constraint or flow file. On it, `signoff run --only
+design,bench,coverage,mutants,gatesim,power` passed at both levels
+(tests/cases/README.rst, *Test mode run*). The whole `make signoff` was
+not run again for it.
 
 | target | specification | measured |
 |---|---|---|
 | sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 |
-| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the reset runs) |
+| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the reset runs); 14 of 14 for `dbe_pair` with the `test_mode_reset` run (ef54894) |
 | bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`), 18 of 18 (`dbe_pair`) |
 | integrator saturation at 2^48 − 1 | bit-exact | 64 sums, 12 saturations, 3 exactly at the limit (`make integrator-test`) |
-| line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`) |
-| mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 control (`dbe`); 29 of 30, 16 of 20 (`dbe_pair`) |
+| line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`); with ef54894 99.5% and 99.4%, 99.0% and 98.5% |
+| mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 control (`dbe`); 29 of 30, 16 of 20 (`dbe_pair`); with ef54894 30 of 30 and 16 of 20 (`dbe_pair`) |
 | final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 |
 | `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.125 ns in func, +2.954 ns in shift |
 | hold at the fast corner | no violation | +0.053 ns in func and in shift |
@@ -55,10 +56,10 @@ and the `lock` check had nothing to compare in that clone. In this checkout
 | routing | no overflow, clean | global route 11 overflows on Metal5 after the route stage's repair, detailed route 0 markers, 0 antenna nets |
 | power at 140 MHz on the workload | – | 64.46 mW |
 | static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.09% on VDD and on VSS in `dbe`; 0.06% on each rail in `dbe_pair` |
-| DRC, LVS | clean | 0 DRC markers (11,093 s), LVS clean, with the kit SRAMs as the kit's black boxes in `dbe` and `dbe` as a checked black box in the pair |
+| DRC, LVS | clean | 0 DRC markers (12,261 s), LVS clean, with the kit SRAMs as the kit's black boxes in `dbe` and `dbe` as a checked black box in the pair |
 | two-instance model against flat timing | within 100 ps at every corner | 0.041 ns at slow, 0.024 typical, 0.013 fast |
 | `dbe_pair` timing on the models | no violation | setup +2.032 ns, hold +0.160 ns |
-| verdict | SIGNOFF PASS | PASS for `dbe` (28 checks) and `dbe_pair` (29 checks), in runs by hand on r21 (see above) |
+| verdict | SIGNOFF PASS | PASS for `dbe` (30 checks) and `dbe_pair` (31 checks), one `make signoff` of commit 5f2ce9b |
 
 The RTL is the frozen one of commit 1ff5725 with the ring reset crossing
 of commit 46d2c80.
@@ -195,10 +196,10 @@ Release 1.0 was signed off by one `make signoff JOBS=8` in a clean clone
 ## What is closed and what is open
 
 Closed:
-- Both levels pass `signoff` on r21, commit 18d964f: SIGNOFF PASS for
-  `dbe` (28 checks) and for `dbe_pair` on its views (29 checks, `levels`
-  among them), every own check passing, from a clean clone's build (see
-  Status for how the run was made). signoff/pending is empty.
+- The design, signed off by one `make signoff` of commit 5f2ce9b on the
+  layout of r21: SIGNOFF PASS for `dbe` (30 checks) and for `dbe_pair`
+  (31 checks), the lock compared and r21's record checked, and every own
+  check passing. signoff/pending is empty.
 - Release 1.0 (commit 58282e7) signed off by one `make signoff` from a
   clean checkout: SIGNOFF PASS for `dbe` (30 checks passed, `record`
   among them) and for `dbe_pair` (31 checks passed).
@@ -234,15 +235,13 @@ Closed:
   constraints by mode; the twelve specification points above.
 
 Open:
-- One uninterrupted `make signoff` of the present commit, which would
-  compare the lock and check r21's record. Every stage is up to date by
-  content, so it runs only the two `signoff` runs and the own checks
-  (about 3 h 40 min here, most of it the kit's DRC of `dbe`).
+- The whole `make signoff` of commit ef54894, which adds only the
+  `test_mode_reset` bench run (see Status for the checks that were run).
 - r21's global route: 11 overflows on Metal5 after the route stage's
   repair (r19c: 5 over `u_bank3`; thirty congestion rounds cleared those
   in r20g, runs/r20g-global-route-rounds.rst, a setting not yet through
-  detailed routing), and r19c's 392 pad buffers in the clock tree, which
-  the spacing did not reduce (not counted on r21).
+  detailed routing), and the clock tree's pad buffers, which the spacing
+  did not reduce (392 in r19c, 341 in r21 by the tree stage's log).
 - The ECO on r21 (runs/r20-r21-clean-builds.rst): the antenna buffer goes
   beside the driver, so the violation moved along a chain of three
   buffers before it cleared, where a buffer beside the violating pin
@@ -264,11 +263,11 @@ Open:
   registers inside blocks. The hand-off models count from the clock pins
   and are held to flat timing by the two-instance check.
 - One mutant of `dbe` (29 of 30 caught) and four control mutants of
-  `dbe_pair` survive that no legal stimulus reaches. The one of `dbe_pair`
-  that r21 left over all modules (`test_mode` stuck at 0 in the ring reset's
-  synchronizer) is caught by the `test_mode_reset` run, which releases both
-  resets with `test_mode` at 1. With that run the pair caught 30 of 30 and
-  16 of 20 (tests/cases/README.rst).
+  `dbe_pair` survive that no legal stimulus reaches
+  (tests/cases/README.rst). The pair's one survivor over all modules at
+  the sign-off, `test_mode` stuck at 0 in `u_dbe0`'s synchronizer of
+  `rst_n` on the ring clock, is caught by the `test_mode_reset` run of
+  commit ef54894.
 - The kit's own SRAM layouts have Metal1 pin shapes off the 5 nm grid,
   which no run checks now, since the SRAMs are black boxes everywhere.
 
@@ -294,8 +293,9 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 release: 1 h 45 min to the final database of `dbe`, 26 min for the views
 and the pair's layout, 1 h 47 min for the sign-off of `dbe` (mostly the
 kit's DRC) and 22 min for the pair's sign-off and the own checks
-(runs/release-1.0.rst). On r21 the sign-off of `dbe` took 3 h 5 min with 7 jobs, 11,093 s
-of it the kit's DRC, whose latch-up rules run flat on one thread.
+(runs/release-1.0.rst). On the layout of r21, with every stage up to
+date, `make signoff JOBS=8` took 4 h 0 min, 12,261 s of it the kit's DRC
+of `dbe`, whose latch-up rules run flat on one thread.
 
 CI runs `make ci` with twelve `signoff` jobs. A clean clone of the
 release commit 58282e7 with an empty HOME passed in 573 s, and one of
