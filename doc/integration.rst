@@ -34,12 +34,18 @@ Hand-off views
 database, together with the abutment models that only ``dbe_pair`` uses.
 Each view names its run and commit in its first line. The present views
 are variant ``base`` of run r21, commit 18d964f, and hold the constraint
-files below. Release 1.0 is variant ``base`` of commit 58282e7. Its views hold one ``dbe.sdc`` in place of the
-three constraint files below, the flow's constraints, which leave the test
-pins free and time the scan ports at the functional clock, so they are no
-constraints of either mode. Its timing, clock, power and IR figures,
-and those of the two-instance check, equal the ones of run r17b. The
-examples below name the run that they come from.
+files below. The abstract was written again from the same database in a
+checkout of commit a2e70af with uncommitted changes, and its first line
+names that checkout. Commit a2e70af differs from 18d964f in documents
+only, and the commit after it, 631aa01, changes only documents and run
+records.
+
+Release 1.0 is variant ``base`` of commit 58282e7. Its views hold one
+``dbe.sdc`` in place of the three constraint files below, the flow's
+constraints, which leave the test pins free and time the scan ports at the
+functional clock, so they are no constraints of either mode. Its timing,
+clock, power and IR figures, and those of the two-instance check, equal
+the ones of run r17b. The examples below name the run that they come from.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +205,8 @@ Hold across an abutment has a minimum budget of 0 on each side, so the
 ``clk`` pins of neighbouring copies must be fed in balance. In ``dbe_pair``
 one buffer midway between the two pins drives two mirrored buffers, one a
 quarter of the block height towards each pin. The two ``clk`` pins of the
-pair on the r17b views differ by at most 0.4 ps over the three corners, as
-on r15, against the 10 ps
-that the pair's own check allows. The chip's four ``clk`` pins lie
+pair on the r21 views differ by at most 0.4 ps over the three corners,
+against the 10 ps that the pair's own check allows. The chip's four ``clk`` pins lie
 1,409.94 µm apart on the column's west edge and can be fed the same way,
 from one root in the middle of the column through mirrored branches.
 
@@ -277,20 +282,21 @@ low while ``scan_en`` is 0. In functional use both pins are 0.
    * - chains
      - clock
      - flops each
-   * - 0, 5, 10
+   * - 0
      - ``clk``
      - 425
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 1 to 14
      - ``clk``
      - 426
    * - 15
      - ``ring_in_clk``
-     - 182
+     - 183
 
-These are the 6,569 flops of the final netlist of r17b, as the floorplan
-check traces them, and the scan flush of r17b shifted patterns through all
-16 chains without an error. The chip may join the
-chains of the four copies or bring them out apart, as ``dbe_pair`` does.
+These are the 6,572 flops of the final netlist of r21, as the floorplan
+check traces them. The scan flush of r21's sign-off shifted 1,705 bits
+through each ``clk`` chain (1,701 through chain 0) and 733 through chain
+15 without an error. The chip may join the chains of the four copies or
+bring them out apart, as ``dbe_pair`` does.
 
 Supply and IR drop
 ------------------
@@ -316,12 +322,12 @@ drops add.
      - run
    * - ``dbe``
      - 2.5%
-     - 0.13% on VDD (1.51 mV), 0.10% on VSS
-     - r17b sign-off
+     - 0.092% on VDD (1.10 mV), 0.095% on VSS (1.14 mV)
+     - r21 sign-off
    * - chip grid, ``dbe_pair`` standing in
      - 0.5%
      - 0.062% (0.75 mV)
-     - pair on the r17b views
+     - pair on the r21 views
 
 Both figures take ideal supplies at the level's own pins, TopMetal1 for
 ``dbe`` and TopMetal2 for the pair. The chip's path from its pads to the
@@ -330,10 +336,10 @@ TopMetal2 grid therefore has to fit into the 0.5% together with that grid.
 Power
 -----
 
-One copy takes 65.0 mW at 140 MHz on the testbench workload, which keeps
-every channel busy (r17b sign-off, typical corner). Of that, 17.4 mW is in
+One copy takes 64.46 mW at 140 MHz on the testbench workload, which keeps
+every channel busy (r21 sign-off, typical corner). Of that, 16.5 mW is in
 the clock network, 7.3 mW in the SRAMs and 0.02 mW is leakage. A column of
-four takes about 260 mW. The activity comes from a simulation without cell
+four takes about 258 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 What the views leave out
@@ -341,8 +347,8 @@ What the views leave out
 
 - Power. The timing models carry none, so a power analysis of the chip
   takes the figure above, as the pair's sign-off does.
-- The block's own paths. They are signed off with the block (r17b: setup
-  +0.122 ns at the slow corner, hold +0.030 ns at the fast corner), and no
+- The block's own paths. They are signed off with the block (r21: setup
+  +0.125 ns at the slow corner, hold +0.053 ns at the fast corner), and no
   arc of the models shows them.
 - The block's wiring on the signal pins' nets. The abstract gives no
   partial metal area, and that wiring can be long (a median of about 300 µm

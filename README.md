@@ -66,86 +66,33 @@ of commit 46d2c80.
 
 ## Work since release 1.0
 
-Release 1.0 stands on commit 58282e7. Main has since taken the flow
-changes toward release 1.1, a change of the RTL's reset crossings, hand-off
-constraints by mode and a closer specification. Run r21 built all of it
-and passed sign-off at both levels (see Status).
+Release 1.0 stands on commit 58282e7. Main holds the following beyond it,
+and run r21 built and signed off all of it (see Status). The runs that
+led there are recorded in runs/r19c-clock-net-choice.rst and
+runs/r20-r21-clean-builds.rst.
 
-Flow (first run whole as r19c, runs/r19c-clock-net-choice.rst, on the flow
-of commit ea7b1a1; the ECO changed since, as below):
-
-- tie cells moved next to their loads after global placement, since
-  SRAM BIST and mode pins had tie wires up to 565 µm along the pin faces,
-  where the global-route overflow sat: r19c's global route ends with 5
-  overflows after 10 iterations (release 1.0: 48), all over `u_bank3` on
-  scan chain turns beside its pin face;
-- the placement's setup repair works to a 0.2 ns margin (r19: +0.243 ns
-  after placement, against +0.021 ns for the release 1.0 placement);
-- double spacing from the clock tree stage on the clock nets whose pins
-  span more than 80 µm and on every clock gate's output net (907 of 1,358
-  clock nets in r19c), replacing the route-stage option `DBE_CLOCK_NDR`.
-  On r19c's final layout `clk` has 0.224 ns of clock-path slew, 0.352 ns
-  of skew and 2.112 ns of insertion at the slow corner (release 1.0:
-  0.347, 0.553 and 2.465 ns), every release 1.1 target met at every corner
-  and mode;
-- the ECO runs `repair_design` in every round with a miss, with its
-  buffers planned on Steiner trees (no RSZ-0074 on r19e, but later rounds
-  leave misses, see Open), and repairs hold to 20 ps past the margin that
-  counts a miss: r19c's ECO ended after two rounds with no warning, hold
-  +0.049 ns on the flow's extraction;
-- the own clock check holds every clock to the 2.7 ns and 0.6 ns limits
-  and reports release 1.1's targets for `clk` (slew 0.30 ns, skew 0.50 ns,
-  insertion 2.45 ns) as met or missed; its failing case
-  (tests/cases/clock_tree_ring_over.sdc) fails it on r19c, as it should.
-
-On r19c, 23 checks of `signoff` passed (layout, decks with `drc` and
-`lvs`, timing; the RTL checks and `record` were not run): setup +0.369 ns
-(func, slow), hold +0.049 ns (fast), against release 1.0's +0.122 and
-+0.030 ns; 63.96 mW. Every own check passed on r19c and the pair built on
-its views, two-instance 0.052 / 0.029 / 0.016 ns at slow / typical / fast.
-
-RTL (commit 46d2c80). The ring reset enters `clk` through a plain
-two-flop synchronizer that only `rst_n` clears, the flag toggles cross in
-one more stage than that synchronizer, the ring receiver is cleared
-asynchronously by both resets, and the held word's clock gate cannot open
-at the edge where a reset clears the request (doc/plan.rst, *Clocks,
-resets and modes*). `make check-reset-crossing` (scripts/reset_crossing.py,
-in CI and the own checks) lists every register input and clock-gate enable
-of one domain that depends through logic on a reset that the other domain
-asserts asynchronously, and fails on any. It lists none on this RTL and
-the 2 of its bad case in tests/cases. On this RTL `make verify` passed:
-bench 16 of 16 items, coverage, mutants 29 of 30 and 20 of 20; the pair's
-bench and coverage passed; `signoff`'s `crossings` check passed on a
-clean clone's global placement.
-
-Views (commit 907df22). `make views` writes `dbe_func.sdc` and
-`dbe_shift.sdc`, each read with its mode set as `signoff` reads it, and
-the hand-off models from `dbe_func.sdc`. Release 1.0's views carry one
-`dbe.sdc`, the flow's constraints, which leave the test pins free and so
-are the constraints of neither mode.
-
-Specification (commit e3c1657 and later). doc/interface.rst and
-doc/integration.rst now settle twelve points that a reader had to guess
-(the view codes as the channel word's kind, which schedule entry a waiting
-coefficient write takes, the cycle of the status word, the first access
-after a reset, stopping the ring clock, the ring clock's range and the
-reset lengths in ring cycles, and the real bound of a calibration write's
-wait, with its derivation in doc/plan.rst).
-
-Clean builds (runs/r20-r21-clean-builds.rst). r20 built commit f9cffcb
-and r21 commit 907df22, each by `make signoff JOBS=8` from a fresh clone
-with an empty build folder and HOME. r20 reproduced r19c through its
-global route and was stopped in its route stage to leave the cores to
-r21. r21's route ended with 0 markers and 29 antenna violations. One of
-them outlasted two rounds of diodes, because its diodes joined the net on
-the driver's side of 250 µm of Metal2, so the ECO of commit 18d964f puts a
-buffer beside the driver of a net that keeps its violation after diodes,
-and routes up to five times a round. On r21 that took three buffers in a
-chain on the same net and six routes to clear the last violation. The ECO
-then left one setup miss of −0.052 ns on the flow's own constraints, from
-`scan_en` to a clock gate's test enable, which both sign-off modes hold
-constant, and ended on its warning FLW-0971. `signoff` then passed at
-both levels and runs/signoff.csv holds r21's figures.
+- Flow changes toward release 1.1. Tie cells are moved next to their
+  loads after global placement, the placement's setup repair works to a
+  0.2 ns margin, and the clock nets that span more than 80 µm or leave a
+  clock gate get double spacing from the clock tree stage on. The ECO runs
+  `repair_design` in every round with a miss, repairs hold to 20 ps past
+  its margin and puts a buffer beside the driver of a net that keeps its
+  antenna violation after diodes. The own clock check also reports release
+  1.1's `clk` targets (slew 0.30 ns, skew 0.50 ns, insertion 2.45 ns) as
+  met or missed.
+- The ring reset crossing of commit 46d2c80. The ring reset enters `clk`
+  through a two-flop synchronizer that only `rst_n` clears, and both
+  resets clear the ring receiver (doc/plan.rst, *Clocks, resets and
+  modes*). `make check-reset-crossing` fails on any register input or
+  clock-gate enable of one domain that depends through logic on a reset
+  that the other domain asserts asynchronously.
+- Constraints by mode. `make views` writes `dbe_func.sdc` and
+  `dbe_shift.sdc` in place of release 1.0's `dbe.sdc`, and the timing
+  models from `dbe_func.sdc`.
+- A closer specification. doc/interface.rst and doc/integration.rst settle
+  twelve points that release 1.0 left to the reader, among them the first
+  access after a reset, stopping the ring clock and the bound of a
+  calibration write's wait.
 
 ## RTL freeze
 
