@@ -206,9 +206,10 @@ Hold across an abutment has a minimum budget of 0 on each side, so the
 one buffer midway between the two pins drives two mirrored buffers, one a
 quarter of the block height towards each pin. The two ``clk`` pins of the
 pair on the r21 views differ by at most 0.4 ps over the three corners,
-against the 10 ps that the pair's own check allows. The chip's four ``clk`` pins lie
-1,409.94 µm apart on the column's west edge and can be fed the same way,
-from one root in the middle of the column through mirrored branches.
+against the 10 ps that the pair's own check allows. The chip's four
+``clk`` pins lie 1,409.94 µm apart on the column's west edge and can be
+fed the same way, from one root in the middle of the column through
+mirrored branches.
 
 The pair also shows how much imbalance a column tolerates. On the r17b
 views the worst hold slack across the abutment is +0.394 ns at the fast

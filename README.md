@@ -172,7 +172,8 @@ Closed:
   empty HOME passed in 737 s, the landing of commit 4955842 in 532 s, and
   a clean clone of the release commit 58282e7 in 573 s; on main, a clean
   clone of commit ea7b1a1 passed in 719 s, one of commit 631aa01 in
-  880 s, and one of commit 606c09a in 1,057 s.
+  880 s, one of commit 606c09a in 1,057 s, and one of commit abac7f8 in
+  519 s.
 - The own checks: floorplan, scan flush, four-state, reset crossings,
   clock tree at every corner and mode with the SDC's slew limits,
   TopMetal2 spacing, the pair's grid and clock balance, two-instance at
