@@ -62,7 +62,7 @@ early: place-global pair-synth-early
 	exit $$status
 
 # Every landing
-ci: model-test cases-check integrator-test check-reset-crossing verify flow-ci early
+ci: model-test cases-check integrator-test check-reset-crossing check-antenna-cases verify flow-ci early
 
 # Whole sign-off: both levels to GDS, the command on each, then the project's own checks
 signoff: final views pair-final

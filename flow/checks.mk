@@ -15,6 +15,9 @@ CHECKS_VIEW_NETLIST ?= $(CHECKS_VIEWS)/dbe.v
 CHECKS_VIEW_LIB ?= $(CHECKS_VIEWS)/dbe_CORNER.lib
 CHECKS_VIEW_SPEF ?= $(CHECKS_VIEWS)/dbe_CORNER.spef
 
+CHECKS_DBE_GDS ?= $(DBE_RESULTS)/6_final.gds
+ANTENNA_THREADS ?= 8
+
 # Final dbe_pair
 CHECKS_PAIR_RESULTS ?= $(or $(PAIR_RESULTS),$(DBE_ROOT)/build/flow_pair/results/ihp-sg13g2/dbe_pair/base)
 CHECKS_PAIR_NETLIST ?= $(CHECKS_PAIR_RESULTS)/6_final.v
@@ -23,9 +26,9 @@ CHECKS_PAIR_GDS ?= $(CHECKS_PAIR_RESULTS)/6_final.gds
 CHECKS_PAIR_TOP ?= dbe_pair
 CHECKS_PAIR_SDC ?= $(DBE_ROOT)/constraints/dbe_pair_func.sdc
 
-OWN_CHECKS = check-final-floorplan check-scan-flush check-fourstate check-reset-crossing check-clock-tree pair-checks check-tm2-spacing check-pair-grid check-two-instance
+OWN_CHECKS = check-final-floorplan check-antenna-gds check-scan-flush check-fourstate check-reset-crossing check-clock-tree pair-checks check-tm2-spacing check-pair-grid check-two-instance
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-antenna-cases
 
 # Every check runs, and the list of failures comes at the end.
 own-checks:
@@ -42,6 +45,28 @@ own-checks:
 check-final-floorplan:
 	@test -f $(CHECKS_DBE_ODB) || { echo "FAIL $@: missing $(CHECKS_DBE_ODB)"; exit 1; }
 	@DBE_CHECK_ODB=$(CHECKS_DBE_ODB) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o place check-floorplan
+
+# Antenna ratios of the final GDS, with the metal and gates inside the SRAMs
+# check_antennas leaves the SRAMs' own wires out, and the kit's deck clears a gate on a net with a diode
+# anywhere, so the check runs the kit's deck with diodes credited layer by layer (scripts/antenna_gds.py).
+check-antenna-gds:
+	@$(PYTHON_EXE) $(DBE_ROOT)/scripts/antenna_gds.py $(CHECKS_DBE_GDS) --top dbe --build $(CHECKS_BUILD)/antenna \
+	  --threads $(ANTENNA_THREADS)
+
+# The same check on its two cases: the diode joined through Metal4 must fail, the one on Metal1 pass
+check-antenna-cases:
+	@mkdir -p $(CHECKS_BUILD)/antenna_cases
+	@$(PYTHON_EXE) $(DBE_ROOT)/tests/cases/antenna_layouts.py --out $(CHECKS_BUILD)/antenna_cases
+	@if $(PYTHON_EXE) $(DBE_ROOT)/scripts/antenna_gds.py $(CHECKS_BUILD)/antenna_cases/antenna_bad.gds \
+	  --top antenna_case --build $(CHECKS_BUILD)/antenna_cases/bad --threads 2 \
+	  > $(CHECKS_BUILD)/antenna_cases/bad.log 2>&1; then echo "FAIL $@: the bad case passed"; exit 1; fi
+	@grep -q "^antenna_gds: Ant.b_Metal2 in antenna_case at .*, ratio 240.6" $(CHECKS_BUILD)/antenna_cases/bad.log || \
+	  { cat $(CHECKS_BUILD)/antenna_cases/bad.log; echo "FAIL $@: the bad case did not fail on its Metal2 ratio"; exit 1; }
+	@$(PYTHON_EXE) $(DBE_ROOT)/scripts/antenna_gds.py $(CHECKS_BUILD)/antenna_cases/antenna_good.gds \
+	  --top antenna_case --build $(CHECKS_BUILD)/antenna_cases/good --threads 2 \
+	  > $(CHECKS_BUILD)/antenna_cases/good.log 2>&1 || \
+	  { cat $(CHECKS_BUILD)/antenna_cases/good.log; echo "FAIL $@: the good case failed"; exit 1; }
+	@echo "PASS $@: the diode joined through Metal4 fails at 240.6 on Metal2, the one joined on Metal1 passes"
 
 check-scan-flush:
 	@bash $(DBE_ROOT)/scripts/scan_flush.sh --build $(CHECKS_BUILD)/scan_flush $(CHECKS_DBE_NETLIST)
