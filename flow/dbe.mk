@@ -28,8 +28,9 @@ DBE_PLACE_GLOBAL_INPUTS = $(DBE_CONFIG) $(DBE_HOOKS)/wire_rc.tcl $(DBE_SDC) $(DB
 DBE_CTS_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/3_place.odb \
   $(addprefix $(DBE_HOOKS)/,cts.tcl clock_rule.tcl clock_balance.tcl cts_repair.tcl)
 DBE_ROUTE_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/4_cts.odb $(DBE_HOOKS)/global_route.tcl \
-  $(DBE_HOOKS)/global_route_stage.tcl $(DBE_HOOKS)/detail_route_pre.tcl
-DBE_ECO_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/5_route.odb $(DBE_HOOKS)/eco.tcl $(DBE_HOOKS)/extract.tcl
+  $(DBE_HOOKS)/global_route_stage.tcl $(DBE_HOOKS)/detail_route_pre.tcl $(DBE_HOOKS)/macro_diodes.tcl
+DBE_ECO_INPUTS = $(DBE_CONFIG) $(DBE_ESTIMATES) $(DBE_SDC) $(DBE_RESULTS)/5_route.odb $(DBE_HOOKS)/eco.tcl $(DBE_HOOKS)/extract.tcl \
+  $(DBE_HOOKS)/macro_diodes.tcl
 DBE_FINAL_INPUTS = $(DBE_CONFIG) $(DBE_RESULTS)/6_1_fill.odb
 
 # Stage rule: name, stage it follows, inputs, ORFS targets, database it leaves

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 source $::env(DBE_FLOW_DIR)/routing_layers.tcl
 source $::env(DBE_FLOW_DIR)/global_route.tcl
 source $::env(DBE_FLOW_DIR)/repair_cells.tcl
+source $::env(DBE_FLOW_DIR)/macro_diodes.tcl
 
 # Parasitics of a written database, from a session of its own
 proc extract {stem} {
@@ -402,6 +403,9 @@ for {set round 1} {$round <= $last_round} {incr round} {
     repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.020}] -setup_margin 0.0
   }
   legalize_changed $before
+  # A buffer that the repair put in front of an SRAM pin takes the pin away from its diode. The new diodes
+  # go into free sites of the legalized rows.
+  macro_diodes
   check_placement -verbose
 
   # Every changed net loses its wires and is routed again
@@ -430,6 +434,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$stem.sdc
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_macro_diodes
 
 set unwired [unwired_nets]
 if {[llength $unwired] > 0} {
