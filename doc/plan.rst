@@ -538,6 +538,39 @@ after it sees. In r17 the last reroute brought a new antenna violation and
 took hold from +0.030 ns on the estimate to −0.014 ns extracted. Within a
 round, diodes and reroute repeat until no antenna violation is left.
 
+Antenna diodes
+--------------
+
+The kit's antenna rule sums a gate's metal over every layer (Ant.b, 200
+without a diode). ``check_antennas`` leaves out two parts of that sum: the
+wire inside an SRAM up to its input pin, up to 41% of the limit by the
+partial metal area over the gate area in the macro's LEF, and the Metal1 of
+a standard cell's input pin, which the cell LEF gives for few pins (up to
+4.3 of the 200 among the cells that the design uses, ``sg13g2_a22oi_1``
+``A1``). Two kinds of diode therefore go in beside the repairs of the
+router:
+
+- Every SRAM input, and every other input on a signal net that reaches an
+  SRAM pin, gets an ``sg13g2_antennanp`` within 25 µm, in a free site of
+  the legalized rows (flow/dbe/macro_diodes.tcl). The global-route stage
+  places them after its last repair. Where the capture and launch flops
+  fill the rows in front of a pin edge, the diode takes a site that only
+  movable cells hold, and a second legalization moves them aside. Each
+  ECO round gives a diode to any pin that its repair took away from one.
+  A tied input has its tie cell in front of it, whose diffusion serves as
+  a diode, and a clock net has its diode at the SRAM's clock pin only.
+- The ECO counts an input whose cumulative ratio is within 3% of its limit
+  as a miss and puts a diode beside it in the same way. The router's own
+  ``repair_antennas`` does not serve here: with ``-ratio_margin`` 3 or 10
+  it found no violation on r22's final database, which broke the rule at
+  201.0 to 202.3 on 11 scan data inputs that ``check_antennas`` read at
+  198.5 to 199.9.
+
+``make check-antenna-gds`` runs the kit's antenna deck on the final GDS,
+with the metal and gates inside the SRAMs, a diode credited only for the
+layers through which it joins the gate, and the limit without a diode. It
+fails on any marker.
+
 Verification
 ------------
 

@@ -1,9 +1,9 @@
 # ECO on the routed database: the last setup and hold misses
 #
 # Run through the flow's 'run' target after the route stage. It reads 5_route.odb and extracts it. When
-# either corner misses timing, or an electrical or antenna violation is left, it repairs in place, routes the
-# changed nets again and extracts again, for at most three rounds. It always writes 6_1_fill.odb and
-# 6_1_fill.sdc, which the final stage takes.
+# either corner misses timing, or an electrical or antenna violation or an input within 3% of its antenna
+# limit is left, it repairs in place, routes the changed nets again and extracts again, for at most three
+# rounds. It always writes 6_1_fill.odb and 6_1_fill.sdc, which the final stage takes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -242,6 +242,57 @@ proc diodes {report} {
   return $inserted
 }
 
+# Inputs near their antenna limit
+# check_antennas leaves out the Metal1 of a standard cell's input pin, which the kit's rule counts: among
+# the cells that the design uses, up to 4.3 of the limit of 200 (sg13g2_a22oi_1 A1, the Metal1 of the pin in
+# the cell's LEF over its gate area). r22's final GDS broke the rule at 201.0 to 202.3 on 11 scan data
+# inputs that check_antennas read at 198.5 to 199.9. An input whose cumulative ratio comes within 3% of its
+# limit therefore counts as a miss and gets a diode beside it (macro_diodes.tcl). repair_antennas with
+# -ratio_margin 3 or 10 found no violation on r22's final database, so it does not serve.
+set ::antenna_margin 3.0
+proc antenna_near_pins {report} {
+  check_antennas -verbose -report_file $report
+  set file [open $report]
+  set near {}
+  set pin ""
+  set ratio ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      set ratio ""
+    } elseif {[regexp {^\s+Cumulative area ratio:\s+(\S+)} $line -> ratio]} {
+    } elseif {$ratio ne "" && [regexp {^\s+Required ratio:\s+(\S+) \(Cumulative area\)} $line -> required]} {
+      if {$pin eq ""} {
+        error "$report: a ratio outside a pin"
+      }
+      if {$required > 0 && $ratio > $required * (1.0 - $::antenna_margin / 100.0)} {
+        dict set near $pin $ratio
+      }
+      set ratio ""
+    } else {
+      set ratio ""
+    }
+  }
+  close $file
+  return [dict keys $near]
+}
+
+# Diodes beside the inputs near their limit, by name, since a repair may have changed the cells
+proc near_diodes {names} {
+  set block [ord::get_db_block]
+  set iterms {}
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::warn FLW 977 "$name, near its antenna limit, is no longer in the design"
+      continue
+    }
+    lappend iterms $iterm
+  }
+  lassign [diodes_beside $iterms] inserted
+  utl::info FLW 978 "$inserted diodes beside [llength $names] inputs within $::antenna_margin% of their antenna limit"
+  return $inserted
+}
+
 # Buffers beside the drivers of nets that diodes did not mend
 # On r21 the ECO's reroute left u_delay_line/g_hold[3].tag[1] with 250 um of Metal2 up to a scan input,
 # joined to its driver only through Metal4. The router joined each of the five diodes beside that input
@@ -313,8 +364,12 @@ proc antenna_rounds {round} {
     set report $::env(REPORTS_DIR)/eco_antennas_${round}_${pass}.log
     set violations [check_antennas -report_file $report]
     utl::info FLW 964 "Round $round: $violations antenna violations after reroute $pass"
+    set near {}
     if {$violations == 0} {
-      return 0
+      set near [antenna_near_pins $::env(REPORTS_DIR)/eco_antennas_${round}_${pass}_near.log]
+      if {[llength $near] == 0} {
+        return 0
+      }
     }
     set violating [antenna_violations $report]
     set repeated [dict filter $violating script {name pins} {dict exists $::diode_nets $name}]
@@ -325,6 +380,9 @@ proc antenna_rounds {round} {
     }
     if {[dict size $repeated] < [dict size $violating]} {
       incr inserted [diodes $report]
+    }
+    if {[llength $near] > 0} {
+      incr inserted [near_diodes $near]
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_antennas.rpt \
       -congestion_iterations 10 -allow_congestion
@@ -352,12 +410,14 @@ for {set round 1} {$round <= $last_round} {incr round} {
   set report $::env(REPORTS_DIR)/eco_antennas_${round}_0.log
   set violations [check_antennas -report_file $report]
   utl::info FLW 963 "Round $round: $violations antenna violations on the extracted database"
+  set near [antenna_near_pins $::env(REPORTS_DIR)/eco_antennas_${round}_near.log]
+  utl::info FLW 979 "Round $round: [llength $near] inputs within $::antenna_margin% of their antenna limit"
   # The route stage's diodes add load, and on r16d two flop outputs ended over the 300 fF limit (330.6 fF at
   # u_config/decim_m1[6]) with timing met. The fanout count is left out, since it crashes on this database.
   set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
   utl::info FLW 967 "Round $round: $electrical capacitance and slew violations on the extracted database"
 
-  if {!$timing_miss && $violations == 0 && $electrical == 0} {
+  if {!$timing_miss && $violations == 0 && [llength $near] == 0 && $electrical == 0} {
     utl::info FLW 961 "Round $round: no timing, electrical or antenna violation, nothing to change"
     break
   }
@@ -404,8 +464,11 @@ for {set round 1} {$round <= $last_round} {incr round} {
   }
   legalize_changed $before
   # A buffer that the repair put in front of an SRAM pin takes the pin away from its diode. The new diodes
-  # go into free sites of the legalized rows.
+  # go into free sites of the legalized rows, as do those of the inputs near their antenna limit.
   macro_diodes
+  if {[llength $near] > 0} {
+    near_diodes $near
+  }
   check_placement -verbose
 
   # Every changed net loses its wires and is routed again
@@ -434,6 +497,10 @@ for {set round 1} {$round <= $last_round} {incr round} {
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$stem.sdc
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set near [antenna_near_pins $::env(REPORTS_DIR)/eco_antennas_near.log]
+if {[llength $near] > 0} {
+  utl::warn FLW 989 "[llength $near] inputs left within $::antenna_margin% of their antenna limit: [lrange $near 0 9]"
+}
 check_macro_diodes
 
 set unwired [unwired_nets]

@@ -185,13 +185,14 @@ proc diode_nearest_site {sites target_x target_y pin_x pin_y width reach} {
   return $best
 }
 
+# Diodes beside the given input pins, for those with none within reach
 # Diodes go into free sites, nearest to their pins, and stay there (FIRM), so that the legalization of other
 # cells does not push them away. A pin whose nearest free site is no nearer than the diode it has gets none.
 # With displace, a pin whose rows are full within reach takes the nearest site that only movable cells hold,
 # and the detailed placement that follows moves them aside. The capture and launch flops fill the rows in
 # front of some SRAM pin edges, so that 7 of 731 pins of r22's global-route database had no free site within
-# reach.
-proc macro_diodes {{displace 0}} {
+# reach. Returns the number of diodes and how many of them displace cells.
+proc diodes_beside {iterms {displace 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -201,7 +202,7 @@ proc macro_diodes {{displace 0}} {
   set inserted 0
   set displacing 0
   set index 0
-  foreach iterm [macro_diode_pins] {
+  foreach iterm $iterms {
     set distance [diode_distance $iterm]
     if {$distance >= 0 && $distance <= $::macro_diode_reach} continue
     if {[llength $sites] == 0} {
@@ -235,6 +236,11 @@ proc macro_diodes {{displace 0}} {
     incr inserted
   }
   global_connect
+  return [list $inserted $displacing]
+}
+
+proc macro_diodes {{displace 0}} {
+  lassign [diodes_beside [macro_diode_pins] $displace] inserted displacing
   utl::info FLW 981 "$inserted diodes inserted at the SRAM pins and the gates on their nets, $displacing of them\
     on sites that movable cells give up"
   return $inserted
