@@ -443,9 +443,13 @@ for {set round 1} {$round <= $last_round} {incr round} {
   # repair_design plans its buffers on Steiner trees here. On the global routes it stopped in the third
   # round of r18 (RSZ-0074, a route to 2 of a net's 3 pins), since the incremental routes that the earlier
   # rounds left no longer matched the nets that their repairs and diodes changed.
+  # The buffers of repair_design are legalized before the timing repair, whose parasitics update finds pin
+  # access for every changed cell. In round 2 of r23 it found none for a fanout buffer not yet legalized and
+  # stopped the ECO (DRT-0073).
   if {$electrical > 0} {
     est::set_parasitics_src placement
     repair_design
+    legalize_changed $before
     est::set_parasitics_src global_routing
   }
   if {$setup_miss} {
