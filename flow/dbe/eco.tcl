@@ -159,13 +159,10 @@ proc changed_nets {before} {
   return [lsort -unique $changed]
 }
 
-# Drivers left over their capacitance limit
-# On r16d and r16f two flop outputs stayed over the 300 fF limit after repair_design (330.6 fF at
-# u_config/decim_m1[6]), although the repair had counted both. Each driver still over gets a buffer at its
-# pin that takes over the whole net, so the driver sees only the buffer's input.
-proc overloaded_drivers {} {
+# Pins over a limit of the electrical checks (max_capacitance, max_slew) on the parasitics loaded now
+proc limit_violators {check} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators -no_line_splits
+  report_check_types -$check -violators -no_line_splits
   set report [sta::redirect_string_end]
   set pins {}
   foreach line [split $report "\n"] {
@@ -173,10 +170,18 @@ proc overloaded_drivers {} {
       lappend pins $name
     }
   }
-  if {[llength $pins] == 0 && [sta::max_capacitance_violation_count] > 0} {
-    error "capacitance violations counted but none read from the report"
+  if {[llength $pins] == 0 && [sta::${check}_violation_count] > 0} {
+    error "$check violations counted but none read from the report"
   }
-  return $pins
+  return [lsort -unique $pins]
+}
+
+# Drivers left over their capacitance limit
+# On r16d and r16f two flop outputs stayed over the 300 fF limit after repair_design (330.6 fF at
+# u_config/decim_m1[6]), although the repair had counted both. Each driver still over gets a buffer at its
+# pin that takes over the whole net, so the driver sees only the buffer's input.
+proc overloaded_drivers {} {
+  return [limit_violators max_capacitance]
 }
 
 proc split_overloaded_nets {} {
@@ -195,6 +200,31 @@ proc split_overloaded_nets {} {
     incr split
   }
   utl::info FLW 969 "$split nets over their capacitance limit split at the driver"
+}
+
+# Inputs left over their slew limit
+# On r24 the ECO ended with u_bank3/u_macro/B_ADDR[5] at 0.655 ns against the SRAM's 0.595 ns, at the end of
+# 400 um of wire from its sg13g2_buf_4. repair_design plans on Steiner estimates, which read the pin as met,
+# and a stronger driver does not shorten the wire. Each input still over gets a buffer in front of it, in
+# front of an SRAM's pin edge as its diode does.
+proc buffer_slow_inputs {} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffered 0
+  foreach name [limit_violators max_slew] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isInputSignal]} continue
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} {
+      utl::warn FLW 990 "$name is over its slew limit and its net may not be changed"
+      continue
+    }
+    lassign [macro_diode_site $iterm] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name eco_slew
+    incr buffered
+  }
+  utl::info FLW 991 "$buffered inputs over their slew limit buffered in front of them"
 }
 
 # Violating nets and their violating pins in a check_antennas report
@@ -458,6 +488,7 @@ for {set round 1} {$round <= $last_round} {incr round} {
   keep_sizes_that_fit $before
   if {$electrical > 0} {
     split_overloaded_nets
+    buffer_slow_inputs
   }
   misses
   # Hold is repaired to 20 ps past the margin that counts a miss. In the third round of the release 1.0 ECO
