@@ -527,7 +527,12 @@ where it is, and a resized cell keeps its new size only where the free
 sites beside it hold it, because the rows next to the centre channel and
 in the lane-0 corner are full after the placement's repair. A legalization
 of every cell moved 406 cells in that corner on r15, and its reroute did not
-converge (run record r15 ECO).
+converge (run record r15 ECO). A driver that the extraction still reads over
+its capacitance limit gets a buffer beside it that takes the whole net,
+and an input still over its slew limit one in front of it, since the
+electrical repair plans on Steiner estimates: on r24 an SRAM address pin
+at the end of about 400 µm of wire read 0.655 ns against its 0.595 ns
+after every round.
 
 The ECO works in rounds. Each round starts from an extraction of the
 database as it stands, repairs what misses and routes the changed nets

@@ -466,3 +466,35 @@ means the run did not reach that figure. Each run has a record of its own.
      - 11
      - 0 (kit deck)
      - 1,079,183
+   * - r22
+     - working tree on commit edd7a12: SRAM diodes on their ideal sites, left to the legalizer (15 pins beyond 25 µm), route, ECO (FLW-0971), final; ``make check-antenna-gds`` FAIL, 11 scan data inputs at 201.0 to 202.3, none at an SRAM pin (runs/r22-r25-antenna-diodes.rst)
+     - +0.031 (flow's extraction, ``scan_en`` timed)
+     - 0.0
+     - +0.049 (flow's extraction)
+     - 6 after the repair's reroute
+     - 0 (router)
+     - –
+   * - r23
+     - commit 0a0e991: SRAM diodes in free sites (all 731 pins within 24.5 µm), route, ECO with the inputs within 3% of their limit; stopped in ECO round 2 (DRT-0073) (runs/r22-r25-antenna-diodes.rst)
+     - +0.073 (global-route estimate)
+     - 0.0
+     - −0.033 (estimate)
+     - 6
+     - 0 (router)
+     - –
+   * - r24
+     - commit a7982c7 to GDS; ``make check-antenna-gds`` PASS; ``signoff --only`` without ``drc`` and the RTL checks: 22 pass, ``electrical`` (one SRAM pin's slew, 0.655 of 0.595 ns) and ``record`` fail (runs/r22-r25-antenna-diodes.rst)
+     - +0.126 (sign-off)
+     - 0.0
+     - +0.044 (sign-off)
+     - 6
+     - 0 (router)
+     - 1.0835e+06 (sign-off)
+   * - r25
+     - commit f3b9236 to GDS (route as r24); ``make check-antenna-gds`` PASS; ``signoff --only`` without ``drc`` and the RTL checks, ``--record``: 23 pass; DRC, views and pair not run (runs/r22-r25-antenna-diodes.rst)
+     - +0.121 (sign-off)
+     - 0.0
+     - +0.044 (sign-off)
+     - 6
+     - 0 (router)
+     - 1.0835e+06 (sign-off)

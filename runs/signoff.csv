@@ -2,19 +2,19 @@ name,figure,value
 dbe,bench_sample_rate_msps,140.02
 dbe,bench_workload_end_ns,256491
 dbe,bench_workload_start_ns,109008
-dbe,cell_area_um2,1.07918e+06
+dbe,cell_area_um2,1.08348e+06
 dbe,core_area_um2,2.8309e+06
 dbe,die_area_um2,2.98185e+06
-dbe,excepted_endpoints,7952
+dbe,excepted_endpoints,7960
 dbe,exceptions,17
-dbe,hold_slack_ns,0.053203
+dbe,hold_slack_ns,0.043761
 dbe,max_delays_ns,7.142
 dbe,period_ns,7.142
-dbe,power_mw,64.4599
-dbe,setup_slack_ns,0.125229
+dbe,power_mw,64.3448
+dbe,setup_slack_ns,0.121065
 dbe,synth_cells,64890
-dbe,timed_endpoints,35009
-dbe,wire_length_um,5.5743e+06
+dbe,timed_endpoints,35013
+dbe,wire_length_um,5.50296e+06
 dbe_pair,bench_pair_sample_rate_msps,280.03
 dbe_pair,bench_sample_rate_msps,140.02
 dbe_pair,bench_workload_end_ns,270453

@@ -8,9 +8,9 @@ of four complex MAC lanes, integrates their power per footprint, calibrates
 the sums and merges five words per footprint into a readout chain that passes
 through every instance. A serial control ring loads every setting.
 
-![Final dbe, standard cells coloured by unit](runs/final-r21.png)
+![Final dbe, standard cells coloured by unit](runs/final-r25.png)
 
-Final `dbe` of run r21: down-converters in blue, lane array in red, delay
+Final `dbe` of run r25: down-converters in blue, lane array in red, delay
 line in cyan, integrator in green, calibrator in purple, readout in orange,
 configuration in brown, ring interface in pink, SRAMs as yellow outlines.
 Every SRAM stands against a core edge, and the centre channel between them
@@ -18,24 +18,41 @@ is open to every cell.
 
 ## Status
 
-The design is signed off at commit 5f2ce9b. One `make signoff JOBS=8` of
-that commit, in a checkout without local changes, with an empty HOME and
-the build folder of run r21, gave SIGNOFF PASS for `dbe` (30 checks
-passed, `lock` and `record` among them) and for `dbe_pair` (31 checks
-passed, `levels` among them), and every own check passed
-(runs/r20-r21-clean-builds.rst, *Sign-off by make signoff*). Run r21 had
-built the layout from an empty build folder in a clean clone. Its `make
-signoff` was started on commit 907df22 and went on from the routed
-database at commit 18d964f, a change of the ECO only. Every stage was up
-to date by content, so the run made only the two `signoff` runs and the
-own checks, in 4 h 0 min. Every figure below is from that run, variant
-`base`, unless marked otherwise.
+Main's layout is that of run r25, whose route, ECO and final stages ran
+at commit f3b9236 on the synthesis, placement and clock tree that r22
+built from an empty build folder, up to date by content at that commit
+(runs/r22-r25-antenna-diodes.rst). Its flow puts an
+antenna diode beside every SRAM input and every other input on the SRAMs'
+nets, and the ECO one beside every input within 3% of its antenna limit
+(doc/plan.rst, *Antenna diodes*). On r25, `make check-antenna-gds` found
+no antenna marker on the final GDS, and `signoff run signoff/dbe.toml
+--only` with every check but `drc` and the four RTL checks (`design`,
+`bench`, `coverage`, `mutants`, whose RTL and benches are those of commit
+ef54894, where they passed) passed all 23 that it ran: setup +0.121 ns and
+hold +0.044 ns in both modes, slew, capacitance and fanout within their
+limits, `antenna`, `routing`, `lvs`, `equiv`, `rtl`, `gatesim`, power
+64.34 mW, cell area 1.0835e+06 µm². That run wrote runs/signoff.csv. The
+kit's DRC of this layout (about 3.4 h on one thread), the pair's sign-off
+on its views and the other own checks have not run, so main's layout is
+not signed off yet.
+
+The last SIGNOFF PASS is that of one `make signoff JOBS=8` of commit
+5f2ce9b on the layout of run r21 (runs/r20-r21-clean-builds.rst,
+*Sign-off by make signoff*): PASS for `dbe` (30 checks, `lock` and
+`record` among them) and for `dbe_pair` (31 checks), every own check
+passing. That GDS breaks the kit's antenna rule on two inputs of
+`u_bank2`: `B_ADDR[6]` at 223 and `A_DIN[21]` at 222 on Metal4, against
+200. `signoff`'s `antenna` check runs `check_antennas`, which leaves out
+the wire inside an SRAM up to its pin, so it passed; `make
+check-antenna-gds` (scripts/antenna_gds.py) stands in for that part and is
+among the own checks (signoff/pending, row `antenna_gds`). The table below
+gives r21's figures, from that run, variant `base`, unless marked
+otherwise.
 
 Commit ef54894 adds the `test_mode_reset` bench run and changes no
 design, constraint or flow file. On it, `signoff run --only
 design,bench,coverage,mutants,gatesim,power` passed at both levels
-(tests/cases/README.rst, *Test mode run*). The whole `make signoff` was
-not run again for it.
+(tests/cases/README.rst, *Test mode run*).
 
 | target | specification | measured |
 |---|---|---|
@@ -143,10 +160,15 @@ Release 1.0 was signed off by one `make signoff JOBS=8` in a clean clone
 ## What is closed and what is open
 
 Closed:
-- The design, signed off by one `make signoff` of commit 5f2ce9b on the
-  layout of r21: SIGNOFF PASS for `dbe` (30 checks) and for `dbe_pair`
-  (31 checks), the lock compared and r21's record checked, and every own
-  check passing. signoff/pending is empty.
+- The layout of r21, signed off by one `make signoff` of commit 5f2ce9b:
+  SIGNOFF PASS for `dbe` (30 checks) and for `dbe_pair` (31 checks), the
+  lock compared and r21's record checked, and every own check passing.
+  Its GDS breaks the kit's antenna rule at two SRAM inputs (see Status),
+  which no check of that run saw.
+- Antenna diodes (doc/plan.rst, *Antenna diodes*): beside every SRAM
+  input and every input on the SRAMs' nets from the global-route stage on
+  (all 731 pins within 24.5 µm on r25), and beside every input within 3%
+  of its limit in the ECO. `make check-antenna-gds` passes on r25's GDS.
 - Release 1.0 (commit 58282e7) signed off by one `make signoff` from a
   clean checkout: SIGNOFF PASS for `dbe` (30 checks passed, `record`
   among them) and for `dbe_pair` (31 checks passed).
@@ -172,9 +194,12 @@ Closed:
   empty HOME passed in 737 s, the landing of commit 4955842 in 532 s, and
   a clean clone of the release commit 58282e7 in 573 s; on main, a clean
   clone of commit ea7b1a1 passed in 719 s, one of commit 631aa01 in
-  880 s, one of commit 606c09a in 1,057 s, and one of commit abac7f8 in
-  519 s.
-- The own checks: floorplan, scan flush, four-state, reset crossings,
+  880 s, one of commit 606c09a in 1,057 s, one of commit abac7f8 in
+  519 s, and one of commit f3b9236 in 648 s (beside the ECO of r25, at the
+  lowest priority).
+- The own checks: floorplan, antenna ratios of the final GDS with the
+  SRAMs' metal and gates (`make check-antenna-gds`, with its two cases in
+  `make ci`), scan flush, four-state, reset crossings,
   clock tree at every corner and mode with the SDC's slew limits,
   TopMetal2 spacing, the pair's grid and clock balance, two-instance at
   three corners.
@@ -183,8 +208,15 @@ Closed:
   constraints by mode; the twelve specification points above.
 
 Open:
-- The whole `make signoff` of commit ef54894, which adds only the
-  `test_mode_reset` bench run (see Status for the checks that were run).
+- The whole `make signoff` of main's layout (r25): the kit's DRC of `dbe`,
+  the RTL checks at the `dbe` level, `make views` and the pair's layout
+  and sign-off on them, and the own checks other than
+  `check-antenna-gds`. The ECO of r25 ends on FLW-0971 with setup
+  −0.402 ns on the flow's constraints, the `scan_en` path that neither
+  sign-off mode times (+0.121 ns by `signoff`).
+- `signoff`'s `antenna` check does not see the wire inside an SRAM up to
+  its pin (signoff/pending, row `antenna_gds`, a tool row);
+  `make check-antenna-gds` stands in for it.
 - r21's global route: 11 overflows on Metal5 after the route stage's
   repair (r19c: 5 over `u_bank3`; thirty congestion rounds cleared those
   in r20g, runs/r20g-global-route-rounds.rst, a setting not yet through
@@ -228,13 +260,14 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, cases against the model, the integrator test, the reset crossing check, bench with coverage and mutants, the flow of `dbe` through global placement with its checks, and `signoff --early` on that database and on the synthesized `dbe_pair` |
+| `make ci` | the test command: model self-test, cases against the model, the integrator test, the reset crossing check, the antenna check on its two cases, bench with coverage and mutants, the flow of `dbe` through global placement with its checks, and `signoff --early` on that database and on the synthesized `dbe_pair` |
 | `make verify` | bench, coverage and mutants through `signoff` |
 | `make cases` | regenerate tests/cases/ from the model |
 | `make synth` … `make final` | flow stages of `dbe` (synth, floorplan, place, cts, route, eco, final), each redone only when the content of its inputs changes |
 | `make views`, `make pair-final` | hand-off views of `dbe`, and `dbe_pair` to GDS on them |
 | `make own-checks` | the project's own checks on the final data |
 | `make check-reset-crossing` | the RTL's reset crossings (scripts/reset_crossing.py), and its bad case, which must fail |
+| `make check-antenna-gds` | the kit's antenna rule on the final GDS of `dbe`, SRAM metal and gates included, a diode counted only for the layers that join it (scripts/antenna_gds.py, about 18 min) |
 | `make signoff` | both levels to GDS, a whole `signoff` run of each, then the own checks |
 
 `make signoff JOBS=8` from an empty build took 4 h 19 min here for the
@@ -248,7 +281,8 @@ of `dbe`, whose latch-up rules run flat on one thread.
 CI runs `make ci` with twelve `signoff` jobs. A clean clone of the
 release commit 58282e7 with an empty HOME passed in 573 s, and one of
 commit 5f6f18e in 552 s (7a849e7: 737 s,
-265446f: 769 s beside a placement run of the flow).
+265446f: 769 s beside a placement run of the flow; f3b9236: 648 s
+beside an ECO run).
 
 Build results go to build/, which may be a link to a cache folder.
 
