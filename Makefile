@@ -65,10 +65,23 @@ early: place-global pair-synth-early
 ci: model-test cases-check integrator-test check-reset-crossing check-antenna-cases verify flow-ci early
 
 # Whole sign-off: both levels to GDS, the command on each, then the project's own checks
-signoff: final views pair-final
-	$(SIGNOFF) run signoff/dbe.toml -j $(JOBS) -D variant=$(DBE_VARIANT); status=$$?; \
+# The kit's DRC of dbe runs for hours on one thread, so dbe's run starts as soon as its layout exists, and the
+# views, the pair's layout and the own checks go on beside it. The pair's run waits for dbe's, whose verdict
+# its levels check reads.
+SIGNOFF_DBE_LOG = build/signoff-dbe.log
+
+signoff: final
+	@mkdir -p build; status=0; \
+	echo "signoff: dbe runs in the background, log $(SIGNOFF_DBE_LOG)"; \
+	$(SIGNOFF) run signoff/dbe.toml -j $(JOBS) -D variant=$(DBE_VARIANT) > $(SIGNOFF_DBE_LOG) 2>&1 & dbe=$$!; \
+	if $(MAKE) --no-print-directory views pair-final; then \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	wait $$dbe || status=1; \
+	cat $(SIGNOFF_DBE_LOG); \
 	$(SIGNOFF) run signoff/dbe_pair.toml -j $(JOBS) -D variant=$(PAIR_VARIANT) -D views=$(PAIR_DBE_VIEWS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 clean:
