@@ -498,3 +498,11 @@ means the run did not reach that figure. Each run has a record of its own.
      - 6
      - 0 (router)
      - 1.0835e+06 (sign-off)
+   * - r26
+     - clean build of main (commit 4f6ee55 to the final stage, ``make signoff`` at commit c71abc4), r25's layout again stage for stage; ``signoff`` of ``dbe`` 27 checks passed and ``drc`` still running when the session's runs ended; views in part, pair and own checks not run (runs/r26-clean-build.rst)
+     - +0.121 (sign-off)
+     - 0.0
+     - +0.044 (sign-off)
+     - 6
+     - 0 (router)
+     - 1.0835e+06 (r25's sign-off)

@@ -36,6 +36,16 @@ kit's DRC of this layout (about 3.4 h on one thread), the pair's sign-off
 on its views and the other own checks have not run, so main's layout is
 not signed off yet.
 
+Run r26 built the same flow again from an empty build folder (commit
+4f6ee55 to the final stage, then `make signoff JOBS=8` at commit c71abc4,
+which changes only the Makefile's `signoff` rule) and gave r25's layout
+stage for stage: the same global route, the same ECO rounds and the same
+sign-off slacks (runs/r26-clean-build.rst). In that `make signoff` the
+`signoff` run of `dbe` had passed 27 checks, `lock`, the four RTL checks,
+`lvs`, `antenna`, `slack`, `electrical` and `ir` among them, when this
+README was written. Its DRC, its verdict, the pair's layout and sign-off
+and the own checks had not finished, so they are still open.
+
 The last SIGNOFF PASS is that of one `make signoff JOBS=8` of commit
 5f2ce9b on the layout of run r21 (runs/r20-r21-clean-builds.rst,
 *Sign-off by make signoff*): PASS for `dbe` (30 checks, `lock` and
@@ -208,10 +218,14 @@ Closed:
   constraints by mode; the twelve specification points above.
 
 Open:
-- The whole `make signoff` of main's layout (r25): the kit's DRC of `dbe`,
-  the RTL checks at the `dbe` level, `make views` and the pair's layout
-  and sign-off on them, and the own checks other than
-  `check-antenna-gds`. The ECO of r25 ends on FLW-0971 with setup
+- The whole `make signoff` of main's layout (r25, built again as r26):
+  the kit's DRC of `dbe` and that run's verdict, `make views` in full,
+  the pair's layout and sign-off on the new views, and every own check on
+  r26 (`check-antenna-gds` passed on r25's GDS). On this machine, where
+  the flow ran 2.2 to 2.5 times slower than in r22 to r25, it took
+  5 h 4 min from an empty build folder to the final database, and the
+  DRC of `dbe` (12,261 s on r21's run) comes on top. The ECO of r25 and
+  r26 ends on FLW-0971 with setup
   −0.402 ns on the flow's constraints, the `scan_en` path that neither
   sign-off mode times (+0.121 ns by `signoff`).
 - `signoff`'s `antenna` check does not see the wire inside an SRAM up to
@@ -268,7 +282,7 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make own-checks` | the project's own checks on the final data |
 | `make check-reset-crossing` | the RTL's reset crossings (scripts/reset_crossing.py), and its bad case, which must fail |
 | `make check-antenna-gds` | the kit's antenna rule on the final GDS of `dbe`, SRAM metal and gates included, a diode counted only for the layers that join it (scripts/antenna_gds.py, about 18 min) |
-| `make signoff` | both levels to GDS, a whole `signoff` run of each, then the own checks |
+| `make signoff` | both levels to GDS, a whole `signoff` run of each and the own checks; the run of `dbe` starts at its final database, beside the views, the pair's layout and the own checks, and its log is build/signoff-dbe.log |
 
 `make signoff JOBS=8` from an empty build took 4 h 19 min here for the
 release: 1 h 45 min to the final database of `dbe`, 26 min for the views
@@ -282,7 +296,8 @@ CI runs `make ci` with twelve `signoff` jobs. A clean clone of the
 release commit 58282e7 with an empty HOME passed in 573 s, and one of
 commit 5f6f18e in 552 s (7a849e7: 737 s,
 265446f: 769 s beside a placement run of the flow; f3b9236: 648 s
-beside an ECO run).
+beside an ECO run; c71abc4: 971 s at the lowest priority beside a route
+stage).
 
 Build results go to build/, which may be a link to a cache folder.
 
