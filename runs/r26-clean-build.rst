@@ -89,3 +89,5 @@ The kit's DRC of ``dbe`` (12,261 s on r21's machine, run flat on one
 thread), the verdict of the ``dbe`` run, the pair's layout on the new
 views, the pair's sign-off and every own check. ``make views`` had
 written the netlist, both mode SDCs and five of the six timing models.
+
+The layout is r25's, drawn in runs/final-r25.png. No new picture was made.
