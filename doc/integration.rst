@@ -22,7 +22,7 @@ drives the south pins of the bottom copy and takes the north pins of the
 top copy. All other signal pins of a copy are on its west edge.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the
-chip routes nothing across a copy below TopMetal2. The pair on the r21
+chip routes nothing across a copy below TopMetal2. The pair on the r27
 views (and before them on the r17b views of release 1.0) passes the kit's
 DRC and LVS with ``dbe`` as a checked black box, abutment included, and its
 whole sign-off run says SIGNOFF PASS.
@@ -33,12 +33,9 @@ Hand-off views
 ``make views`` writes them into ``build/views/dbe/VARIANT/`` from the final
 database, together with the abutment models that only ``dbe_pair`` uses.
 Each view names its run and commit in its first line. The present views
-are variant ``base`` of run r21, commit 18d964f, and hold the constraint
-files below. The abstract was written again from the same database in a
-checkout of commit a2e70af with uncommitted changes, and its first line
-names that checkout. Commit a2e70af differs from 18d964f in documents
-only, and the commit after it, 631aa01, changes only documents and run
-records.
+are variant ``base`` of run r27, commit 19df219, and hold the constraint
+files below. The commits after 19df219 change only runs/signoff.csv,
+documents and run records.
 
 Release 1.0 is variant ``base`` of commit 58282e7. Its views hold one
 ``dbe.sdc`` in place of the three constraint files below, the flow's
@@ -111,7 +108,7 @@ its ``comment``: the early figure to ``-min`` delays and the late figure to
 ``-max`` delays. Both are the arrivals at the register that the block's own
 constraints take as reference, with the block's 5% OCV.
 
-.. list-table:: Arrival of ``clk`` at the registers after the ``clk`` pin, run r21
+.. list-table:: Arrival of ``clk`` at the registers after the ``clk`` pin, run r27
    :header-rows: 1
 
    * - corner
@@ -119,17 +116,17 @@ constraints take as reference, with the block's 5% OCV.
      - early
      - late
    * - slow
-     - 1.945 ns
-     - 1.848 ns
-     - 2.042 ns
+     - 1.938 ns
+     - 1.841 ns
+     - 2.035 ns
    * - typical
-     - 1.268 ns
-     - 1.205 ns
-     - 1.332 ns
+     - 1.263 ns
+     - 1.200 ns
+     - 1.326 ns
    * - fast
-     - 0.883 ns
-     - 0.838 ns
-     - 0.927 ns
+     - 0.878 ns
+     - 0.834 ns
+     - 0.922 ns
 
 ``dbe_pair`` is the one such level that we build, and it is built and
 signed off on the abutment models instead. Its chained budgets count from
@@ -205,7 +202,7 @@ Hold across an abutment has a minimum budget of 0 on each side, so the
 ``clk`` pins of neighbouring copies must be fed in balance. In ``dbe_pair``
 one buffer midway between the two pins drives two mirrored buffers, one a
 quarter of the block height towards each pin. The two ``clk`` pins of the
-pair on the r21 views differ by at most 0.4 ps over the three corners,
+pair on the r27 views differ by at most 0.4 ps over the three corners,
 against the 10 ps that the pair's own check allows. The chip's four
 ``clk`` pins lie 1,409.94 µm apart on the column's west edge and can be
 fed the same way, from one root in the middle of the column through
@@ -293,8 +290,8 @@ low while ``scan_en`` is 0. In functional use both pins are 0.
      - ``ring_in_clk``
      - 183
 
-These are the 6,572 flops of the final netlist of r21, as the floorplan
-check traces them. The scan flush of r21's sign-off shifted 1,705 bits
+These are the 6,572 flops of the final netlist of r27, as the floorplan
+check traces them. The scan flush of r27's sign-off shifted 1,705 bits
 through each ``clk`` chain (1,701 through chain 0) and 733 through chain
 15 without an error. The chip may join the chains of the four copies or
 bring them out apart, as ``dbe_pair`` does.
@@ -323,12 +320,12 @@ drops add.
      - run
    * - ``dbe``
      - 2.5%
-     - 0.092% on VDD (1.10 mV), 0.095% on VSS (1.14 mV)
-     - r21 sign-off
+     - 0.092% on VDD (1.10 mV), 0.094% on VSS (1.13 mV)
+     - r27 sign-off
    * - chip grid, ``dbe_pair`` standing in
      - 0.5%
      - 0.062% (0.75 mV)
-     - pair on the r21 views
+     - pair on the r27 views
 
 Both figures take ideal supplies at the level's own pins, TopMetal1 for
 ``dbe`` and TopMetal2 for the pair. The chip's path from its pads to the
@@ -337,10 +334,10 @@ TopMetal2 grid therefore has to fit into the 0.5% together with that grid.
 Power
 -----
 
-One copy takes 64.46 mW at 140 MHz on the testbench workload, which keeps
-every channel busy (r21 sign-off, typical corner). Of that, 16.5 mW is in
+One copy takes 64.34 mW at 140 MHz on the testbench workload, which keeps
+every channel busy (r27 sign-off, typical corner). Of that, 16.5 mW is in
 the clock network, 7.3 mW in the SRAMs and 0.02 mW is leakage. A column of
-four takes about 258 mW. The activity comes from a simulation without cell
+four takes about 257 mW. The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 What the views leave out
@@ -348,8 +345,8 @@ What the views leave out
 
 - Power. The timing models carry none, so a power analysis of the chip
   takes the figure above, as the pair's sign-off does.
-- The block's own paths. They are signed off with the block (r21: setup
-  +0.125 ns at the slow corner, hold +0.053 ns at the fast corner), and no
+- The block's own paths. They are signed off with the block (r27: setup
+  +0.121 ns at the slow corner, hold +0.044 ns at the fast corner), and no
   arc of the models shows them.
 - The block's wiring on the signal pins' nets. The abstract gives no
   partial metal area, and that wiring can be long (a median of about 300 µm

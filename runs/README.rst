@@ -506,3 +506,11 @@ means the run did not reach that figure. Each run has a record of its own.
      - 6
      - 0 (router)
      - 1.0835e+06 (r25's sign-off)
+   * - r27
+     - ``make signoff JOBS=8`` of commit 19df219 from an empty build folder, r25's layout a third time; pair record renewed with ``--record`` on its final database during the run; SIGNOFF PASS for ``dbe`` (30 checks) and ``dbe_pair`` (31), every own check passes, ``make check-antenna-gds`` no marker, 4 h 24 min (runs/r27-whole-signoff.rst)
+     - +0.121 (sign-off)
+     - 0.0
+     - +0.044 (sign-off)
+     - 6
+     - 0 (kit deck)
+     - 1,083,478 (sign-off)

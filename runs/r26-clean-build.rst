@@ -78,7 +78,8 @@ read as follows 28 minutes in:
 equiv, placement, grid, parasitics, corners, macros, exceptions,
 constrained, sdc and power as well), and ``frozen`` and ``rebuilt`` were
 not applicable. The timing reports of that run give setup +0.121 ns
-(func, slow) and +2.988 ns (shift, slow), and hold +0.052 ns (func, fast)
+(func, slow) and +2.988 ns (shift, slow, the recovery of the reset
+release; the worst setup check there is +3.547 ns by r27), and hold +0.052 ns (func, fast)
 and +0.044 ns (shift, fast), as on r25. ``drc``, ``goals``, ``levels``,
 ``faults`` and ``record`` had not reported.
 

@@ -10,7 +10,8 @@ through every instance. A serial control ring loads every setting.
 
 ![Final dbe, standard cells coloured by unit](runs/final-r25.png)
 
-Final `dbe` of run r25: down-converters in blue, lane array in red, delay
+Final `dbe` of run r25, whose layout r27 built again and signed off:
+down-converters in blue, lane array in red, delay
 line in cyan, integrator in green, calibrator in purple, readout in orange,
 configuration in brown, ring interface in pink, SRAMs as yellow outlines.
 Every SRAM stands against a core edge, and the centre channel between them
@@ -18,75 +19,52 @@ is open to every cell.
 
 ## Status
 
-Main's layout is that of run r25, whose route, ECO and final stages ran
-at commit f3b9236 on the synthesis, placement and clock tree that r22
-built from an empty build folder, up to date by content at that commit
-(runs/r22-r25-antenna-diodes.rst). Its flow puts an
-antenna diode beside every SRAM input and every other input on the SRAMs'
-nets, and the ECO one beside every input within 3% of its antenna limit
-(doc/plan.rst, *Antenna diodes*). On r25, `make check-antenna-gds` found
-no antenna marker on the final GDS, and `signoff run signoff/dbe.toml
---only` with every check but `drc` and the four RTL checks (`design`,
-`bench`, `coverage`, `mutants`, whose RTL and benches are those of commit
-ef54894, where they passed) passed all 23 that it ran: setup +0.121 ns and
-hold +0.044 ns in both modes, slew, capacitance and fanout within their
-limits, `antenna`, `routing`, `lvs`, `equiv`, `rtl`, `gatesim`, power
-64.34 mW, cell area 1.0835e+06 µm². That run wrote runs/signoff.csv. The
-kit's DRC of this layout (about 3.4 h on one thread), the pair's sign-off
-on its views and the other own checks have not run, so main's layout is
-not signed off yet.
+Main's layout is signed off. One `make signoff JOBS=8` of commit 19df219
+from an empty build folder (run r27, runs/r27-whole-signoff.rst) built
+both levels to GDS in 4 h 24 min and gave SIGNOFF PASS for `dbe` (30
+checks passed, `lock`, `drc` and `record` among them) and for `dbe_pair`
+(31 checks passed, `levels` among them), and every own check passed,
+`make check-antenna-gds` included. The pair's recorded figures moved with
+the new views of `dbe` (cell area −2.6%), so they were renewed in that run
+by `signoff run --only placement,slack,routing --record` on the pair's
+final database before its whole run compared them. Commit cf7792d holds
+them. The commits after 19df219 change runs/signoff.csv, documents and
+run records only. The table gives r27's figures, variant `base`.
 
-Run r26 built the same flow again from an empty build folder (commit
-4f6ee55 to the final stage, then `make signoff JOBS=8` at commit c71abc4,
-which changes only the Makefile's `signoff` rule) and gave r25's layout
-stage for stage: the same global route, the same ECO rounds and the same
-sign-off slacks (runs/r26-clean-build.rst). In that `make signoff` the
-`signoff` run of `dbe` had passed 27 checks, `lock`, the four RTL checks,
-`lvs`, `antenna`, `slack`, `electrical` and `ir` among them, when this
-README was written. Its DRC, its verdict, the pair's layout and sign-off
-and the own checks had not finished, so they are still open.
-
-The last SIGNOFF PASS is that of one `make signoff JOBS=8` of commit
-5f2ce9b on the layout of run r21 (runs/r20-r21-clean-builds.rst,
-*Sign-off by make signoff*): PASS for `dbe` (30 checks, `lock` and
-`record` among them) and for `dbe_pair` (31 checks), every own check
-passing. That GDS breaks the kit's antenna rule on two inputs of
-`u_bank2`: `B_ADDR[6]` at 223 and `A_DIN[21]` at 222 on Metal4, against
-200. `signoff`'s `antenna` check runs `check_antennas`, which leaves out
-the wire inside an SRAM up to its pin, so it passed; `make
-check-antenna-gds` (scripts/antenna_gds.py) stands in for that part and is
-among the own checks (signoff/pending, row `antenna_gds`). The table below
-gives r21's figures, from that run, variant `base`, unless marked
-otherwise.
-
-Commit ef54894 adds the `test_mode_reset` bench run and changes no
-design, constraint or flow file. On it, `signoff run --only
-design,bench,coverage,mutants,gatesim,power` passed at both levels
-(tests/cases/README.rst, *Test mode run*).
+The flow puts an antenna diode beside every SRAM input and every other
+input on the SRAMs' nets after global route, and the ECO puts one beside
+every input within 3% of its antenna limit (doc/plan.rst, *Antenna
+diodes*). `signoff`'s `antenna` check runs `check_antennas`, which does
+not see the wire inside an SRAM up to its pin, so `make
+check-antenna-gds` (scripts/antenna_gds.py) runs the kit's antenna rule
+on the final GDS with the SRAMs' metal and gates and stands in for that
+part (signoff/pending, row `antenna_gds`, a tool row). On r27 it found no
+marker in 31 rules.
 
 | target | specification | measured |
 |---|---|---|
 | sustained rate, `FIGURE sample_rate_msps` | at least 140 | 140.02 |
-| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 13 of 13 (`dbe_pair`, with the reset runs); 14 of 14 for `dbe_pair` with the `test_mode_reset` run (ef54894) |
-| bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`), 18 of 18 (`dbe_pair`) |
+| bench runs on RTL | all pass | 16 of 16 items (`dbe`), 14 of 14 (`dbe_pair`, with the reset runs and the `test_mode_reset` run) |
+| bench on the synthesized and final netlists | all pass | 24 of 24 items (`dbe`), 20 of 20 (`dbe_pair`) |
 | integrator saturation at 2^48 − 1 | bit-exact | 64 sums, 12 saturations, 3 exactly at the limit (`make integrator-test`) |
-| line and branch coverage | 90% | 99.5% lines, 99.1% branches (`dbe`); 99.0% and 98.2% (`dbe_pair`); with ef54894 99.5% and 99.4%, 99.0% and 98.5% |
-| mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 control (`dbe`); 29 of 30, 16 of 20 (`dbe_pair`); with ef54894 30 of 30 and 16 of 20 (`dbe_pair`) |
+| line and branch coverage | 90% | 99.5% lines, 99.4% branches (`dbe`); 99.0% and 98.5% (`dbe_pair`) |
+| mutants caught | 85% of 30, 70% of 20 control | 29 of 30 (96.7%), 20 of 20 control (`dbe`); 30 of 30, 16 of 20 control (`dbe_pair`) |
 | final netlist against synthesis and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 |
-| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.125 ns in func, +2.954 ns in shift |
-| hold at the fast corner | no violation | +0.053 ns in func and in shift |
-| slew, capacitance, fanout | Liberty and SDC limits | all within (worst capacitance 296.3 of 300 fF) |
+| `clk` setup at the slow corner, 1.08 V 125 C, 5% OCV, 0.2 ns uncertainty, 7.142 ns | no violation | +0.121 ns in func, +3.547 ns in shift (recovery of the reset release +2.988 ns) |
+| hold at the fast corner | no violation | +0.052 ns in func, +0.044 ns in shift |
+| slew, capacitance, fanout | Liberty and SDC limits | all within (worst capacitance 294.8 of 300 fF, worst slew 0.450 of 0.595 ns at an SRAM input) |
 | outline | 3:2, fixed at freeze | 2114.88 × 1409.94 µm die, core 2074.56 × 1364.58 µm |
 | starting utilization | 53% | 52.96% |
-| clock insertion delay, skew (own script, extracted, every corner and mode) | at most 2.7 ns, 0.6 ns | 2.218 ns and 0.309 ns at slow, 1.462 and 0.223 typical, 1.026 and 0.174 fast |
-| clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | 0.217 and 0.121 ns at slow |
-| routing | no overflow, clean | global route 11 overflows on Metal5 after the route stage's repair, detailed route 0 markers, 0 antenna nets |
-| power at 140 MHz on the workload | – | 64.46 mW |
+| clock insertion delay, skew (own script, extracted, every corner and mode) | at most 2.7 ns, 0.6 ns | 2.249 ns and 0.350 ns at slow, 1.482 and 0.258 typical, 1.039 and 0.199 fast |
+| clock-path slew (SDC limit, own script at every pin of the tree) | 0.35 ns `clk`, 0.50 ns ring | 0.235 and 0.121 ns at slow |
+| routing | no overflow, clean | global route 6 overflows on Metal5 after the route stage's repair, detailed route 0 markers, 0 antenna nets |
+| antenna ratio on the final GDS, SRAM metal and gates included (own script, kit's rule) | no marker | no marker in 31 rules |
+| power at 140 MHz on the workload | – | 64.34 mW |
 | static IR drop | at most 2.5% in `dbe`, 0.5% in `dbe_pair` | 0.09% on VDD and on VSS in `dbe`; 0.06% on each rail in `dbe_pair` |
-| DRC, LVS | clean | 0 DRC markers (12,261 s), LVS clean, with the kit SRAMs as the kit's black boxes in `dbe` and `dbe` as a checked black box in the pair |
-| two-instance model against flat timing | within 100 ps at every corner | 0.041 ns at slow, 0.024 typical, 0.013 fast |
-| `dbe_pair` timing on the models | no violation | setup +2.032 ns, hold +0.160 ns |
-| verdict | SIGNOFF PASS | PASS for `dbe` (30 checks) and `dbe_pair` (31 checks), one `make signoff` of commit 5f2ce9b |
+| DRC, LVS | clean | 0 DRC markers (6,287 s), LVS clean, with the kit SRAMs as the kit's black boxes in `dbe` and `dbe` as a checked black box in the pair |
+| two-instance model against flat timing | within 100 ps at every corner | 0.053 ns at slow, 0.030 typical, 0.016 fast |
+| `dbe_pair` timing on the models | no violation | setup +2.031 ns, hold +0.024 ns (shift, fast; +0.167 ns in func) |
+| verdict | SIGNOFF PASS | PASS for `dbe` (30 checks) and `dbe_pair` (31 checks), one `make signoff` of commit 19df219 |
 
 The RTL is the frozen one of commit 1ff5725 with the ring reset crossing
 of commit 46d2c80.
@@ -94,9 +72,10 @@ of commit 46d2c80.
 ## Work since release 1.0
 
 Release 1.0 stands on commit 58282e7. Main holds the following beyond it,
-and run r21 built and signed off all of it (see Status). The runs that
-led there are recorded in runs/r19c-clock-net-choice.rst and
-runs/r20-r21-clean-builds.rst.
+and run r27 built and signed off all of it (see Status). The runs that
+led there are recorded in runs/r19c-clock-net-choice.rst,
+runs/r20-r21-clean-builds.rst, runs/r22-r25-antenna-diodes.rst and
+runs/r27-whole-signoff.rst.
 
 - Flow changes toward release 1.1. Tie cells are moved next to their
   loads after global placement, the placement's setup repair works to a
@@ -107,6 +86,14 @@ runs/r20-r21-clean-builds.rst.
   antenna violation after diodes. The own clock check also reports release
   1.1's `clk` targets (slew 0.30 ns, skew 0.50 ns, insertion 2.45 ns) as
   met or missed.
+- Antenna diodes at the SRAMs. After the global-route stage's repair a
+  diode goes within 25 µm of every SRAM input, clock pins included, and of
+  every other input on a net that reaches an SRAM pin (731 pins, the
+  farthest diode 24.5 µm away on r27). The ECO adds one beside every input
+  within 3% of its limit, legalizes `repair_design`'s buffers before the
+  setup repair and buffers an input that the extraction still reads over
+  its slew limit. `make check-antenna-gds` holds the final GDS to the
+  kit's antenna rule with the SRAMs' own metal and gates.
 - The ring reset crossing of commit 46d2c80. The ring reset enters `clk`
   through a two-flop synchronizer that only `rst_n` clears, and both
   resets clear the ring receiver (doc/plan.rst, *Clocks, resets and
@@ -170,15 +157,15 @@ Release 1.0 was signed off by one `make signoff JOBS=8` in a clean clone
 ## What is closed and what is open
 
 Closed:
-- The layout of r21, signed off by one `make signoff` of commit 5f2ce9b:
-  SIGNOFF PASS for `dbe` (30 checks) and for `dbe_pair` (31 checks), the
-  lock compared and r21's record checked, and every own check passing.
-  Its GDS breaks the kit's antenna rule at two SRAM inputs (see Status),
-  which no check of that run saw.
+- Main's layout (r27), signed off by one `make signoff` of commit 19df219
+  from an empty build folder: SIGNOFF PASS for `dbe` (30 checks) and for
+  `dbe_pair` (31 checks), the lock compared and the record checked, and
+  every own check passing, `make check-antenna-gds` included.
 - Antenna diodes (doc/plan.rst, *Antenna diodes*): beside every SRAM
   input and every input on the SRAMs' nets from the global-route stage on
-  (all 731 pins within 24.5 µm on r25), and beside every input within 3%
-  of its limit in the ECO. `make check-antenna-gds` passes on r25's GDS.
+  (all 731 pins within 24.5 µm on r27), and beside every input within 3%
+  of its limit in the ECO. No antenna marker on r27's final GDS by the
+  kit's rule with the SRAMs' metal and gates.
 - Release 1.0 (commit 58282e7) signed off by one `make signoff` from a
   clean checkout: SIGNOFF PASS for `dbe` (30 checks passed, `record`
   among them) and for `dbe_pair` (31 checks passed).
@@ -218,39 +205,35 @@ Closed:
   constraints by mode; the twelve specification points above.
 
 Open:
-- The whole `make signoff` of main's layout (r25, built again as r26):
-  the kit's DRC of `dbe` and that run's verdict, `make views` in full,
-  the pair's layout and sign-off on the new views, and every own check on
-  r26 (`check-antenna-gds` passed on r25's GDS). On this machine, where
-  the flow ran 2.2 to 2.5 times slower than in r22 to r25, it took
-  5 h 4 min from an empty build folder to the final database, and the
-  DRC of `dbe` (12,261 s on r21's run) comes on top. The ECO of r25 and
-  r26 ends on FLW-0971 with setup
-  −0.402 ns on the flow's constraints, the `scan_en` path that neither
-  sign-off mode times (+0.121 ns by `signoff`).
 - `signoff`'s `antenna` check does not see the wire inside an SRAM up to
   its pin (signoff/pending, row `antenna_gds`, a tool row);
   `make check-antenna-gds` stands in for it.
-- r21's global route: 11 overflows on Metal5 after the route stage's
-  repair (r19c: 5 over `u_bank3`; thirty congestion rounds cleared those
-  in r20g, runs/r20g-global-route-rounds.rst, a setting not yet through
+- The ECO ends on FLW-0971 with setup −0.402 ns on the flow's
+  constraints, the `scan_en` path that neither sign-off mode times
+  (+0.121 ns by `signoff`, r27).
+- Global route: 6 overflows on Metal5 after the route stage's repair on
+  r27 (r19c: 5 over `u_bank3`; thirty congestion rounds cleared those in
+  r20g, runs/r20g-global-route-rounds.rst, a setting not yet through
   detailed routing), and the clock tree's pad buffers, which the spacing
-  did not reduce (392 in r19c, 341 in r21 by the tree stage's log).
-- The ECO on r21 (runs/r20-r21-clean-builds.rst): the antenna buffer goes
-  beside the driver, so the violation moved along a chain of three
-  buffers before it cleared, where a buffer beside the violating pin
-  would follow the cause; a resize that has no room goes back to its size
-  and the slack then read is the estimate of its nets, so rounds 2 and 3
-  repeated each other and the ECO ended on FLW-0971 with −0.052 ns from
-  `scan_en` on the flow's constraints (no path in either sign-off mode).
-  Later rounds mostly resize cells that have no room to grow (r19e: 96 of
-  281 slew misses left on a scratch copy with a tighter limit).
+  did not reduce (392 in r19c, 341 in r21 and r27 by the tree stage's
+  log).
+- The ECO's antenna repair: a net that keeps its violation after diodes
+  gets a buffer beside its driver, so on r27 three such nets took two
+  more reroutes before the last violation cleared, where a buffer beside
+  the violating pin would follow the cause. A resize that has no room
+  goes back to its size, and later rounds mostly resize cells that have
+  no room to grow (r19e: 96 of 281 slew misses left on a scratch copy
+  with a tighter limit).
 - The ECO's incremental global route writes its congestion report under a
   file name that it no longer owns: garbled names in the folder that the
-  run started from (r19e, r19f), and on r21 four of the ECO's antenna
-  reports overwritten; cause not read.
+  run started from (r19e, r19f, and two files in r27), and on r21 four of
+  the ECO's antenna reports overwritten; cause not read.
 - The clock-path slew of release 1.0 is 3 ps inside its 0.35 ns limit at
-  the slow corner (0.217 ns on r21).
+  the slow corner (0.235 ns on r27).
+- The pair's hold across its scan inputs in shift mode is +0.024 ns at
+  the fast corner on r27's views (`scan_in[31]` to the second copy's
+  `scan_in[15]`), against a worst hold of +0.160 ns on r21's views, and
+  +0.167 ns in func.
 - The pair is signed off on abutment models, whose `clk` arcs count from
   the mean register arrival like the pair's chained budgets, because the
   sign-off command's mean arrival at a level above leaves out the
@@ -288,9 +271,11 @@ signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 release: 1 h 45 min to the final database of `dbe`, 26 min for the views
 and the pair's layout, 1 h 47 min for the sign-off of `dbe` (mostly the
 kit's DRC) and 22 min for the pair's sign-off and the own checks
-(runs/release-1.0.rst). On the layout of r21, with every stage up to
-date, `make signoff JOBS=8` took 4 h 0 min, 12,261 s of it the kit's DRC
-of `dbe`, whose latch-up rules run flat on one thread.
+(runs/release-1.0.rst). For r27, from an empty build, it took 4 h 24 min:
+2 h 30 min to the final database of `dbe`, then 1 h 45 min for the
+sign-off of `dbe`, 6,287 s of it the kit's DRC, whose latch-up rules run
+flat on one thread, with the views, the pair's layout and the own checks
+beside it, and 8 min for the pair's sign-off.
 
 CI runs `make ci` with twelve `signoff` jobs. A clean clone of the
 release commit 58282e7 with an empty HOME passed in 573 s, and one of
