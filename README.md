@@ -192,8 +192,8 @@ Closed:
   a clean clone of the release commit 58282e7 in 573 s; on main, a clean
   clone of commit ea7b1a1 passed in 719 s, one of commit 631aa01 in
   880 s, one of commit 606c09a in 1,057 s, one of commit abac7f8 in
-  519 s, and one of commit f3b9236 in 648 s (beside the ECO of r25, at the
-  lowest priority).
+  519 s, one of commit f3b9236 in 648 s (beside the ECO of r25, at the
+  lowest priority), and one of commit cf7792d in 519 s.
 - The own checks: floorplan, antenna ratios of the final GDS with the
   SRAMs' metal and gates (`make check-antenna-gds`, with its two cases in
   `make ci`), scan flush, four-state, reset crossings,
@@ -282,7 +282,7 @@ release commit 58282e7 with an empty HOME passed in 573 s, and one of
 commit 5f6f18e in 552 s (7a849e7: 737 s,
 265446f: 769 s beside a placement run of the flow; f3b9236: 648 s
 beside an ECO run; c71abc4: 971 s at the lowest priority beside a route
-stage).
+stage; cf7792d: 519 s).
 
 Build results go to build/, which may be a link to a cache folder.
 
