@@ -150,10 +150,11 @@ check-clock-tree (six corner and mode sessions, no release 1.1 target
 missed), pair-checks (the ``clk`` pins within 0.4 ps), check-tm2-spacing,
 check-pair-grid and check-two-instance.
 
-Not run
--------
+Picture and leftovers
+---------------------
 
-No new picture was made: the layout is r25's, drawn in
-runs/final-r25.png. The run left two files with garbled names in the
+The picture drawn from r27's final DEF (``scripts/layout_picture.py``
+with the kit's cell and SRAM LEFs) is byte for byte runs/final-r25.png,
+so that file stands for r27 and no copy was committed. The run left two files with garbled names in the
 checkout's root, from the ECO's incremental global route, as in earlier
 runs.
